@@ -1,0 +1,157 @@
+Headcorn-FCIP specification
+===========================
+
+Headcorn-FCIP is the FCIP tunnel framing engine of one 2GFC port of a SAN extension router chip. It encapsulates Fibre Channel frames from the FC port into a byte stream for the TCP offload engine, and decapsulates the byte stream that the engine returns, reordered and resynchronised, into frames for the FC port. It is one flat block, the top module ``fcip``, in sky130hd at 75 MHz, with eight 512 x 32 SRAMs. Ports, encodings and registers are given in the interface document. The requirements of the project are referred to below as the requirements.
+
+Data flow
+---------
+
+The encapsulation direction runs from the FC port on the north edge to the TCP engine on the south edge, and the decapsulation direction the other way. Every 64-bit word crosses the strip once, through the SRAMs. Each memory is written on the side its data comes from and read on the side its data goes to.
+
+================= =================== ================================================================ ==================
+unit              clock               function                                                         memories
+================= =================== ================================================================ ==================
+rx lanes (2)      fc_rxclk0/1         capture flops at the pins, 8-entry Gray-pointer FIFO to core_clk  none
+encapsulator      core_clk            pairs the lanes into FC words, checks the frame and its CRC,     ingress, 512 x 64
+                                      holds it until EOF, sends header and frame on tcp_tx
+reorder manager   core_clk            places received words in the reorder buffer by sequence number,  reorder, 1024 x 64
+                                      tracks out-of-order ranges, delivers bytes in order, skips holes
+hunter            core_clk            finds and checks headers at all eight byte offsets of a row       none
+decapsulator      core_clk            strips the header, realigns, checks CRC, writes egress           egress, 512 x 64
+tx lanes          core_clk, fc_txclk  egress read side, 8-entry Gray-pointer FIFO to fc_txclk, launch   none
+                                      flops at the pins, forwarded clocks
+control registers ctl_clk             AXI4-Lite slave, enables, hole timeout, timestamp, counters      none
+clock and reset   all                 ctl_clk divider and test clock mux, reset synchronisers          none
+================= =================== ================================================================ ==================
+
+Each 64-bit memory is two sky130_sram_2kbyte_1rw1r_32x512_8 macros side by side behind the wrapper ``sram_512x32``. Port 0 writes and port 1 reads, both on core_clk. Read data follows the falling edge and is registered beside the macro on the next rising edge. A read and a write of one address never occur in one cycle.
+
+Encapsulation
+-------------
+
+Receive lanes
+~~~~~~~~~~~~~
+
+Each lane captures its data and delimiter in flops at the pins on the rising edge of its clock. Half-words with a delimiter other than IDLE are written into the lane's FIFO, which crosses to core_clk through Gray pointers. The core reads the two FIFOs in step. A pair whose delimiters differ is counted in LANE_ERR, and the frame in progress is dropped. After a lane FIFO is flushed, each lane is read and discarded up to its next SOF half-word, so the two lanes pair up again at a frame start.
+
+Frame checks
+~~~~~~~~~~~~
+
+The encapsulator writes each frame into the ingress buffer, two FC words to a row, starting at a row boundary, and runs CRC-32 over the MID words. A frame is dropped whole, and counted in ENC_DROP, when any of these holds:
+
+* a MID or EOF word arrives with no frame open (the words up to the next SOF are discarded),
+* an SOF word arrives inside a frame (the open frame is dropped and the new one is started),
+* it has fewer than 7 or more than 535 MID words,
+* it does not fit in the free part of the ingress buffer, or the frame queue is full,
+* a lane FIFO is flushed while it is open.
+
+A dropped frame returns the write pointer to its SOF row, so stored frames are never overwritten. A frame whose CRC residue is wrong is kept, its EOF word is replaced by an invalid EOF word, and it is counted in ENC_CRC_ERR.
+
+Header and transmit
+~~~~~~~~~~~~~~~~~~~
+
+Each complete frame enters a queue of 16 frame records with its start row, its length and its CRC result. The transmit side reads the frame at one row a cycle and sends the 28-byte header followed by the frame, shifted by four bytes, one 64-bit word a cycle while ``tcp_tx_ready`` is high. A maximum frame of 2,148 bytes with its header is 272 words. The ingress buffer of 4 KB holds a maximum frame while the previous one is sent.
+
+Decapsulation
+-------------
+
+Reorder manager
+~~~~~~~~~~~~~~~
+
+The reorder buffer of 8 KB (1,024 rows of 8 bytes) holds each stream byte at the row and byte lane given by its sequence number modulo 8,192. The manager keeps these pointers and a table:
+
+* ``D``, the delivery pointer, the first stream byte that is neither held nor skipped,
+* ``R``, the read pointer, the first byte not yet passed to the hunter, with R never beyond D,
+* the table, of REORDER_ENTRIES entries (16), each an out-of-order range [S, E) beyond D of held data or of declared loss, kept disjoint.
+
+The window runs from R to R + 8,192. Delivery is said to wait at a hole when R equals D and the table is not empty, so that the first table entry starts beyond D.
+
+An accepted data word covers [Q, Q + n).
+
+* Before synchronisation its Q loads D and R.
+* If it ends at or before D, or overlaps any resolved, held or lost byte, it is dropped and counted in REO_DROP.
+* If it ends beyond the window, it waits. While it waits and delivery waits at a hole, the hole is skipped.
+* If Q equals D, its bytes are in order. D moves to Q + n, and then past every held table entry that now starts at D, one entry a cycle.
+* If Q is beyond D and equals the end of a held entry, that entry grows. Otherwise a free entry is taken for [Q, Q + n). With the table full, the word waits, and while it waits and delivery waits at a hole, the hole is skipped.
+
+A loss declaration covers [Q, Q + N) and is handled like a data word with no bytes, except that an entry for it is of kind lost. When D reaches a lost range, D waits there until R equals D, then D and R both move to its end, and the range is counted as a skip. A loss declaration at D is handled in the same way.
+
+A hole is skipped when delivery waits at it and any of these holds: it has waited HOLE_TIMEOUT cycles (the count restarts whenever D moves), an accepted word lies beyond the window, or a word needs an entry while the table is full. D and R then move to the start of the first entry, the skip is counted in REO_SKIP, and the hunter is told. A word that fills the hole in the cycle in which the timeout expires wins.
+
+A synchronise transfer discards every entry, loads D and R from its sequence number and tells the hunter of a skip.
+
+The read side passes bytes from R to D to the hunter in order, at most eight a cycle. While the egress buffer cannot take more, it stops, and the window then fills behind it until ``tcp_rx_ready`` falls.
+
+Reorder pipeline
+~~~~~~~~~~~~~~~~
+
+An in-order word reaches the egress buffer within 7 core_clk cycles of its ``tcp_rx`` handshake, whatever its sequence number and the frame's offset modulo 8, provided that R equals D and the egress buffer has room. The stages are these, counted in rising edges from the handshake.
+
+====== ===================================================================================================
+edge   stage
+====== ===================================================================================================
+0      ``tcp_rx`` handshake, input register (south band)
+1      table compare, window check, byte rotation into two rows with byte valids, write-stage register
+2      reorder buffer write, forwarded rows and byte valids in the read-stage register (north band)
+3      hunter window register
+4      header check at eight offsets, realignment to the frame
+5      header strip, CRC, egress write-stage register
+6      egress buffer write with byte masks
+====== ===================================================================================================
+
+An in-order word is forwarded from the write stage to the read stage in the cycle in which it is written to the buffer. That is the one bypass of the pipeline. The table is read in stage 1 and written in stage 2, and a word in stage 1 sees the stage-2 result through a forwarding multiplexer, so the pipeline never stalls on the table. A word that must wait is held in the input register and a skid register behind it while ``tcp_rx_ready`` falls, because ready is a register output.
+
+A word that starts at a byte other than 0 of a row, directly behind another segment's partial last row, needs two writes to one macro. ``tcp_rx_ready`` then drops for one cycle. This stall never occurs inside a contiguous in-order burst.
+
+Hunter
+~~~~~~
+
+The hunter keeps a window of the last three rows of the stream. While unlocked, it tests a header at each of the eight byte offsets of the oldest row in every cycle in which the window holds 16 stream bytes from that offset, and takes the first valid one in stream order. It starts hunting at the first byte after each skip, so nothing from before a skip is delivered, and nothing after it until a header is valid. Once locked, it checks each following header at the position that the previous length gives. A failed check is counted in DEC_HDR_ERR and the hunter hunts again from that position.
+
+Decapsulator and egress buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decapsulator strips the 28-byte header, realigns the frame to the start of an egress row, and writes the frame with byte masks. It checks the CRC residue over the MID words, and a frame that fails has its EOF word replaced by an invalid EOF word and is counted in DEC_CRC_ERR. The egress buffer is the two macros and a one-row tail register. A row that the current word completes is written to the macros, and the part of the next row that the word starts is held in the tail register until it too is complete or the frame ends. So every byte reaches the egress buffer at edge 6, even where the frame and the stream are offset by a byte count that is not a multiple of 4, which the macros' 4-byte write width could not take in one cycle.
+
+A frame is cut when a skip or a synchronise transfer arrives before its last byte. The write pointer returns to the frame's start row, nothing of it is sent, and it is counted in DEC_CUT. So a frame that can never be completed never blocks the egress buffer.
+
+Transmit lanes
+~~~~~~~~~~~~~~
+
+The egress read side starts a frame only when all of its bytes are in the egress buffer. It then reads one row a cycle into the transmit FIFO, which holds eight FC words and crosses to fc_txclk through Gray pointers. The FC side sends one word every lane clock cycle, so the FIFO never runs dry inside a frame. At least six IDLE words separate frames. The launch flops sit at the pins, and each forwarded clock is fc_txclk inverted, driven from a cell beside its lane's data pins.
+
+If the transmit FIFO is flushed by a core reset while a frame is on the lanes, the FC side ends the frame with an invalid EOF word. An invalid EOF therefore marks only a CRC failure or a reset.
+
+Throughput
+~~~~~~~~~~
+
+The FC transmit side drains one row every 2.824 core cycles, so the sustained decapsulation rate is set by the FC port at about 767 core cycles per maximum frame with its idles. A full egress buffer stops the reorder read side. tx_frame_cycles is counted from the first to the last ``tcp_tx`` handshake of a maximum frame with ``tcp_tx_ready`` held high, and rx_frame_cycles from the first to the last ``tcp_rx`` handshake of a maximum in-order frame with ``tcp_rx_valid`` held high from empty buffers. Both are at most 272.
+
+Clocks
+------
+
+============== ================================================ ========== ===========================================
+clock          source                                           period     notes
+============== ================================================ ========== ===========================================
+core_clk       port                                             13.333 ns  skew 0.6 ns, insertion 3.5 ns
+ctl_clk        divide-by-2 register of core_clk, test clock mux 26.667 ns  synchronous with core_clk
+fc_rxclk0/1    ports, one per receive lane                      18.823 ns  asynchronous to the core and to each other
+fc_txclk       port                                             18.823 ns  asynchronous to the core
+fc_tx0_clk/1   generated on the output ports                    18.823 ns  fc_txclk inverted
+============== ================================================ ========== ===========================================
+
+Every crossing between fc_rxclk0, fc_rxclk1, fc_txclk and core_clk passes through a Gray-pointer FIFO or a two-flop synchroniser behind a wrapper. ctl_clk and core_clk are one domain for crossings, because ctl_clk is divided from core_clk in the block.
+
+Resets
+------
+
+Each reset input is synchronised, on assertion and on release, by a two-flop synchroniser in each domain that it clears. The registers of a domain are cleared through their asynchronous reset pins from that domain's synchroniser, so the clear happens on a clock edge of the domain and is timed as recovery and removal. Logic outside the reset therefore never sees a register change between its own clock edges, which an asynchronous assertion straight from the pin could cause. The ctl_clk domain is cleared from a core_clk synchroniser of ``axi_rst_n``, which also holds the divider, so ctl_clk stops only once its registers are clear.
+
+A reset of either side of a lane FIFO is applied to both sides, so the Gray pointers of the two sides are never cleared apart. The transmit lane keeps its own frame state under ``fc_tx_rst_n`` alone, so it can close a frame that a core reset cuts off.
+
+The minimum length of 200 ns covers two cycles of the slowest clock (18.823 ns) for the synchroniser, the flush of an 8-entry FIFO on both sides, and margin, at every clock that a reset clears.
+
+Modes, scan and clock gating
+----------------------------
+
+There are two modes. In ``func``, test_mode and scan_en are 0. In ``shift``, both are 1 and every clock runs at 20 MHz. Every flop is a scan flop, and chains never mix clock domains. Clock gates are sky130_fd_sc_hd__sdlclkp behind a wrapper, on the register banks that are idle most of the time (reorder table entries, header registers, counters), with the test enable on scan_en.
