@@ -9,18 +9,18 @@ Ports
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
-========================= ===== ===== =========================================================
-port                      dir   width description
-========================= ===== ===== =========================================================
-core_clk                  in    1     core clock, 75 MHz
-core_rst_n                in    1     core reset, asserted low, asynchronous to every clock
-axi_rst_n                 in    1     control register reset, asserted low, asynchronous
-fc_rxclk0, fc_rxclk1      in    1     receive lane clocks, 53.125 MHz, forwarded with each lane
-fc_rx0_rst_n, fc_rx1_rst_n in   1     receive lane resets, asserted low, asynchronous
-fc_txclk                  in    1     FC transmit reference clock, 53.125 MHz
-fc_tx_rst_n               in    1     transmit lane reset, asserted low, asynchronous
-ctl_phase                 out   1     high in the core_clk cycle that ends on a ctl_clk rising edge
-========================= ===== ===== =========================================================
+============================ ===== ===== =========================================================
+port                         dir   width description
+============================ ===== ===== =========================================================
+core_clk                     in    1     core clock, 75 MHz
+core_rst_n                   in    1     core reset, asserted low, asynchronous to every clock
+axi_rst_n                    in    1     control register reset, asserted low, asynchronous
+fc_rxclk0, fc_rxclk1         in    1     receive lane clocks, 53.125 MHz, forwarded with each lane
+fc_rx0_rst_n, fc_rx1_rst_n   in    1     receive lane resets, asserted low, asynchronous
+fc_txclk                     in    1     FC transmit reference clock, 53.125 MHz
+fc_tx_rst_n                  in    1     transmit lane reset, asserted low, asynchronous
+ctl_phase                    out   1     high in the core_clk cycle that ends on a ctl_clk rising edge
+============================ ===== ===== =========================================================
 
 FC receive lanes (N = 0, 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -70,22 +70,22 @@ AXI4-Lite
 
 On ctl_clk, which is core_clk divided by two inside the block. The fabric finds the ctl_clk rising edges from ``ctl_phase``. Every AXI4-Lite input is sampled, and every output changes, on a ctl_clk rising edge.
 
-============================================= ===== ===== ==========================================
-port                                          dir   width description
-============================================= ===== ===== ==========================================
-axi_awvalid, axi_awready                      in/out 1    write address handshake
-axi_awaddr                                    in    12    byte address
-axi_wvalid, axi_wready                        in/out 1    write data handshake
-axi_wdata                                     in    32    write data
-axi_wstrb                                     in    4     byte strobes
-axi_bvalid, axi_bready                        out/in 1    write response handshake
-axi_bresp                                     out   2     OKAY (0) or SLVERR (2)
-axi_arvalid, axi_arready                      in/out 1    read address handshake
-axi_araddr                                    in    12    byte address
-axi_rvalid, axi_rready                        out/in 1    read data handshake
-axi_rdata                                     out   32    read data
-axi_rresp                                     out   2     OKAY (0) or SLVERR (2)
-============================================= ===== ===== ==========================================
+============================================= ====== ===== ==========================================
+port                                          dir    width description
+============================================= ====== ===== ==========================================
+axi_awvalid, axi_awready                      in/out 1     write address handshake
+axi_awaddr                                    in     12    byte address
+axi_wvalid, axi_wready                        in/out 1     write data handshake
+axi_wdata                                     in     32    write data
+axi_wstrb                                     in     4     byte strobes
+axi_bvalid, axi_bready                        out/in 1     write response handshake
+axi_bresp                                     out    2     OKAY (0) or SLVERR (2)
+axi_arvalid, axi_arready                      in/out 1     read address handshake
+axi_araddr                                    in     12    byte address
+axi_rvalid, axi_rready                        out/in 1     read data handshake
+axi_rdata                                     out    32    read data
+axi_rresp                                     out    2     OKAY (0) or SLVERR (2)
+============================================= ====== ===== ==========================================
 
 Test
 ~~~~
@@ -224,23 +224,23 @@ The write address and write data may arrive in either order or together. The blo
 Where requests meet
 -------------------
 
-============================================================ ==================================================================
-case                                                         outcome
-============================================================ ==================================================================
-write and read of one register accepted on the same ctl_clk edge   the read returns the value before the write
-counter event in the core_clk cycle in which a write clears it     the counter reads 1 afterwards
-counter event while a read of that counter is answered             the read returns the value before the event or after it, order free
-two counter events in one ctl_clk cycle                            both are counted
-write to TS_LO while TS_EN is 1                                    the written value is loaded and counting goes on from it
-loss declared for a range that a held data segment overlaps        the loss is dropped and counted in REO_DROP, the data is kept
-data word overlapping bytes that are held, lost or delivered       the word is dropped whole and counted in REO_DROP
-hole timeout in the cycle in which a word fills the hole           the word wins, the hole is not skipped
-loss declared at the delivery pointer while bytes before it wait   the loss waits until they are read, then is skipped
-synchronise transfer while segments are held                       every held segment is discarded, the frame in progress is cut
-both receive lanes reset together or one after the other           each lane restarts at its next SOF word, frames in progress are dropped
-core reset while a frame is on the FC transmit lanes               the frame ends with an invalid EOF word
-transmit lane reset while a frame is being read from egress        that frame is dropped, sending resumes at the next whole frame
-============================================================ ==================================================================
+================================================================= =======================================================================
+case                                                              outcome
+================================================================= =======================================================================
+write and read of one register accepted on the same ctl_clk edge  the read returns the value before the write
+counter event in the core_clk cycle in which a write clears it    the counter reads 1 afterwards
+counter event while a read of that counter is answered            the read returns the value before the event or after it, order free
+two counter events in one ctl_clk cycle                           both are counted
+write to TS_LO while TS_EN is 1                                   the written value is loaded and counting goes on from it
+loss declared for a range that a held data segment overlaps       the loss is dropped and counted in REO_DROP, the data is kept
+data word overlapping bytes that are held, lost or delivered      the word is dropped whole and counted in REO_DROP
+hole timeout in the cycle in which a word fills the hole          the word wins, the hole is not skipped
+loss declared at the delivery pointer while bytes before it wait  the loss waits until they are read, then is skipped
+synchronise transfer while segments are held                      every held segment is discarded, the frame in progress is cut
+both receive lanes reset together or one after the other          each lane restarts at its next SOF word, frames in progress are dropped
+core reset while a frame is on the FC transmit lanes              the frame ends with an invalid EOF word
+transmit lane reset while a frame is being read from egress       that frame is dropped, sending resumes at the next whole frame
+================================================================= =======================================================================
 
 Resets
 ------

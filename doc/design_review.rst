@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. Each fault found is listed with the case that shows it, its severity, the fix taken into the specification, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, and rows S1 to S5 from a second one.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - R1
+     - high
+     - Forwarding whole rows made a word at sequence 7 mod 8 carrying a frame at 3 mod 8 reach the egress buffer at edge 8, one cycle late.
+     - Each rotated word is forwarded as two rows with byte valids, partial rows are merged in the read stage and hunter window, and the egress buffer is written with byte masks. The macros write 4 bytes under one address, so the egress buffer holds the row that a word starts in a tail register until the row is complete.
+     - in-order latency test over every sequence and frame offset modulo 8, 7/3 and 0/4 among them
+   * - R2
+     - high
+     - Cut-through started a maximum frame after its first segment, and the FC port ran dry 4.9 us later while the second segment was still missing.
+     - A frame starts on the FC port only when all of it is in the egress buffer.
+     - bench runs with a frame split by a hole that times out and with a late second segment
+   * - R3
+     - medium
+     - A sustained run filled the egress buffer after three frames and could not give 272 cycles a frame. No rule stalled tcp_rx on a full egress buffer.
+     - rx_frame_cycles is measured on one maximum in-order frame from empty buffers, a full egress buffer stops the reorder read side, and the sustained rate is a figure of its own.
+     - workload figures rx_frame_cycles and decap_cycles_per_frame
+   * - R4
+     - medium
+     - An out-of-order segment at byte offset 2 behind another segment's partial last row needed two writes to one macro in one cycle.
+     - tcp_rx_ready may drop for one cycle at such a discontinuity only, and it is a register output.
+     - bench run with back-to-back misaligned out-of-order segments
+   * - R5
+     - high
+     - core_rst_n alone stopped ctl_clk while AXI4-Lite stayed live, so a handshake was lost or a response repeated.
+     - The divider and ctl_phase are reset by axi_rst_n only, and ctl_clk runs through a core reset.
+     - bench run with core_rst_n during AXI4-Lite traffic and an access in the first cycle after release
+   * - R6
+     - high
+     - core_rst_n alone cleared a transmit FIFO's write pointer from 6 while its read side ran, and the reader counted 11 entries in 8.
+     - A reset of either side of a lane FIFO is applied to both sides, each through its own synchroniser. A frame cut off on the FC port ends with an invalid EOF.
+     - bench run with each reset alone in every cycle of a FIFO transfer, at minimum length
+   * - R7
+     - high
+     - core_rst_n cleared the delivery pointer to 0, so a stream at sequence 0x9000_0000 was taken as old for 1.88 GB.
+     - After a core reset the delivery pointer is loaded from a synchronise transfer, or else from the first accepted data word.
+     - bench run with core_rst_n in mid-stream and traffic resuming at an arbitrary sequence number
+   * - R8
+     - high
+     - Nine back-to-back maximum frames filled both buffers, and the next in-order word was skipped as beyond the window.
+     - tcp_rx_ready falls when the window is full and delivery is not waiting at a hole. A hole is skipped only while delivery waits at it.
+     - workload with no frame lost, and a full-window run with a hole
+   * - R9
+     - high
+     - One macro row fits a 46% 6:1 outline only while the standard cells with taps take at least 0.33 mm2, and 12 um end gaps left side pins without tapped rows for their drivers.
+     - Channels and end gaps are derived from the measured area in the floorplan document. A shortfall is reported, and the table is never sized up to fill area.
+     - floorplan derivation and the floorplan check in CI
+   * - R10
+     - medium
+     - The plan put every port 1 pin on the top edge, but the LEF puts addr1[2:6] and csb1 on the east side and addr1[7:8] on the bottom edge.
+     - The floorplan follows the LEF's pin map, counts each channel's nets against its tracks and reserves sites for the side-pin drivers.
+     - channel net count in the floorplan document, congestion map at global route
+   * - R11
+     - medium
+     - The forwarded-clock window was given as 1.91 ns each way, without the setup uncertainty.
+     - The window is 1.35 ns late to 1.86 ns early.
+     - fc_tx output timing at both corners
+   * - R12
+     - medium
+     - cells = 74000 in the limits lets the size check accept up to 111,000 synthesized cells.
+     - Not changed. The synthesized count moves by up to half with synthesis settings, so the ceiling is twice the estimate. The estimate of 37,000 is held by the table size and reported against the target.
+     - cell count at each synthesis in the run table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - S1
+     - high
+     - The first 1,000 bytes of a frame were written to the egress buffer, the rest was skipped as a hole, and the fragment could never start, so the egress buffer filled and tcp_rx stopped until a reset.
+     - A frame that a skip or a synchronise transfer cuts short is removed. The egress write pointer returns to its start row, and the frame is counted in DEC_CUT.
+     - bench run with a frame split by a hole that times out, decapsulator unit test of a skip inside a frame
+   * - S2
+     - high
+     - With the table full and delivery not at a hole, an isolated segment was accepted without an entry and later skipped, although TCP had delivered it.
+     - A transfer that needs an entry while the table is full, or lies beyond the window, waits in the input and skid registers with tcp_rx_ready low until an entry frees or delivery reaches a hole that it may skip.
+     - bench runs with a full table and a full window, reorder unit test, message model
+   * - S3
+     - high
+     - axi_rst_n asserted just before a core_clk edge cleared the registers asynchronously while core logic read the hole timeout, which could be taken as a mix of old and reset bits.
+     - Every reset is synchronised on assertion as well as release in each domain that it clears, so registers change only on their domain's clock edge and the clear is timed as recovery and removal.
+     - bench runs with each reset alone in mid-traffic, at minimum length, from a random start state
+   * - S4
+     - high
+     - After a reset two swapped segments made the later one load the delivery pointer, and the earlier one was dropped as old.
+     - The engine sends a synchronise transfer (a loss of length 0) with the next expected byte before any data. The first data word loads the pointer only if no synchronise transfer came first.
+     - bench run with a core reset followed by a synchronise transfer and swapped segments
+   * - S5
+     - medium
+     - With frame A stored and tcp_tx_ready low, frame B did not fit in the free 1,948 bytes, and the plan did not say whether A was overwritten or B truncated. A frame whose EOF was lost could also fill the buffer.
+     - A frame that does not fit, or finds the frame queue full, is dropped whole and counted in ENC_DROP. The write pointer returns to its SOF row, so stored frames are never overwritten. A frame longer than 535 MID words is dropped at that point.
+     - bench run with ingress overflow under tcp_tx back-pressure
