@@ -162,7 +162,7 @@ Flow control at the ports
 
 ``tcp_rx_ready`` is high whenever the block can take a transfer. It is lowered for these reasons only:
 
-* a reset of the core or of the lanes behind it is asserted, or was released less than eight core_clk cycles ago,
+* core_rst_n is asserted, or was released less than eight core_clk cycles ago,
 * CTRL.DEC_EN is 0,
 * an accepted transfer waits, because it lies beyond the window, needs a table entry while the table is full, or is a loss declaration that waits for delivery to reach it,
 * an out-of-order data word starts at a byte other than 0 of a buffer row directly behind another segment's partial last row, which costs one cycle.

@@ -147,7 +147,7 @@ Resets
 
 Each reset input is synchronised, on assertion and on release, by a two-flop synchroniser in each domain that it clears. The registers of a domain are cleared through their asynchronous reset pins from that domain's synchroniser, so the clear happens on a clock edge of the domain and is timed as recovery and removal. Logic outside the reset therefore never sees a register change between its own clock edges, which an asynchronous assertion straight from the pin could cause. The ctl_clk domain is cleared from a core_clk synchroniser of ``axi_rst_n``, which also holds the divider, so ctl_clk stops only once its registers are clear.
 
-A reset of either side of a lane FIFO is applied to both sides, so the Gray pointers of the two sides are never cleared apart. The transmit lane keeps its own frame state under ``fc_tx_rst_n`` alone, so it can close a frame that a core reset cuts off.
+A reset of either side of a lane FIFO is applied to both sides, so the Gray pointers of the two sides are never cleared apart. The read side is cleared first, and the write side follows through a synchroniser of the read side's reset into the write clock. A write side cleared first could otherwise write entries that a read side still running reads as stale words, which a random FIFO test showed when both sides were synchronised from the pins independently. The transmit lane keeps its own frame state under ``fc_tx_rst_n`` alone, so it can close a frame that a core reset cuts off.
 
 The minimum length of 200 ns covers two cycles of the slowest clock (18.823 ns) for the synchroniser, the flush of an 8-entry FIFO on both sides, and margin, at every clock that a reset clears.
 

@@ -9,7 +9,9 @@ module sram_512x32 (
   output logic [31:0] rd_data
 );
 
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] macro_dout0;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] macro_dout1;
 
   // port 0 writes, port 1 reads

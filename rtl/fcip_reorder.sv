@@ -1,0 +1,569 @@
+module fcip_reorder #(
+  parameter int REORDER_ENTRIES = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         tcp_rx_valid,
+  output logic         tcp_rx_ready,
+  input  logic [63:0]  tcp_rx_data,
+  input  logic [7:0]   tcp_rx_keep,
+  input  logic [31:0]  tcp_rx_seq,
+  input  logic         tcp_rx_lost,
+  input  logic         cfg_enable,
+  input  logic [23:0]  cfg_hole_timeout,
+  output logic         rd_valid,
+  output logic [127:0] rd_data,
+  output logic [15:0]  rd_mask,
+  output logic         rd_skip,
+  input  logic         rd_stop,
+  output logic         status_synced,
+  output logic         event_skip,
+  output logic         event_drop
+);
+
+  localparam int ENTRIES = REORDER_ENTRIES;
+  localparam logic [15:0] MAX_LOSS = 16'd8192;
+  localparam logic [14:0] WINDOW_BYTES = 15'd8192;
+
+  // input register and skid register, used as a two-word queue so that only the slot pointers wait on the decision
+  logic        slot_valid [2];
+  logic [63:0] slot_data [2];
+  logic [7:0]  slot_keep [2];
+  logic [31:0] slot_seq [2];
+  logic        slot_lost [2];
+  logic        write_slot;
+  logic        read_slot;
+  logic [2:0]  start_count;
+  logic        started;
+  logic        accept;
+  logic        word_wait;
+  logic        advance;
+  logic        slots_full_next;
+  logic        input_valid;
+  logic [63:0] input_data;
+  logic [7:0]  input_keep;
+  logic [31:0] input_seq;
+  logic        input_lost;
+
+  assign accept = tcp_rx_valid & tcp_rx_ready;
+  assign advance = input_valid & !word_wait;
+  assign started = &start_count;
+
+  assign input_valid = slot_valid[read_slot];
+  assign input_data = slot_data[read_slot];
+  assign input_keep = slot_keep[read_slot];
+  assign input_seq = slot_seq[read_slot];
+  assign input_lost = slot_lost[read_slot];
+
+  // both slots stay full when the waiting word keeps its slot and the other one is written
+  assign slots_full_next = (slot_valid[0] & slot_valid[1] & !advance)
+                         | ((slot_valid[0] | slot_valid[1]) & accept & !advance);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid[0] <= 1'b0;
+      slot_valid[1] <= 1'b0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      tcp_rx_ready <= 1'b0;
+      start_count <= 3'd0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (accept & (write_slot == 1'(i))) begin
+          slot_valid[i] <= 1'b1;
+        end else if (advance & (read_slot == 1'(i))) begin
+          slot_valid[i] <= 1'b0;
+        end
+      end
+      if (accept) begin
+        write_slot <= !write_slot;
+      end
+      if (advance) begin
+        read_slot <= !read_slot;
+      end
+      tcp_rx_ready <= cfg_enable & started & !slots_full_next;
+      if (!started) begin
+        start_count <= start_count + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (accept & (write_slot == 1'(i))) begin
+        slot_data[i] <= tcp_rx_data;
+        slot_keep[i] <= tcp_rx_keep;
+        slot_seq[i] <= tcp_rx_seq;
+        slot_lost[i] <= tcp_rx_lost;
+      end
+    end
+  end
+
+  // write-stage register (stage 2)
+  logic               op_d_load;
+  logic [31:0]        op_d_target;
+  logic               op_r_load;
+  logic [31:0]        op_r_target;
+  logic               op_forward;
+  logic               op_first;
+  logic               op_clear;
+  logic               op_remove_head;
+  logic [ENTRIES-1:0] op_insert_before;
+  logic [ENTRIES-1:0] op_insert_here;
+  logic [ENTRIES-1:0] op_grow_here;
+  logic [31:0]        op_new_entry;
+  logic               op_bank;
+  logic [8:0]         op_address0;
+  logic [8:0]         op_address1;
+  logic [63:0]        op_data0;
+  logic [63:0]        op_data1;
+  logic [7:0]         op_mask0;
+  logic [7:0]         op_mask1;
+  logic [3:0]         write_enable;
+
+  // pointers
+  logic        synced;
+  logic [31:0] delivery_pointer;
+  logic [31:0] read_pointer;
+  logic [31:0] issue_pointer;
+  logic [23:0] hole_remaining;
+
+  // word decode
+  logic [15:0] loss_length;
+  logic        word_sync;
+  logic        word_loss;
+  logic        word_data;
+  logic [3:0]  data_count;
+  logic [13:0] word_length;
+  logic [31:0] word_end;
+
+  assign loss_length = input_data[15:0];
+  assign word_sync = input_valid & input_lost & (loss_length == 16'd0);
+  assign word_loss = input_valid & input_lost & (loss_length != 16'd0) & (loss_length <= MAX_LOSS);
+  assign word_data = input_valid & !input_lost & (input_keep != 8'd0);
+
+  always_comb begin
+    data_count = 4'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (input_keep[lane]) begin
+        data_count = 4'(lane + 1);
+      end
+    end
+  end
+
+  assign word_length = input_lost ? loss_length[13:0] : {10'd0, data_count};
+  assign word_end = input_seq + {18'd0, word_length};
+
+  // pointers as the stage-2 operation leaves them
+  logic [31:0]        delivery_view;
+  logic [31:0]        read_view;
+  logic signed [31:0] delivery_distance;
+  logic [31:0]        read_distance;
+  logic [14:0]        window_end;
+  logic               behind;
+  logic               beyond;
+  logic               at_delivery;
+  logic               read_at_delivery;
+
+  assign delivery_view = op_d_load ? op_d_target : delivery_pointer;
+  assign read_view = op_r_load ? op_r_target : read_pointer;
+  assign delivery_distance = input_seq - delivery_view;
+  assign read_distance = input_seq - read_view;
+  assign window_end = {1'b0, read_distance[13:0]} + {1'b0, word_length};
+  assign behind = delivery_distance < 0;
+  assign beyond = (read_distance[31:14] != 18'd0) | (window_end > WINDOW_BYTES);
+  assign at_delivery = input_seq == delivery_view;
+  assign read_at_delivery = read_view == delivery_view;
+
+  // table compare against the forwarded table
+  logic [31:0]        head;
+  logic               table_full;
+  logic               table_overlap;
+  logic [ENTRIES-1:0] end_match;
+  logic [ENTRIES-1:0] below;
+  logic               head_valid;
+  logic               head_lost;
+  logic [14:0]        head_start;
+  logic [14:0]        head_end;
+  logic               head_at_delivery;
+  logic               at_hole;
+
+  fcip_reorder_table #(
+    .ENTRIES(ENTRIES)
+  ) u_table (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clear(op_clear),
+    .remove_head(op_remove_head),
+    .insert_before(op_insert_before),
+    .insert_here(op_insert_here),
+    .grow_here(op_grow_here),
+    .new_entry(op_new_entry),
+    .word_start(input_seq[14:0]),
+    .word_end(word_end[14:0]),
+    .head(head),
+    .full(table_full),
+    .overlap(table_overlap),
+    .end_match(end_match),
+    .below(below)
+  );
+
+  assign head_valid = head[31];
+  assign head_lost = head[30];
+  assign head_start = head[29:15];
+  assign head_end = head[14:0];
+  assign head_at_delivery = head_valid & (head_start == delivery_view[14:0]);
+  assign at_hole = read_at_delivery & head_valid & !head_at_delivery;
+
+  // word decision
+  logic word_first;
+  logic word_placed;
+  logic word_drop;
+  logic word_beyond;
+  logic word_fits;
+  logic word_in_order;
+  logic word_loss_at_delivery;
+  logic word_loss_jump;
+  logic word_ahead;
+  logic word_grow;
+  logic word_needs_entry;
+  logic word_insert;
+  logic word_table_wait;
+
+  assign word_first = (word_data | word_loss) & !synced;
+  assign word_placed = (word_data | word_loss) & synced;
+  assign word_drop = word_placed & (behind | (!beyond & table_overlap));
+  assign word_beyond = word_placed & !behind & beyond;
+  assign word_fits = word_placed & !behind & !beyond & !table_overlap;
+  assign word_in_order = word_fits & word_data & at_delivery;
+  assign word_loss_at_delivery = word_fits & word_loss & at_delivery;
+  assign word_loss_jump = word_loss_at_delivery & read_at_delivery;
+  assign word_ahead = word_fits & !at_delivery;
+  assign word_grow = word_ahead & word_data & (|end_match);
+  assign word_needs_entry = word_ahead & !word_grow;
+  assign word_insert = word_needs_entry & !table_full;
+  assign word_table_wait = word_needs_entry & table_full;
+  assign word_wait = word_beyond | (word_loss_at_delivery & !read_at_delivery) | word_table_wait;
+
+  // head of the table and hole skip
+  logic timeout_expired;
+  logic head_allowed;
+  logic absorb;
+  logic lost_jump;
+  logic grow_head;
+  logic hole_filled;
+  logic hole_skip;
+  logic empty_skip;
+
+  assign timeout_expired = at_hole & (cfg_hole_timeout != 24'd0) & (hole_remaining == 24'd0);
+  assign head_allowed = !word_sync & !word_first;
+  assign absorb = head_allowed & head_at_delivery & !head_lost;
+  assign lost_jump = head_allowed & head_at_delivery & head_lost & read_at_delivery;
+  assign grow_head = word_grow & end_match[0];
+  assign hole_filled = word_in_order | word_loss_jump | (word_insert & !below[0]);
+  assign hole_skip = head_allowed & at_hole & (timeout_expired | word_beyond | word_table_wait) & !hole_filled;
+
+  // a word beyond the window with nothing held would wait for ever, so the gap up to it is skipped
+  assign empty_skip = word_beyond & read_at_delivery & !head_valid;
+
+  // next stage-2 operation
+  logic        d_load;
+  logic        r_load;
+  logic [31:0] d_target;
+  logic [31:0] word_target;
+  logic [31:0] word_read_target;
+  logic [31:0] head_target;
+  logic        head_move;
+  logic [31:0] r_target;
+  logic [31:0] head_start_position;
+  logic [31:0] head_end_position;
+  logic [16:0] delivery_upper;
+  logic        write_word;
+  logic        grow_entry;
+
+  assign delivery_upper = delivery_view[31:15] + 17'd1;
+  assign head_start_position = {(head_start < delivery_view[14:0]) ? delivery_upper : delivery_view[31:15], head_start};
+  assign head_end_position = {(head_end < delivery_view[14:0]) ? delivery_upper : delivery_view[31:15], head_end};
+
+  assign d_load = word_sync | word_first | word_in_order | word_loss_jump | absorb | lost_jump | hole_skip | empty_skip;
+  assign r_load = word_sync | word_first | word_loss_jump | lost_jump | hole_skip | empty_skip;
+
+  // a word that grows the head as it is absorbed takes delivery to its own end
+  assign word_target = word_sync ? input_seq : word_end;
+  assign head_target = !head_valid ? input_seq : (head_at_delivery ? head_end_position : head_start_position);
+  assign head_move = (absorb & !grow_head) | lost_jump | hole_skip | empty_skip;
+  assign d_target = head_move ? head_target : word_target;
+
+  assign word_read_target = (!synced & !input_lost) ? input_seq : word_target;
+  assign r_target = head_move ? head_target : word_read_target;
+  assign write_word = word_data & (word_first | word_in_order | word_grow | word_insert);
+  assign grow_entry = word_grow & !(grow_head & absorb);
+
+  // byte rotation into two rows
+  logic [127:0] rotated_data;
+  logic [15:0]  rotated_valid;
+  logic [8:0]   row_pair;
+
+  assign rotated_data = {64'd0, input_data} << {input_seq[2:0], 3'b000};
+  assign rotated_valid = {8'd0, input_keep} << input_seq[2:0];
+  assign row_pair = input_seq[12:4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      synced <= 1'b0;
+      op_d_load <= 1'b0;
+      op_r_load <= 1'b0;
+      op_forward <= 1'b0;
+      op_first <= 1'b0;
+      op_clear <= 1'b0;
+      op_remove_head <= 1'b0;
+      op_insert_before <= '1;
+      op_insert_here <= '0;
+      op_grow_here <= '0;
+      op_mask0 <= 8'd0;
+      op_mask1 <= 8'd0;
+      event_skip <= 1'b0;
+      event_drop <= 1'b0;
+    end else begin
+      synced <= synced | word_sync | word_first;
+      op_d_load <= d_load;
+      op_r_load <= r_load;
+      op_forward <= word_in_order | (word_first & word_data);
+      op_first <= word_first;
+      op_clear <= word_sync;
+      op_remove_head <= absorb | lost_jump;
+      for (int i = 0; i < ENTRIES; i++) begin
+        op_insert_before[i] <= !word_insert | below[i];
+        op_insert_here[i] <= word_insert & !below[i] & ((i == 0) | below[(i == 0) ? 0 : i - 1]);
+        op_grow_here[i] <= grow_entry & end_match[i];
+      end
+      op_mask0 <= write_word ? (input_seq[3] ? rotated_valid[15:8] : rotated_valid[7:0]) : 8'd0;
+      op_mask1 <= write_word ? (input_seq[3] ? rotated_valid[7:0] : rotated_valid[15:8]) : 8'd0;
+      event_skip <= word_loss_jump | lost_jump | hole_skip | empty_skip | (word_first & word_loss);
+      event_drop <= word_drop;
+    end
+  end
+
+  // loaded every cycle, qualified by the operation bits above
+  always_ff @(posedge clk) begin
+    op_d_target <= d_target;
+    op_r_target <= r_target;
+    op_new_entry <= {1'b1, input_lost, input_seq[14:0], word_end[14:0]};
+    op_bank <= input_seq[3];
+    op_address0 <= input_seq[3] ? row_pair + 9'd1 : row_pair;
+    op_address1 <= row_pair;
+    op_data0 <= input_seq[3] ? rotated_data[127:64] : rotated_data[63:0];
+    op_data1 <= input_seq[3] ? rotated_data[63:0] : rotated_data[127:64];
+  end
+
+  assign write_enable[0] = |op_mask0[3:0];
+  assign write_enable[1] = |op_mask0[7:4];
+  assign write_enable[2] = |op_mask1[3:0];
+  assign write_enable[3] = |op_mask1[7:4];
+
+  // hole timeout, restarted whenever the delivery pointer moves; the count follows a cycle behind
+  logic hole_waiting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hole_waiting <= 1'b0;
+      hole_remaining <= 24'd0;
+    end else begin
+      hole_waiting <= at_hole & !d_load;
+      if (!hole_waiting) begin
+        hole_remaining <= cfg_hole_timeout;
+      end else if (hole_remaining != 24'd0) begin
+        hole_remaining <= hole_remaining - 24'd1;
+      end
+    end
+  end
+
+  // read issue
+  logic [13:0] available;
+  logic [3:0]  issue_count;
+  logic [7:0]  issue_lanes;
+  logic [15:0] issue_mask;
+  logic [3:0]  read_need;
+  logic [8:0]  read_address0;
+  logic [8:0]  read_address1;
+  logic        read_conflict;
+  logic        read_issue;
+  logic [3:0]  read_enable;
+
+  assign available = delivery_pointer[13:0] - issue_pointer[13:0];
+  assign issue_count = (available[13:3] != 11'd0) ? 4'd8 : {1'b0, available[2:0]};
+  assign issue_lanes = 8'((9'd1 << issue_count) - 9'd1);
+  assign issue_mask = {8'd0, issue_lanes} << issue_pointer[2:0];
+
+  assign read_need[0] = issue_pointer[3] ? |issue_mask[11:8] : |issue_mask[3:0];
+  assign read_need[1] = issue_pointer[3] ? |issue_mask[15:12] : |issue_mask[7:4];
+  assign read_need[2] = issue_pointer[3] ? |issue_mask[3:0] : |issue_mask[11:8];
+  assign read_need[3] = issue_pointer[3] ? |issue_mask[7:4] : |issue_mask[15:12];
+  assign read_address0 = issue_pointer[3] ? issue_pointer[12:4] + 9'd1 : issue_pointer[12:4];
+  assign read_address1 = issue_pointer[12:4];
+
+  // a read and a write of one macro address never share a cycle, so such a read waits
+  assign read_conflict = (|(read_need[1:0] & write_enable[1:0]) & (read_address0 == op_address0))
+                       | (|(read_need[3:2] & write_enable[3:2]) & (read_address1 == op_address1));
+  assign read_issue = (issue_count != 4'd0) & !rd_stop & !op_r_load & !read_conflict;
+  assign read_enable = read_issue ? read_need : 4'd0;
+
+  // reorder buffer
+  logic [63:0] bank0_read;
+  logic [63:0] bank1_read;
+
+  sram_512x32 u_bank0_lo (
+    .clk(clk),
+    .wr_en(write_enable[0]),
+    .wr_addr(op_address0),
+    .wr_data(op_data0[31:0]),
+    .wr_mask(op_mask0[3:0]),
+    .rd_en(read_enable[0]),
+    .rd_addr(read_address0),
+    .rd_data(bank0_read[31:0])
+  );
+
+  sram_512x32 u_bank0_hi (
+    .clk(clk),
+    .wr_en(write_enable[1]),
+    .wr_addr(op_address0),
+    .wr_data(op_data0[63:32]),
+    .wr_mask(op_mask0[7:4]),
+    .rd_en(read_enable[1]),
+    .rd_addr(read_address0),
+    .rd_data(bank0_read[63:32])
+  );
+
+  sram_512x32 u_bank1_lo (
+    .clk(clk),
+    .wr_en(write_enable[2]),
+    .wr_addr(op_address1),
+    .wr_data(op_data1[31:0]),
+    .wr_mask(op_mask1[3:0]),
+    .rd_en(read_enable[2]),
+    .rd_addr(read_address1),
+    .rd_data(bank1_read[31:0])
+  );
+
+  sram_512x32 u_bank1_hi (
+    .clk(clk),
+    .wr_en(write_enable[3]),
+    .wr_addr(op_address1),
+    .wr_data(op_data1[63:32]),
+    .wr_mask(op_mask1[7:4]),
+    .rd_en(read_enable[3]),
+    .rd_addr(read_address1),
+    .rd_data(bank1_read[63:32])
+  );
+
+  // reads in flight
+  logic        read1_valid;
+  logic        read1_bank;
+  logic [15:0] read1_mask;
+  logic [3:0]  read1_count;
+  logic        read2_valid;
+  logic        read2_bank;
+  logic [15:0] read2_mask;
+  logic [3:0]  read2_count;
+  logic        forward;
+  logic        commit;
+  logic        cancel;
+
+  assign forward = op_forward & (op_first | (read_pointer == delivery_pointer)) & !rd_stop;
+  assign cancel = rd_stop | op_r_load;
+  assign commit = read2_valid & !cancel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read1_valid <= 1'b0;
+      read2_valid <= 1'b0;
+    end else begin
+      read1_valid <= read_issue;
+      read2_valid <= read1_valid & !cancel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      read1_bank <= issue_pointer[3];
+      read1_mask <= issue_mask;
+      read1_count <= issue_count;
+    end
+    if (read1_valid) begin
+      read2_bank <= read1_bank;
+      read2_mask <= read1_mask;
+      read2_count <= read1_count;
+    end
+  end
+
+  // pointer update
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delivery_pointer <= 32'd0;
+      read_pointer <= 32'd0;
+      issue_pointer <= 32'd0;
+    end else begin
+      if (op_d_load) begin
+        delivery_pointer <= op_d_target;
+      end
+      if (forward) begin
+        read_pointer <= op_d_target;
+        issue_pointer <= op_d_target;
+      end else if (op_r_load) begin
+        read_pointer <= op_r_target;
+        issue_pointer <= op_r_target;
+      end else begin
+        if (commit) begin
+          read_pointer <= read_pointer + {28'd0, read2_count};
+        end
+        if (rd_stop) begin
+          issue_pointer <= read_pointer;
+        end else if (read_issue) begin
+          issue_pointer <= issue_pointer + {28'd0, issue_count};
+        end
+      end
+    end
+  end
+
+  // read-stage register
+  logic [63:0] forward_row0;
+  logic [63:0] forward_row1;
+  logic [63:0] read_row0;
+  logic [63:0] read_row1;
+
+  assign forward_row0 = op_bank ? op_data1 : op_data0;
+  assign forward_row1 = op_bank ? op_data0 : op_data1;
+  assign read_row0 = read2_bank ? bank1_read : bank0_read;
+  assign read_row1 = read2_bank ? bank0_read : bank1_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      rd_mask <= 16'd0;
+      rd_skip <= 1'b0;
+    end else begin
+      rd_valid <= forward | commit | op_r_load;
+      rd_skip <= op_r_load;
+      if (forward) begin
+        rd_mask <= op_bank ? {op_mask0, op_mask1} : {op_mask1, op_mask0};
+      end else if (commit) begin
+        rd_mask <= read2_mask;
+      end else begin
+        rd_mask <= 16'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (forward) begin
+      rd_data <= {forward_row1, forward_row0};
+    end else if (commit) begin
+      rd_data <= {read_row1, read_row0};
+    end
+  end
+
+  assign status_synced = synced;
+
+endmodule
