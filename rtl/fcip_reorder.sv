@@ -159,8 +159,11 @@ module fcip_reorder #(
   logic [31:0]        delivery_view;
   logic [31:0]        read_view;
   logic signed [31:0] delivery_distance;
+  logic signed [31:0] target_distance;
   logic [31:0]        read_distance;
+  logic [31:0]        read_target_distance;
   logic [14:0]        window_end;
+  logic [14:0]        window_target_end;
   logic               behind;
   logic               beyond;
   logic               at_delivery;
@@ -168,11 +171,17 @@ module fcip_reorder #(
 
   assign delivery_view = op_d_load ? op_d_target : delivery_pointer;
   assign read_view = op_r_load ? op_r_target : read_pointer;
-  assign delivery_distance = input_seq - delivery_view;
-  assign read_distance = input_seq - read_view;
+
+  // both candidates of each view are compared from their registers, to keep the view multiplexer off the carry chains
+  assign delivery_distance = input_seq - delivery_pointer;
+  assign target_distance = input_seq - op_d_target;
+  assign read_distance = input_seq - read_pointer;
+  assign read_target_distance = input_seq - op_r_target;
   assign window_end = {1'b0, read_distance[13:0]} + {1'b0, word_length};
-  assign behind = delivery_distance < 0;
-  assign beyond = (read_distance[31:14] != 18'd0) | (window_end > WINDOW_BYTES);
+  assign window_target_end = {1'b0, read_target_distance[13:0]} + {1'b0, word_length};
+  assign behind = op_d_load ? (target_distance < 0) : (delivery_distance < 0);
+  assign beyond = op_r_load ? ((read_target_distance[31:14] != 18'd0) | (window_target_end > WINDOW_BYTES))
+                            : ((read_distance[31:14] != 18'd0) | (window_end > WINDOW_BYTES));
   assign at_delivery = input_seq == delivery_view;
   assign read_at_delivery = read_view == delivery_view;
 
