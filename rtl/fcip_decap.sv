@@ -86,16 +86,16 @@ module fcip_decap
       realign_first <= 1'b0;
       realign_last <= 1'b0;
       realign_cut <= 1'b0;
-      event_cut <= 1'b0;
     end else begin
       realign_valid <= frame_mask != 16'd0;
       realign_mask <= rotate_mask[4];
       realign_first <= frame_first;
       realign_last <= frame_last;
       realign_cut <= frame_cut;
-      event_cut <= frame_cut;
     end
   end
+
+  assign event_cut = realign_cut;
 
   // egress write stage
   logic         wr_valid;
@@ -111,7 +111,7 @@ module fcip_decap
   always_ff @(posedge clk) begin
     wr_data <= realign_data;
     wr_row <= realign_first ? next_row : (frame_base + realign_row);
-    if (realign_valid & realign_first) begin
+    if (realign_first) begin
       frame_base <= next_row;
     end
   end
@@ -132,8 +132,8 @@ module fcip_decap
     end
   end
 
-  // The egress takes frame_words straight from the header register when the last word is
-  // written. The next header is at least 16 bytes later, so it cannot have been loaded yet.
+  // the egress takes frame_words from the header register with the last word, which is safe
+  // because the next header ends at least 16 bytes later and cannot have been loaded yet
   fcip_egress u_egress (
     .clk(clk),
     .rst_n(rst_n),

@@ -22,12 +22,12 @@ module fcip_egress
   output logic         event_crc_error
 );
 
-  localparam int QUEUE_DEPTH = 16;
-  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int QUEUE_BITS = 4;
+  localparam int QUEUE_DEPTH = 1 << QUEUE_BITS;
 
-  // Up to five words (40 bytes) are past the frontier when rd_stop is computed: the write
-  // stage, the realign stage, the window, the read stage and the word loaded as rd_stop rises.
-  // They touch at most six rows, so eight free rows keep the buffer from ever filling.
+  // up to five words lie beyond the frontier when rd_stop is computed (write stage, realign
+  // stage, window, read stage and the word loaded as rd_stop rises), which touch at most six
+  // rows, and eight free rows keep the buffer from ever filling
   localparam logic [8:0] STOP_USED = 9'd504;
   localparam logic [31:0] INVALID_EOF_WORD = {8'hb6, 8'hb6, EOF_INVALID, EOF_INVALID};
 
@@ -51,7 +51,7 @@ module fcip_egress
     end
   end
 
-  // A row is written once it is complete or its frame ends, so the crc always sees whole rows.
+  // a row goes to the macros once it is complete or its frame ends, so the crc sees whole rows
   assign row_done = wr_valid & (wr_mask[7] | wr_last);
   assign flush_tail = done_pending & (tail_mask != 8'd0);
   assign write_enable = row_done | flush_tail;
@@ -80,8 +80,8 @@ module fcip_egress
   end
 
   // crc over the mid words of each completed row
-  // The update is written as a tap matrix taken from the package functions, so that each
-  // bit becomes one balanced xor tree and the one-cycle loop closes at the slow corner.
+  // the update is a tap matrix taken from the package functions, so each bit is one balanced
+  // xor tree and the one-cycle loop closes at the slow corner
   function automatic logic [31:0][95:0] crc64_taps();
     logic [31:0][95:0] taps;
     for (int column = 0; column < 96; column++) begin
@@ -236,11 +236,16 @@ module fcip_egress
   end
 
   // egress stop
+  logic         reading;
+  logic         frame_sent;
+  logic [8:0]   frame_row;
   logic [8:0]   read_row;
+  logic [8:0]   release_row;
   logic [8:0]   used_rows;
   logic [QUEUE_BITS:0] stored_frames;
 
-  assign used_rows = frontier - read_row;
+  assign release_row = (reading & ~frame_sent) ? frame_row : read_row;
+  assign used_rows = frontier - release_row;
   assign stored_frames = queue_count + {{QUEUE_BITS{1'b0}}, done_pending};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -279,7 +284,6 @@ module fcip_egress
   );
 
   // read side, one row a cycle into two row slots
-  logic         reading;
   logic [8:0]   rows_left;
   logic         read_first;
   logic         read_odd;
@@ -304,15 +308,18 @@ module fcip_egress
   logic         word_eof;
   logic [31:0]  word_data;
 
+  // a frame leaves the queue with its SOF word and a flush before that rewinds the read
+  // pointer, so a frame that the FC side has not started is kept whole
   assign head_entry = queue_entries[queue_read];
   assign frame_start = ~reading & (queue_count != '0) & ~txf_flush;
-  assign queue_pop = frame_start;
+  assign queue_pop = txf_push & word_low & slot_first[slot_read];
   assign rows_held = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(fetch_valid) + 2'(landing_valid);
   assign read_enable = reading & (rows_left != 9'd0) & (rows_held <= 2'd1) & ~txf_flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
+      frame_sent <= 1'b0;
       read_row <= '0;
       rows_left <= '0;
       read_first <= 1'b0;
@@ -333,10 +340,15 @@ module fcip_egress
       fetch_last <= rows_left == 9'd1;
       if (txf_flush) begin
         reading <= 1'b0;
-        read_row <= read_row + rows_left;
         rows_left <= '0;
+        if (reading & ~frame_sent) begin
+          read_row <= frame_row;
+        end else begin
+          read_row <= read_row + rows_left;
+        end
       end else if (frame_start) begin
         reading <= 1'b1;
+        frame_sent <= 1'b0;
         rows_left <= 9'((head_entry[9:0] + 10'd1) >> 1);
         read_first <= 1'b1;
         read_odd <= head_entry[0];
@@ -347,6 +359,9 @@ module fcip_egress
           rows_left <= rows_left - 9'd1;
           read_first <= 1'b0;
         end
+        if (queue_pop) begin
+          frame_sent <= 1'b1;
+        end
         if (txf_push & word_eof) begin
           reading <= 1'b0;
         end
@@ -355,6 +370,9 @@ module fcip_egress
   end
 
   always_ff @(posedge clk) begin
+    if (frame_start) begin
+      frame_row <= read_row;
+    end
     if (landing_valid) begin
       slot_data[slot_write] <= {read_high, read_low};
     end

@@ -20,9 +20,9 @@ module fcip_hunter
   output logic         event_header_error
 );
 
-  // Frame start and end are kept as signed byte distances from the start of window row c and
-  // move back by eight for every row the window advances. A frame and its header span at most
-  // 2,176 bytes, so 14 bits hold every distance that is compared.
+  // frame start and end are signed byte distances from window row c, moved back by eight for
+  // every row the window advances, so no stream position is kept and most compares are against
+  // constants (a frame with its header spans at most 2,176 bytes)
   localparam int DISTANCE_BITS = 14;
   localparam logic [31:0] PROTOCOL_WORD = {~HEADER_VERSION, ~HEADER_PROTOCOL, HEADER_VERSION, HEADER_PROTOCOL};
   localparam logic [95:0] HEADER_WORDS = {32'hffff_0000, PROTOCOL_WORD, PROTOCOL_WORD};
@@ -126,8 +126,8 @@ module fcip_hunter
 
   assign window_bytes = {row_d[55:0], row_c, row_b, row_a};
 
-  // A candidate is tested once, in the cycle that brings its sixteenth byte. Its frame start
-  // and end are formed here already relative to the row that the window moves to next.
+  // each candidate is tested once, in the cycle that brings its sixteenth byte, and its frame
+  // start and end are formed relative to the row that the window moves to next
   for (genvar offset = 0; offset < 8; offset++) begin : g_candidate
     logic [127:0] header;
     logic [15:0]  flags_length;
@@ -257,7 +257,7 @@ module fcip_hunter
   end
 
   // frame distances
-  // After a skip the frame end is placed just before the first new byte, so hunting starts there.
+  // after a skip the frame end is placed just before the first new byte, where hunting starts
   logic signed [DISTANCE_BITS-1:0] restart_end;
 
   assign restart_end = DISTANCE_BITS'(first_lane) - DISTANCE_BITS'(1) - row_step;
