@@ -165,9 +165,9 @@ Flow control at the ports
 * core_rst_n is asserted, or was released less than eight core_clk cycles ago,
 * CTRL.DEC_EN is 0,
 * an accepted transfer waits, because it lies beyond the window, needs a table entry while the table is full, or is a loss declaration that waits for delivery to reach it,
-* an out-of-order data word starts at a byte other than 0 of a buffer row directly behind another segment's partial last row, which costs one cycle.
+* an out-of-order data word starts at a byte other than 0 of a buffer row directly behind another segment's partial last row, which may cost one cycle.
 
-The last reason never occurs inside a contiguous in-order burst. A maximum in-order frame with its header (272 words) is accepted in 272 consecutive cycles from empty buffers.
+The last reason never occurs inside a contiguous in-order burst. The present design never uses it. A maximum in-order frame with its header (272 words) is accepted in 272 consecutive cycles from empty buffers.
 
 ``tcp_tx_valid`` rises once a whole frame is in the ingress buffer, and a frame's 272 words at most then follow on consecutive cycles while ``tcp_tx_ready`` is high.
 
@@ -236,7 +236,7 @@ loss declared for a range that a held data segment overlaps       the loss is dr
 data word overlapping bytes that are held, lost or delivered      the word is dropped whole and counted in REO_DROP
 hole timeout in the cycle in which a word fills the hole          the word wins, the hole is not skipped
 loss declared at the delivery pointer while bytes before it wait  the loss waits until they are read, then is skipped
-synchronise transfer while segments are held                      every held segment is discarded, the frame in progress is cut
+synchronise transfer while segments are held                      bytes accepted in order before it are delivered, every held segment is discarded, the frame in progress is cut
 both receive lanes reset together or one after the other          each lane restarts at its next SOF word, frames in progress are dropped
 core reset while a frame is on the FC transmit lanes              the frame ends with an invalid EOF word
 transmit lane reset while a frame is being read from egress       that frame is dropped, sending resumes at the next whole frame

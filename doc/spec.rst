@@ -70,15 +70,17 @@ An accepted data word covers [Q, Q + n).
 
 * Before synchronisation its Q loads D and R.
 * If it ends at or before D, or overlaps any resolved, held or lost byte, it is dropped and counted in REO_DROP.
-* If it ends beyond the window, it waits. While it waits and delivery waits at a hole, the hole is skipped.
+* If it ends beyond the window, it waits. While it waits and delivery waits at a hole, the hole is skipped. If R equals D and the table is empty, D and R move to the start of the waiting word, and this counts as a skip.
 * If Q equals D, its bytes are in order. D moves to Q + n, and then past every held table entry that now starts at D, one entry a cycle.
 * If Q is beyond D and equals the end of a held entry, that entry grows. Otherwise a free entry is taken for [Q, Q + n). With the table full, the word waits, and while it waits and delivery waits at a hole, the hole is skipped.
 
 A loss declaration covers [Q, Q + N) and is handled like a data word with no bytes, except that an entry for it is of kind lost. When D reaches a lost range, D waits there until R equals D, then D and R both move to its end, and the range is counted as a skip. A loss declaration at D is handled in the same way.
 
-A hole is skipped when delivery waits at it and any of these holds: it has waited HOLE_TIMEOUT cycles (the count restarts whenever D moves), an accepted word lies beyond the window, or a word needs an entry while the table is full. D and R then move to the start of the first entry, the skip is counted in REO_SKIP, and the hunter is told. A word that fills the hole in the cycle in which the timeout expires wins.
+A hole is skipped when delivery waits at it and any of these holds: it has waited HOLE_TIMEOUT cycles (the count restarts whenever D moves, and the skip takes effect two cycles after the count is reached), an accepted word lies beyond the window, or a word needs an entry while the table is full. D and R then move to the start of the first entry, the skip is counted in REO_SKIP, and the hunter is told. A word that fills the hole in the cycle in which the timeout expires wins.
 
-A synchronise transfer discards every entry, loads D and R from its sequence number and tells the hunter of a skip.
+A synchronise transfer waits until R equals D, so every in-order byte accepted before it is delivered first. It then discards every entry, loads D and R from its sequence number and tells the hunter of a skip. A synchronise transfer, and the first data word after a core reset, are not counted in REO_SKIP. A loss that is the first transfer after a core reset loads D and R from its start and is then skipped and counted.
+
+Sequence numbers are compared as serial numbers, so a word more than 2^31 bytes ahead of D is taken as old and dropped. A loss waits while its end lies beyond the window, like a data word.
 
 The read side passes bytes from R to D to the hunter in order, at most eight a cycle. While the egress buffer cannot take more, it stops, and the window then fills behind it until ``tcp_rx_ready`` falls.
 
@@ -101,24 +103,24 @@ edge   stage
 
 An in-order word is forwarded from the write stage to the read stage in the cycle in which it is written to the buffer. That is the one bypass of the pipeline. The table is read in stage 1 and written in stage 2, and a word in stage 1 sees the stage-2 result through a forwarding multiplexer, so the pipeline never stalls on the table. A word that must wait is held in the input register and a skid register behind it while ``tcp_rx_ready`` falls, because ready is a register output.
 
-A word that starts at a byte other than 0 of a row, directly behind another segment's partial last row, needs two writes to one macro. ``tcp_rx_ready`` then drops for one cycle. This stall never occurs inside a contiguous in-order burst.
+The buffer is interleaved by row, even rows in one pair of macros and odd rows in the other, and each word is written with byte masks. A word that starts at any byte of a row therefore needs at most one write to each macro, and the one-cycle stall that the interface allows at a misaligned discontinuity never occurs. The input and skid registers form a two-entry queue. A waiting transfer keeps its register, the next transfer is still accepted into the other, and ``tcp_rx_ready`` then falls. It stays low for eight cycles after a core reset is released.
 
 Hunter
 ~~~~~~
 
-The hunter keeps a window of the last three rows of the stream. While unlocked, it tests a header at each of the eight byte offsets of the oldest row in every cycle in which the window holds 16 stream bytes from that offset, and takes the first valid one in stream order. It starts hunting at the first byte after each skip, so nothing from before a skip is delivered, and nothing after it until a header is valid. Once locked, it checks each following header at the position that the previous length gives. A failed check is counted in DEC_HDR_ERR and the hunter hunts again from that position.
+The hunter keeps a window of the last four rows of the stream. Four rows are needed because a word that completes a 16-byte candidate can cross a row boundary, so the candidate can start in the row before the previous one. While unlocked, the hunter tests each candidate position once, in the cycle in which its sixteenth byte arrives, at all eight byte offsets in parallel, and takes the first valid one in stream order. It starts hunting at the first byte after each skip, so nothing from before a skip is delivered, and nothing after it until a header is valid. Once locked, it checks each following header at the position that the previous length gives. A failed check is counted in DEC_HDR_ERR, and the hunter hunts again from the byte after the failed position.
 
 Decapsulator and egress buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The decapsulator strips the 28-byte header, realigns the frame to the start of an egress row, and writes the frame with byte masks. It checks the CRC residue over the MID words, and a frame that fails has its EOF word replaced by an invalid EOF word and is counted in DEC_CRC_ERR. The egress buffer is the two macros and a one-row tail register. A row that the current word completes is written to the macros, and the part of the next row that the word starts is held in the tail register until it too is complete or the frame ends. So every byte reaches the egress buffer at edge 6, even where the frame and the stream are offset by a byte count that is not a multiple of 4, which the macros' 4-byte write width could not take in one cycle.
+The decapsulator strips the 28-byte header, realigns the frame to the start of an egress row, and writes the frame with byte masks. It checks the CRC residue over the MID words, and a frame that fails has its EOF word replaced by an invalid EOF word and is counted in DEC_CRC_ERR. The egress buffer is the two macros and a one-row tail register. A row that the current word completes is written to the macros, and the part of the next row that the word starts is held in the tail register until it too is complete or the frame ends. A last partial row is written from the tail register one cycle later, and the frame is queued for sending then. The CRC is updated at edge 6 from the merged row and its residue compared at edge 7, which does not delay any byte. So every byte reaches the egress buffer at edge 6, even where the frame and the stream are offset by a byte count that is not a multiple of 4, which the macros' 4-byte write width could not take in one cycle.
 
-A frame is cut when a skip or a synchronise transfer arrives before its last byte. The write pointer returns to the frame's start row, nothing of it is sent, and it is counted in DEC_CUT. So a frame that can never be completed never blocks the egress buffer.
+A frame is cut when a skip or a synchronise transfer arrives after its header was accepted and before its last byte, even if none of its bytes was written yet. The write pointer returns to the frame's start row, nothing of it is sent, and it is counted in DEC_CUT. So a frame that can never be completed never blocks the egress buffer.
 
 Transmit lanes
 ~~~~~~~~~~~~~~
 
-The egress read side starts a frame only when all of its bytes are in the egress buffer. It then reads one row a cycle into the transmit FIFO, which holds eight FC words and crosses to fc_txclk through Gray pointers. The FC side sends one word every lane clock cycle, so the FIFO never runs dry inside a frame. At least six IDLE words separate frames. The launch flops sit at the pins, and each forwarded clock is fc_txclk inverted, driven from a cell beside its lane's data pins.
+The decapsulator raises its stop signal to the reorder read side, from a register, while 504 or more of the 512 egress rows are in use or 15 of the 16 frame queue entries are taken. That leaves room for the words already in the pipeline. The egress read side starts a frame only when all of its bytes are in the egress buffer. It then reads one row a cycle into the transmit FIFO, which holds eight FC words and crosses to fc_txclk through Gray pointers. The FC side sends one word every lane clock cycle, so the FIFO never runs dry inside a frame. At least six IDLE words separate frames. The launch flops sit at the pins, and each forwarded clock is fc_txclk inverted, driven from a cell beside its lane's data pins.
 
 If the transmit FIFO is flushed by a core reset while a frame is on the lanes, the FC side ends the frame with an invalid EOF word. An invalid EOF therefore marks only a CRC failure or a reset.
 
