@@ -240,6 +240,7 @@ module fcip_reorder #(
   logic word_needs_entry;
   logic word_insert;
   logic word_table_wait;
+  logic sync_apply;
 
   assign word_first = (word_data | word_loss) & !synced;
   assign word_placed = (word_data | word_loss) & synced;
@@ -254,7 +255,10 @@ module fcip_reorder #(
   assign word_needs_entry = word_ahead & !word_grow;
   assign word_insert = word_needs_entry & !table_full;
   assign word_table_wait = word_needs_entry & table_full;
-  assign word_wait = word_beyond | (word_loss_at_delivery & !read_at_delivery) | word_table_wait;
+  assign word_wait = word_beyond | (word_loss_at_delivery & !read_at_delivery) | word_table_wait | (word_sync & !read_at_delivery);
+
+  // a synchronise transfer waits until every in-order byte accepted before it has been read
+  assign sync_apply = word_sync & read_at_delivery;
 
   // head of the table and hole skip
   logic timeout_expired;
@@ -267,7 +271,7 @@ module fcip_reorder #(
   logic empty_skip;
 
   assign timeout_expired = at_hole & (cfg_hole_timeout != 24'd0) & (hole_remaining == 24'd0);
-  assign head_allowed = !word_sync & !word_first;
+  assign head_allowed = !sync_apply & !word_first;
   assign absorb = head_allowed & head_at_delivery & !head_lost;
   assign lost_jump = head_allowed & head_at_delivery & head_lost & read_at_delivery;
   assign grow_head = word_grow & end_match[0];
@@ -296,8 +300,8 @@ module fcip_reorder #(
   assign head_start_position = {(head_start < delivery_view[14:0]) ? delivery_upper : delivery_view[31:15], head_start};
   assign head_end_position = {(head_end < delivery_view[14:0]) ? delivery_upper : delivery_view[31:15], head_end};
 
-  assign d_load = word_sync | word_first | word_in_order | word_loss_jump | absorb | lost_jump | hole_skip | empty_skip;
-  assign r_load = word_sync | word_first | word_loss_jump | lost_jump | hole_skip | empty_skip;
+  assign d_load = sync_apply | word_first | word_in_order | word_loss_jump | absorb | lost_jump | hole_skip | empty_skip;
+  assign r_load = sync_apply | word_first | word_loss_jump | lost_jump | hole_skip | empty_skip;
 
   // a word that grows the head as it is absorbed takes delivery to its own end
   assign word_target = word_sync ? input_seq : word_end;
@@ -336,12 +340,12 @@ module fcip_reorder #(
       event_skip <= 1'b0;
       event_drop <= 1'b0;
     end else begin
-      synced <= synced | word_sync | word_first;
+      synced <= synced | sync_apply | word_first;
       op_d_load <= d_load;
       op_r_load <= r_load;
       op_forward <= word_in_order | (word_first & word_data);
       op_first <= word_first;
-      op_clear <= word_sync;
+      op_clear <= sync_apply;
       op_remove_head <= absorb | lost_jump;
       for (int i = 0; i < ENTRIES; i++) begin
         op_insert_before[i] <= !word_insert | below[i];

@@ -193,6 +193,15 @@ module reorder_tb;
     end
   end
 
+  function automatic bit skip_seen_after(input int first);
+    for (int i = first; i < delivered.size(); i++) begin
+      if (delivered[i].skip) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // expected tokens
   task automatic expect_skip();
     token_t entry;
@@ -722,11 +731,83 @@ module reorder_tb;
     cycles(5);
     rd_stop = 1'b1;
     send_range(32'h0000_0120, 64);
+    expect_range(32'h0000_0120, 64);
     send_sync(32'h0000_5000);
     rd_stop = 1'b0;
     expect_skip();
     send_range(32'h0000_5000, 8);
     expect_range(32'h0000_5000, 8);
+    end_test(0, 0);
+  endtask
+
+  // in-order bytes stuck behind rd_stop, one held entry that they reach and one beyond a hole
+  task automatic test_sync_waits();
+    logic [31:0] base;
+    logic [31:0] next;
+    int low_before;
+    start_test("sync_waits_for_reads");
+    base = 32'hffff_ffe4;
+    next = 32'h0000_0803;
+    send_sync(base);
+    expect_skip();
+    cycles(2);
+    rd_stop = 1'b1;
+    send_range(base + 40, 24);
+    send_range(base, 40);
+    send_range(base + 100, 16);
+    expect_range(base, 64);
+    low_before = ready_low_cycles;
+    fork
+      begin
+        send_sync(next);
+        send_range(next, 24);
+      end
+      begin
+        cycles(30);
+        if (skip_seen_after(1)) begin
+          error("synchronise applied while bytes before it wait");
+        end
+        if (ready_low_cycles - low_before < 20) begin
+          error("tcp_rx_ready did not fall while the synchronise transfer waited");
+        end
+        rd_stop = 1'b0;
+      end
+    join
+    expect_skip();
+    expect_range(next, 24);
+    end_test(0, 0);
+  endtask
+
+  // a synchronise transfer at each delay behind an in-order burst, with rd_stop pulses
+  task automatic test_sync_after_burst();
+    logic [31:0] position;
+    start_test("sync_after_burst");
+    position = 32'h0123_4561;
+    send_sync(position);
+    expect_skip();
+    for (int round = 0; round < 24; round++) begin
+      int length;
+      length = 1 + (round * 37) % 90;
+      fork
+        begin
+          send_range(position, length);
+          cycles(round % 4);
+          send_sync(position + 32'h0001_0000 + 32'(round));
+        end
+        begin
+          repeat (6) begin
+            rd_stop = ($urandom % 3) == 0;
+            cycles(1 + $urandom % 4);
+          end
+          rd_stop = 1'b0;
+        end
+      join
+      expect_range(position, length);
+      expect_skip();
+      position = position + 32'h0001_0000 + 32'(round);
+    end
+    send_range(position, 16);
+    expect_range(position, 16);
     end_test(0, 0);
   endtask
 
@@ -922,6 +1003,8 @@ module reorder_tb;
     test_loss_ahead();
     test_loss_at_d();
     test_sync_held();
+    test_sync_waits();
+    test_sync_after_burst();
     test_drops();
     test_wrap();
     test_backpressure();

@@ -1,0 +1,39 @@
+NUM_CORES ?= 8
+
+.PHONY: ci lint unit latency bench check model synth floorplan place image early clean
+
+# landing checks, as CI runs them
+ci:
+	sh tests/ci.sh
+
+lint:
+	sh tests/lint.sh
+
+unit:
+	sh tests/unit/reorder/run.sh
+	sh tests/unit/decap/run.sh
+	sh tests/unit/encap/run.sh
+	sh tests/unit/infra/run.sh
+
+latency:
+	sh tests/latency/run.sh
+
+bench:
+	sh tests/bench.sh
+
+# bench, coverage and mutants through the sign-off command
+check:
+	signoff run signoff/fcip.toml --only lock,design,bench,coverage,mutants --out build/signoff/check
+
+# murphi models of the reorder rules, outside CI
+model:
+	sh model/run.sh
+
+vectors:
+	python3 model/gen_vectors.py
+
+synth floorplan place image early:
+	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES)
+
+clean:
+	rm -rf build/*
