@@ -27,6 +27,13 @@ module fcip_encap_lanes (
   logic paired;
   logic disagree;
   logic flush;
+  logic discard0;
+  logic discard1;
+  logic waiting0;
+  logic waiting1;
+  logic give_up0;
+  logic give_up1;
+  logic [1:0] wait_discards;
 
   assign flush = rx0_flush | rx1_flush;
   assign sof0 = rx0_dlm == DLM_SOF;
@@ -36,8 +43,31 @@ module fcip_encap_lanes (
 
   // a lane in resync discards entries up to its SOF and keeps that SOF. a lane that shows
   // an SOF against a disagreeing partner keeps it as well, so a lost half-word costs one frame
-  assign rx0_pop = rx0_valid & (resync0 ? ~sof0 : paired & ~(disagree & sof0));
-  assign rx1_pop = rx1_valid & (resync1 ? ~sof1 : paired & ~(disagree & sof1));
+  // while either fifo is flushed both lanes discard every entry, SOF included, because a frame
+  // that starts then has lost its half-words on the flushed lane
+  assign rx0_pop = rx0_valid & (flush | give_up0 | (resync0 ? ~sof0 : paired & ~(disagree & sof0)));
+  assign rx1_pop = rx1_valid & (flush | give_up1 | (resync1 ? ~sof1 : paired & ~(disagree & sof1)));
+
+  // sof wait limit
+  // a lane that holds its SOF while the partner discards a third half-word gives the SOF up, because
+  // the partner then lost that frame's SOF, and holding on would overflow the 8-entry lane fifo.
+  // lane skew and synchroniser delay account for at most two discards in front of a matching SOF
+  assign discard0 = rx0_valid & resync0 & ~sof0;
+  assign discard1 = rx1_valid & resync1 & ~sof1;
+  assign waiting0 = ~resync0 & resync1 & ~flush;
+  assign waiting1 = ~resync1 & resync0 & ~flush;
+  assign give_up0 = waiting0 & discard1 & (wait_discards == 2'd2);
+  assign give_up1 = waiting1 & discard0 & (wait_discards == 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_discards <= '0;
+    end else if (!(waiting0 || waiting1) || give_up0 || give_up1) begin
+      wait_discards <= '0;
+    end else if ((waiting0 && discard1) || (waiting1 && discard0)) begin
+      wait_discards <= wait_discards + 2'd1;
+    end
+  end
 
   // lane resync
   always_ff @(posedge clk or negedge rst_n) begin
@@ -45,8 +75,8 @@ module fcip_encap_lanes (
       resync0 <= 1'b1;
       resync1 <= 1'b1;
     end else begin
-      resync0 <= flush | (paired & disagree) | (resync0 & ~(rx0_valid & sof0));
-      resync1 <= flush | (paired & disagree) | (resync1 & ~(rx1_valid & sof1));
+      resync0 <= flush | give_up0 | (paired & disagree) | (resync0 & ~(rx0_valid & sof0));
+      resync1 <= flush | give_up1 | (paired & disagree) | (resync1 & ~(rx1_valid & sof1));
     end
   end
 

@@ -17,6 +17,8 @@ module fcip_rx_lane
   logic [15:0] capture_data;
   logic [1:0]  capture_dlm;
   logic        capture_push;
+  logic        lane_ready;
+  logic        lane_running;
 
   // capture flops at the pins
   always_ff @(posedge fc_rxclk or negedge lane_rst_n) begin
@@ -29,7 +31,8 @@ module fcip_rx_lane
     end
   end
 
-  // the port cannot be stalled, and the core drains faster than a lane fills, so a full fifo is not checked
+  // the port cannot be stalled, and the core drains faster than a lane fills and holds a lane back by at
+  // most a few entries, so a full fifo is not checked
   assign capture_push = capture_dlm != DLM_IDLE;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -50,6 +53,25 @@ module fcip_rx_lane
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign rx_flush = ~core_rst_n;
+  // flush until the write side is seen out of reset, which it leaves after the read side. a frame whose
+  // SOF reaches the other lane before this lane can take words must not be paired
+  always_ff @(posedge fc_rxclk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      lane_ready <= 1'b0;
+    end else begin
+      lane_ready <= 1'b1;
+    end
+  end
+
+  fcip_sync #(
+    .WIDTH(1)
+  ) u_lane_ready_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .d(lane_ready),
+    .q(lane_running)
+  );
+
+  assign rx_flush = ~core_rst_n | ~lane_running;
 
 endmodule

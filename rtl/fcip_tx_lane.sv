@@ -89,15 +89,24 @@ module fcip_tx_lane
   end
 
   // launch flops at the pins
+  // keep stops synthesis from merging the two lanes' delimiter flops, which each lane needs beside its own pins
+  (* keep *)
   always_ff @(posedge fc_txclk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
       fc_tx0_dlm <= DLM_IDLE;
       fc_tx0_data <= '0;
-      fc_tx1_dlm <= DLM_IDLE;
-      fc_tx1_data <= '0;
     end else begin
       fc_tx0_dlm <= send_dlm;
       fc_tx0_data <= {send_word[7:0], send_word[15:8]};
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge fc_txclk or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
+      fc_tx1_dlm <= DLM_IDLE;
+      fc_tx1_data <= '0;
+    end else begin
       fc_tx1_dlm <= send_dlm;
       fc_tx1_data <= {send_word[23:16], send_word[31:24]};
     end

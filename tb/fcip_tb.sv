@@ -21,6 +21,8 @@ module fcip_tb;
   localparam int KIND_READY_LOW = 7;
   localparam int KIND_TIMEOUT = 8;
 
+  localparam int BOUNDED_WAIT = 1 << 23;
+
   localparam int READY_HIGH = 0;
   localparam int READY_HELD_LOW = 1;
   localparam int READY_RANDOM = 2;
@@ -351,6 +353,7 @@ module fcip_tb;
   real fc_sof_time [int];
   logic [63:0] fc_eof_stamp [int];
   int fc_mark_reached = 0;
+  bit fc_mark_seen [0:1023];
   int fc_mark_released = 0;
   int tx_consumed = 0;
   int fc_consumed = 0;
@@ -391,6 +394,7 @@ module fcip_tb;
       end
       KIND_MARK: begin
         fc_mark_reached = aux_of(entry);
+        fc_mark_seen[aux_of(entry)] = 1;
         if (flags_of(entry)[0]) wait (fc_mark_released >= aux_of(entry));
       end
       default: fail("unknown fc record");
@@ -449,13 +453,21 @@ module fcip_tb;
   endtask
 
   // called on a falling edge, returns on the falling edge after the transfer
-  task automatic rx_transfer(input bit lost, input logic [7:0] keep, input logic [31:0] seq, input logic [63:0] data);
+  task automatic rx_transfer(input bit lost, input logic [7:0] keep, input logic [31:0] seq, input logic [63:0] data,
+                             input int wait_limit = -1);
+    int waited = 0;
     tcp_rx_valid = 1;
     tcp_rx_lost = lost;
     tcp_rx_keep = keep;
     tcp_rx_seq = seq;
     tcp_rx_data = data;
-    while (!tcp_rx_ready) @(negedge core_clk);
+    while (!tcp_rx_ready) begin
+      if (waited == wait_limit)
+        fail($sformatf("tcp_rx transfer %0d at 0x%08h waits more than %0d cycles for tcp_rx_ready", rx_time.size(),
+                       seq, wait_limit));
+      @(negedge core_clk);
+      waited++;
+    end
     rx_time.push_back($realtime + core_period / 2.0);
     @(negedge core_clk);
     tcp_rx_valid = 0;
@@ -496,8 +508,9 @@ module fcip_tb;
       vector_t entry = rx_in[i];
       case (kind_of(entry))
         KIND_WORD, KIND_LOST: begin
+          int wait_limit = index_of(entry) >= BOUNDED_WAIT ? index_of(entry) - BOUNDED_WAIT : -1;
           repeat (aux_of(entry)) rx_idle();
-          rx_transfer(kind_of(entry) == KIND_LOST, flags_of(entry), entry[95:64], entry[63:0]);
+          rx_transfer(kind_of(entry) == KIND_LOST, flags_of(entry), entry[95:64], entry[63:0], wait_limit);
         end
         KIND_WAIT, KIND_TIMEOUT: repeat (index_of(entry)) rx_idle();
         default: begin
@@ -907,7 +920,7 @@ module fcip_tb;
     core_rst_n = 1;
     fc_optional_before(rx_time.size());
     #(400.0);
-    wait (fc_mark_reached >= mark);
+    wait (fc_mark_seen[mark]);
     tx_optional_before(fc_sof_count);
     background = 0;
     close_windows();
@@ -916,7 +929,7 @@ module fcip_tb;
 
   task automatic lane_reset_step(input int mark, input int which);
     logic [31:0] data;
-    wait (fc_mark_reached >= mark);
+    wait (fc_mark_seen[mark]);
     #(3.7 * mark);
     pulse(which, RESET_MINIMUM_NS + 50.0);
     reg_read(ADDR_ID, data);
@@ -927,7 +940,7 @@ module fcip_tb;
     core_reset_step(1, 1);
 
     wait (rx_mark_reached >= 2);
-    wait (fc_mark_reached >= 20);
+    wait (fc_mark_seen[20]);
     rx_mark_released = 2;
     repeat (30) @(negedge fc_rxclk0);
     fork
@@ -945,7 +958,7 @@ module fcip_tb;
     expect_read(ADDR_CTRL, param_ctrl, "after axi_rst_n");
     #(400.0);
     tx_optional_before(fc_sof_count);
-    wait (fc_mark_reached >= 2);
+    wait (fc_mark_seen[2]);
     fc_mark_released = 2;
 
     lane_reset_step(3, RESET_RX0);
@@ -969,7 +982,7 @@ module fcip_tb;
       int which = iteration < 10 ? combinations[iteration] : 1 + $urandom % 31;
       int mark = 100 + iteration;
       bit staggered = iteration >= 10 && $urandom % 3 == 0;
-      if (iteration % 2 == 0) wait (fc_mark_reached >= mark);
+      if (iteration % 2 == 0) wait (fc_mark_seen[mark]);
       else wait (rx_mark_reached >= mark);
       #($urandom % 19 + 0.1 * ($urandom % 10));
       if (staggered) begin
@@ -996,13 +1009,21 @@ module fcip_tb;
       if ((which & RESET_TX) != 0) fc_optional_next();
       #(400.0);
       tx_optional_before(fc_sof_count);
-      wait (fc_mark_reached >= iteration + 1);
+      wait (fc_mark_seen[iteration + 1]);
       wait (rx_mark_reached >= iteration + 1);
       if ((which & RESET_CORE) != 0) fc_optional_before(rx_time.size());
       close_windows();
       rx_mark_released = iteration + 1;
       fc_mark_released = iteration + 1;
     end
+  endtask
+
+  task automatic model_script();
+    wait (rx_mark_reached >= 1);
+    pulse(RESET_CORE, RESET_MINIMUM_NS);
+    #(400.0);
+    close_windows();
+    rx_mark_released = 1;
   endtask
 
   // register script
@@ -1229,6 +1250,7 @@ module fcip_tb;
       rx_source();
       if (test == "resets") resets_script();
       if (test == "sweep") sweep_script();
+      if (test == "model") model_script();
     join
     finish_streams(20000);
     if (test == "workload") workload_figures();

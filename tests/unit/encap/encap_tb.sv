@@ -648,6 +648,31 @@ module encap_tb;
     wait_output_done();
     check_events("flush between frames", 0, 0, 0);
 
+    // lane 1 runs two words ahead, so its SOF half-word falls into the flush and lane 0's does not
+    $display("sof lost in a flush of lane 1");
+    mark();
+    id = next_id++;
+    build_frame(20, 1'b0, words);
+    send_half(0, DLM_IDLE, 16'd0, 0);
+    send_half(0, DLM_IDLE, 16'd0, 0);
+    send_word(DLM_SOF, DLM_SOF, words[0], id);
+    for (int i = 1; i <= 20; i++) begin
+      send_word(DLM_MID, DLM_MID, words[i], id);
+    end
+    send_word(DLM_EOF, DLM_EOF, words[21], id);
+    send_half(1, DLM_IDLE, 16'd0, 0);
+    send_half(1, DLM_IDLE, 16'd0, 0);
+    send_idle(6);
+    send_frame(33, 1'b0, 1'b1);
+    wait (stream1.size() != 0 && stream1[0].dlm == DLM_SOF);
+    rx1_flush <= 1'b1;
+    wait (stream1[0].dlm != DLM_SOF);
+    @(posedge clk);
+    rx1_flush <= 1'b0;
+    wait_input_done();
+    wait_output_done();
+    check_events("sof lost in a flush", 0, 0, 0);
+
     $display("encapsulation disabled");
     mark();
     cfg_enable = 1'b0;
