@@ -237,7 +237,7 @@ data word overlapping bytes that are held, lost or delivered      the word is dr
 hole timeout in the cycle in which a word fills the hole          the word wins, the hole is not skipped
 loss declared at the delivery pointer while bytes before it wait  the loss waits until they are read, then is skipped
 synchronise transfer while segments are held                      bytes accepted in order before it are delivered, every held segment is discarded, the frame in progress is cut
-both receive lanes reset together or one after the other          each lane restarts at its next SOF word, frames in progress are dropped
+both receive lanes reset together or one after the other          the lanes restart together at the first SOF word that both receive after every lane FIFO is out of reset, an open frame is dropped and counted in ENC_DROP, and a frame whose SOF word one lane missed is discarded without a count
 core reset while a frame is on the FC transmit lanes              the frame ends with an invalid EOF word
 transmit lane reset while a frame is being read from egress       that frame is dropped, sending resumes at the next whole frame
 ================================================================= =======================================================================

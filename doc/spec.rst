@@ -32,7 +32,7 @@ Encapsulation
 Receive lanes
 ~~~~~~~~~~~~~
 
-Each lane captures its data and delimiter in flops at the pins on the rising edge of its clock. Half-words with a delimiter other than IDLE are written into the lane's FIFO, which crosses to core_clk through Gray pointers. The core reads the two FIFOs in step. A pair whose delimiters differ is counted in LANE_ERR, and the frame in progress is dropped. After a lane FIFO is flushed, each lane is read and discarded up to its next SOF half-word, so the two lanes pair up again at a frame start.
+Each lane captures its data and delimiter in flops at the pins on the rising edge of its clock. Half-words with a delimiter other than IDLE are written into the lane's FIFO, which crosses to core_clk through Gray pointers. The core reads the two FIFOs in step. A pair whose delimiters differ is counted in LANE_ERR, and the frame in progress is dropped. After a lane FIFO is flushed, each lane is read and discarded up to its next SOF half-word, so the two lanes pair up again at a frame start. While either lane FIFO is in reset on either side, both lanes discard every half-word, and the flush is held until the FIFO's write side is out of reset. A lane that holds its SOF half-word while the other lane discards three further half-words gives that SOF up, because the other lane has lost it.
 
 Frame checks
 ~~~~~~~~~~~~
