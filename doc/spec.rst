@@ -76,7 +76,7 @@ An accepted data word covers [Q, Q + n).
 
 A loss declaration covers [Q, Q + N) and is handled like a data word with no bytes, except that an entry for it is of kind lost. When D reaches a lost range, D waits there until R equals D, then D and R both move to its end, and the range is counted as a skip. A loss declaration at D is handled in the same way.
 
-A hole is skipped when delivery waits at it and any of these holds: it has waited HOLE_TIMEOUT cycles (the count restarts whenever D moves, and the skip takes effect two cycles after the count is reached), an accepted word lies beyond the window, or a word needs an entry while the table is full. D and R then move to the start of the first entry, the skip is counted in REO_SKIP, and the hunter is told. A word that fills the hole in the cycle in which the timeout expires wins.
+A hole is skipped when delivery waits at it and any of these holds: it has waited HOLE_TIMEOUT cycles (the count restarts whenever D moves, and the skip takes effect two cycles after the count is reached), an accepted word lies beyond the window, or a word needs an entry while the table is full. D and R then move to the start of the first entry, or to the start of the waiting word where that comes earlier, the skip is counted in REO_SKIP, and the hunter is told. Transfers are handled in handshake order, so a word that was accepted behind the waiting word is judged after the skip. A word that fills the hole in the cycle in which the timeout expires wins.
 
 A synchronise transfer waits until R equals D, so every in-order byte accepted before it is delivered first. It then discards every entry, loads D and R from its sequence number and tells the hunter of a skip. A synchronise transfer, and the first data word after a core reset, are not counted in REO_SKIP. A loss that is the first transfer after a core reset loads D and R from its start and is then skipped and counted.
 

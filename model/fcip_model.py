@@ -248,13 +248,11 @@ class Hunter:
         self.frame_left = 0
         self.expect_header = False
         self.transfer = 0
-        self.unclear_cuts = 0
 
     def skip(self):
-        if self.frame is not None:
+        # a header that passed its check opens the frame, so a skip before its 28th byte cuts it too
+        if self.frame is not None or self.locked and len(self.window) >= 16:
             self.counters.count("DEC_CUT")
-        elif self.locked and len(self.window) >= 16:
-            self.unclear_cuts += 1
         self.reset()
 
     def reset(self):
@@ -326,8 +324,8 @@ class Entry:
 
 class Decapsulator:
     # Positions are unwrapped, each sequence number taken nearest the delivery pointer. The read
-    # pointer is taken to have caught up whenever a rule asks for it, which the tests arrange by
-    # idling long enough.
+    # pointer is taken to have caught up whenever a rule asks for it. A synchronise transfer and a
+    # lost range wait for that in the block, and the tests idle long enough before the window matters.
 
     def __init__(self, counters):
         self.counters = counters
@@ -384,7 +382,6 @@ class Decapsulator:
 
     def _place(self, seq, length, data, index):
         if not self.synced:
-            assert data is not None, "a loss before synchronisation"
             self.synced = True
             self.delivery = self.position(seq)
         start = self.position(seq)
@@ -394,8 +391,7 @@ class Decapsulator:
                 self.counters.count("REO_DROP")
                 return
             if end - self.delivery > REORDER_BYTES:
-                assert self.entries, "a word beyond the window with no hole never enters"
-                self._skip_hole(index)
+                self._skip_hole(index, start)
                 continue
             if start == self.delivery:
                 if data is None:
@@ -414,7 +410,7 @@ class Decapsulator:
             if len(self.entries) < REORDER_ENTRIES:
                 self.entries.append(Entry(start, end, data is None, bytearray(data or b"")))
                 return
-            self._skip_hole(index)
+            self._skip_hole(index, start)
 
     def _skip_to(self, end):
         self.counters.count("REO_SKIP")
@@ -433,11 +429,14 @@ class Decapsulator:
                 self.delivery = entry.end
                 self.hunter.bytes_in(entry.data, index)
 
-    def _skip_hole(self, index):
-        first = min(self.entries, key=lambda e: e.start)
+    # a forced skip stops at the waiting word when it starts before every entry, so no sent byte is lost
+    def _skip_hole(self, index, waiting=None):
+        starts = [entry.start for entry in self.entries]
+        if waiting is not None:
+            starts.append(waiting)
         self.counters.count("REO_SKIP")
         self.hunter.skip()
-        self.delivery = first.start
+        self.delivery = min(starts)
         self._advance(index)
 
     def hole_timeout(self, index=None):

@@ -14,7 +14,8 @@ runs="+test=workload
 +test=registers
 +test=resets
 +test=sweep +seed=1
-+test=sweep +seed=2"
++test=sweep +seed=2
++test=model"
 
 sources="rtl/fcip_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/fcip_pkg.sv$') $(ls tb/models/*.v) tb/fcip_tb_axi.sv tb/fcip_tb.sv"
 
