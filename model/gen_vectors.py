@@ -8,7 +8,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from fcip_model import (  # noqa: E402
     COUNTERS, CTRL_DEC_EN, CTRL_ENC_EN, CTRL_TS_EN, EOF, HEADER_BYTES, HOLE_TIMEOUT_RESET, IDLE,
-    MID, REGISTERS, SOF, Counters, Decapsulator, Encapsulator, checked_frame, encapsulate,
+    MID, REGISTERS, REORDER_ENTRIES, SOF, Counters, Decapsulator, Encapsulator, checked_frame, encapsulate,
     frame_words, header, header_length, make_frame,
 )
 
@@ -729,7 +729,7 @@ def model_cases():
     # M2, forced skip past the waiting word
     seq = 0x2345_6783
     data = run.stream([run.frame(62)])
-    held = range(16, 16 * 17, 16)
+    held = range(16, 16 * (REORDER_ENTRIES + 1), 16)
     run.rx_sync(seq)
     for offset in held:
         run.rx_data(seq + offset, data[offset - 8:offset - 7])

@@ -239,7 +239,10 @@ module fcip (
   );
 
   // decapsulation
-  fcip_reorder u_reorder (
+  // table size nearest the planned cell count, from the first synthesis
+  fcip_reorder #(
+    .REORDER_ENTRIES(8)
+  ) u_reorder (
     .clk(core_clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
