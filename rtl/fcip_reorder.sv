@@ -26,6 +26,32 @@ module fcip_reorder #(
   localparam logic [15:0] MAX_LOSS = 16'd8192;
   localparam logic [14:0] WINDOW_BYTES = 15'd8192;
 
+  // sign of a - b, with the 31-bit borrow built from byte compares to keep the carry chains short
+  function automatic logic precedes(input logic [31:0] a, input logic [31:0] b);
+    logic [3:0] less;
+    logic [3:1] equal;
+    logic       borrow;
+    less[0] = a[7:0] < b[7:0];
+    less[1] = a[15:8] < b[15:8];
+    less[2] = a[23:16] < b[23:16];
+    less[3] = a[30:24] < b[30:24];
+    equal[1] = a[15:8] == b[15:8];
+    equal[2] = a[23:16] == b[23:16];
+    equal[3] = a[30:24] == b[30:24];
+    borrow = less[3] | (equal[3] & (less[2] | (equal[2] & (less[1] | (equal[1] & less[0])))));
+    return a[31] ^ b[31] ^ borrow;
+  endfunction
+
+  // word [seq, seq + length) reaches past read + 8,192
+  function automatic logic outside_window(input logic [31:0] seq, input logic [13:0] length,
+                                          input logic [31:0] read);
+    logic [31:0] distance;
+    logic [14:0] reach;
+    distance = seq - read;
+    reach = {1'b0, distance[13:0]} + {1'b0, length};
+    return (distance[31:14] != 18'd0) | (reach > WINDOW_BYTES);
+  endfunction
+
   // input register and skid register, used as a two-word queue so that only the slot pointers wait on the decision
   logic        slot_valid [2];
   logic [63:0] slot_data [2];
@@ -102,9 +128,12 @@ module fcip_reorder #(
 
   // write-stage register (stage 2)
   logic               op_d_load;
-  logic [31:0]        op_d_target;
   logic               op_r_load;
-  logic [31:0]        op_r_target;
+  logic               op_head_move;
+  logic               op_read_split;
+  logic [31:0]        op_head_target;
+  logic [31:0]        op_word_target;
+  logic [31:0]        op_word_read_target;
   logic               op_forward;
   logic               op_first;
   logic               op_clear;
@@ -134,7 +163,9 @@ module fcip_reorder #(
   logic        word_sync;
   logic        word_loss;
   logic        word_data;
-  logic [3:0]  data_count;
+  logic [3:0]  slot_count [2];
+  logic [13:0] slot_length [2];
+  logic [31:0] slot_end [2];
   logic [13:0] word_length;
   logic [31:0] word_end;
 
@@ -143,47 +174,65 @@ module fcip_reorder #(
   assign word_loss = input_valid & input_lost & (loss_length != 16'd0) & (loss_length <= MAX_LOSS);
   assign word_data = input_valid & !input_lost & (input_keep != 8'd0);
 
+  // word end of each slot ahead of the slot multiplexer
   always_comb begin
-    data_count = 4'd0;
-    for (int lane = 0; lane < 8; lane++) begin
-      if (input_keep[lane]) begin
-        data_count = 4'(lane + 1);
+    for (int i = 0; i < 2; i++) begin
+      slot_count[i] = 4'd0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (slot_keep[i][lane]) begin
+          slot_count[i] = 4'(lane + 1);
+        end
       end
+      slot_length[i] = slot_lost[i] ? slot_data[i][13:0] : {10'd0, slot_count[i]};
+      slot_end[i] = slot_seq[i] + {18'd0, slot_length[i]};
     end
   end
 
-  assign word_length = input_lost ? loss_length[13:0] : {10'd0, data_count};
-  assign word_end = input_seq + {18'd0, word_length};
+  assign word_length = slot_length[read_slot];
+  assign word_end = slot_end[read_slot];
 
   // pointers as the stage-2 operation leaves them
-  logic [31:0]        delivery_view;
-  logic [31:0]        read_view;
-  logic signed [31:0] delivery_distance;
-  logic signed [31:0] target_distance;
-  logic [31:0]        read_distance;
-  logic [31:0]        read_target_distance;
-  logic [14:0]        window_end;
-  logic [14:0]        window_target_end;
-  logic               behind;
-  logic               beyond;
-  logic               at_delivery;
-  logic               read_at_delivery;
+  logic [31:0] delivery_target;
+  logic [31:0] read_target;
+  logic [31:0] delivery_view;
+  logic        behind;
+  logic        beyond;
+  logic        at_delivery;
+  logic        read_at_delivery;
+  logic [2:0]  delivery_behind;
+  logic [2:0]  read_beyond;
+  logic [2:0]  delivery_equal;
+  logic [2:0]  read_equal;
+  logic [2:0]  delivery_choice;
+  logic [2:0]  read_choice;
 
-  assign delivery_view = op_d_load ? op_d_target : delivery_pointer;
-  assign read_view = op_r_load ? op_r_target : read_pointer;
+  assign delivery_target = op_head_move ? op_head_target : op_word_target;
+  assign read_target = op_head_move ? op_head_target : op_word_read_target;
+  assign delivery_view = op_d_load ? delivery_target : delivery_pointer;
 
-  // both candidates of each view are compared from their registers, to keep the view multiplexer off the carry chains
-  assign delivery_distance = input_seq - delivery_pointer;
-  assign target_distance = input_seq - op_d_target;
-  assign read_distance = input_seq - read_pointer;
-  assign read_target_distance = input_seq - op_r_target;
-  assign window_end = {1'b0, read_distance[13:0]} + {1'b0, word_length};
-  assign window_target_end = {1'b0, read_target_distance[13:0]} + {1'b0, word_length};
-  assign behind = op_d_load ? (target_distance < 0) : (delivery_distance < 0);
-  assign beyond = op_r_load ? ((read_target_distance[31:14] != 18'd0) | (window_target_end > WINDOW_BYTES))
-                            : ((read_distance[31:14] != 18'd0) | (window_end > WINDOW_BYTES));
-  assign at_delivery = input_seq == delivery_view;
-  assign read_at_delivery = read_view == delivery_view;
+  // each candidate of a view is compared from its own register, and the stage-2 bits pick the result
+  assign delivery_choice = {op_d_load & op_head_move, op_d_load & !op_head_move, !op_d_load};
+  assign read_choice = {op_r_load & op_head_move, op_r_load & !op_head_move, !op_r_load};
+
+  assign delivery_behind[0] = precedes(input_seq, delivery_pointer);
+  assign delivery_behind[1] = precedes(input_seq, op_word_target);
+  assign delivery_behind[2] = precedes(input_seq, op_head_target);
+  assign read_beyond[0] = outside_window(input_seq, word_length, read_pointer);
+  assign read_beyond[1] = outside_window(input_seq, word_length, op_word_read_target);
+  assign read_beyond[2] = outside_window(input_seq, word_length, op_head_target);
+  assign delivery_equal[0] = input_seq == delivery_pointer;
+  assign delivery_equal[1] = input_seq == op_word_target;
+  assign delivery_equal[2] = input_seq == op_head_target;
+
+  assign behind = |(delivery_choice & delivery_behind);
+  assign beyond = |(read_choice & read_beyond);
+  assign at_delivery = |(delivery_choice & delivery_equal);
+
+  // a stage-2 load of R loads D too, with the same target except behind a first data word
+  assign read_equal[0] = read_pointer == delivery_pointer;
+  assign read_equal[1] = read_pointer == op_word_target;
+  assign read_equal[2] = read_pointer == op_head_target;
+  assign read_at_delivery = op_r_load ? !op_read_split : |(delivery_choice & read_equal);
 
   // table compare against the forwarded table
   logic [31:0]        head;
@@ -223,7 +272,9 @@ module fcip_reorder #(
   assign head_lost = head[30];
   assign head_start = head[29:15];
   assign head_end = head[14:0];
-  assign head_at_delivery = head_valid & (head_start == delivery_view[14:0]);
+  assign head_at_delivery = head_valid & |(delivery_choice & {head_start == op_head_target[14:0],
+                                                                 head_start == op_word_target[14:0],
+                                                                 head_start == delivery_pointer[14:0]});
   assign at_hole = read_at_delivery & head_valid & !head_at_delivery;
 
   // word decision
@@ -284,12 +335,11 @@ module fcip_reorder #(
   // next stage-2 operation
   logic        d_load;
   logic        r_load;
-  logic [31:0] d_target;
   logic [31:0] word_target;
   logic [31:0] word_read_target;
   logic [31:0] head_target;
   logic        head_move;
-  logic [31:0] r_target;
+  logic        skip_to_word;
   logic [31:0] head_start_position;
   logic [31:0] head_end_position;
   logic [16:0] delivery_upper;
@@ -305,12 +355,11 @@ module fcip_reorder #(
 
   // a word that grows the head as it is absorbed takes delivery to its own end
   assign word_target = word_sync ? input_seq : word_end;
-  assign head_target = !head_valid ? input_seq : (head_at_delivery ? head_end_position : head_start_position);
+  // a forced skip stops at the waiting word where it starts ahead of the first entry
+  assign skip_to_word = (word_beyond | word_table_wait) & precedes(input_seq, head_start_position);
+  assign head_target = (!head_valid | skip_to_word) ? input_seq : (head_at_delivery ? head_end_position : head_start_position);
   assign head_move = (absorb & !grow_head) | lost_jump | hole_skip | empty_skip;
-  assign d_target = head_move ? head_target : word_target;
-
   assign word_read_target = (!synced & !input_lost) ? input_seq : word_target;
-  assign r_target = head_move ? head_target : word_read_target;
   assign write_word = word_data & (word_first | word_in_order | word_grow | word_insert);
   assign grow_entry = word_grow & !(grow_head & absorb);
 
@@ -328,6 +377,8 @@ module fcip_reorder #(
       synced <= 1'b0;
       op_d_load <= 1'b0;
       op_r_load <= 1'b0;
+      op_head_move <= 1'b0;
+      op_read_split <= 1'b0;
       op_forward <= 1'b0;
       op_first <= 1'b0;
       op_clear <= 1'b0;
@@ -343,6 +394,8 @@ module fcip_reorder #(
       synced <= synced | sync_apply | word_first;
       op_d_load <= d_load;
       op_r_load <= r_load;
+      op_head_move <= head_move;
+      op_read_split <= word_first & word_data;
       op_forward <= word_in_order | (word_first & word_data);
       op_first <= word_first;
       op_clear <= sync_apply;
@@ -361,8 +414,9 @@ module fcip_reorder #(
 
   // loaded every cycle, qualified by the operation bits above
   always_ff @(posedge clk) begin
-    op_d_target <= d_target;
-    op_r_target <= r_target;
+    op_head_target <= head_target;
+    op_word_target <= word_target;
+    op_word_read_target <= word_read_target;
     op_new_entry <= {1'b1, input_lost, input_seq[14:0], word_end[14:0]};
     op_bank <= input_seq[3];
     op_address0 <= input_seq[3] ? row_pair + 9'd1 : row_pair;
@@ -519,14 +573,14 @@ module fcip_reorder #(
       issue_pointer <= 32'd0;
     end else begin
       if (op_d_load) begin
-        delivery_pointer <= op_d_target;
+        delivery_pointer <= delivery_target;
       end
       if (forward) begin
-        read_pointer <= op_d_target;
-        issue_pointer <= op_d_target;
+        read_pointer <= op_word_target;
+        issue_pointer <= op_word_target;
       end else if (op_r_load) begin
-        read_pointer <= op_r_target;
-        issue_pointer <= op_r_target;
+        read_pointer <= read_target;
+        issue_pointer <= read_target;
       end else begin
         if (commit) begin
           read_pointer <= read_pointer + {28'd0, read2_count};

@@ -14,8 +14,6 @@ module fcip_reorder_entry (
   output logic [31:0] inserted,
   output logic [31:0] view,
   input  logic [14:0] word_start,
-  input  logic [14:0] word_end,
-  output logic        overlap,
   output logic        end_match,
   output logic        below
 );
@@ -27,7 +25,6 @@ module fcip_reorder_entry (
   logic              update;
   logic              entry_clock;
   logic signed [14:0] start_distance;
-  logic signed [14:0] end_distance;
 
   assign entry = {entry_valid, entry_fields};
 
@@ -59,9 +56,7 @@ module fcip_reorder_entry (
 
   // every held position lies within 8,192 bytes of the read pointer, so 15-bit differences keep their sign
   assign start_distance = word_start - view[14:0];
-  assign end_distance = view[29:15] - word_end;
 
-  assign overlap = view[31] & (start_distance < 0) & (end_distance < 0);
   assign end_match = view[31] & !view[30] & (view[14:0] == word_start);
   assign below = view[31] & (start_distance >= 0);
 

@@ -24,7 +24,10 @@ module fcip_reorder_table #(
   logic [31:0]        view [ENTRIES];
   logic [31:0]        lower_grown [ENTRIES];
   logic [31:0]        upper_inserted [ENTRIES];
-  logic [ENTRIES-1:0] entry_overlap;
+  logic [ENTRIES-1:0] first_above;
+  logic [14:0]        next_start;
+  logic               next_valid;
+  logic signed [14:0] next_distance;
 
   // entries are kept sorted by start, valid ones first
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -56,8 +59,6 @@ module fcip_reorder_table #(
       .inserted(inserted[i]),
       .view(view[i]),
       .word_start(word_start),
-      .word_end(word_end),
-      .overlap(entry_overlap[i]),
       .end_match(end_match[i]),
       .below(below[i])
     );
@@ -65,6 +66,19 @@ module fcip_reorder_table #(
 
   assign head = view[0];
   assign full = view[ENTRIES-1][31];
-  assign overlap = |entry_overlap;
+
+  // entries are disjoint and sorted, so only the first entry that ends beyond the word start can overlap it
+  always_comb begin
+    next_start = 15'd0;
+    next_valid = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      first_above[i] = !below[i] & ((i == 0) | below[(i == 0) ? 0 : i - 1]);
+      next_start = next_start | (first_above[i] ? view[i][29:15] : 15'd0);
+      next_valid = next_valid | (first_above[i] & view[i][31]);
+    end
+  end
+
+  assign next_distance = next_start - word_end;
+  assign overlap = next_valid & (next_distance < 0);
 
 endmodule

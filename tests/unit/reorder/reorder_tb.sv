@@ -614,6 +614,26 @@ module reorder_tb;
     end_test(1, 0);
   endtask
 
+  // the waiting word starts ahead of every held entry, so the skip stops at it
+  task automatic test_table_full_early_word();
+    logic [31:0] base;
+    start_test("table_full_skip_to_word");
+    base = 32'h2345_6783;
+    send_sync(base);
+    expect_skip();
+    for (int i = 1; i <= ENTRIES; i++) begin
+      send_range(base + 16 * i, 1);
+    end
+    send_range(base + 8, 8);
+    cycles(5);
+    expect_skip();
+    for (int i = 1; i <= ENTRIES; i++) begin
+      send_range(base + 16 * i + 1, 15);
+    end
+    expect_range(base + 8, 16 * ENTRIES + 8);
+    end_test(1, 0);
+  endtask
+
   task automatic test_table_full_wait();
     logic [31:0] base;
     int low_before;
@@ -1000,6 +1020,7 @@ module reorder_tb;
     test_beyond_window_wait();
     test_table_full();
     test_table_full_wait();
+    test_table_full_early_word();
     test_loss_ahead();
     test_loss_at_d();
     test_sync_held();
