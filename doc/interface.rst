@@ -164,7 +164,7 @@ Flow control at the ports
 
 * core_rst_n is asserted, or was released less than eight core_clk cycles ago,
 * CTRL.DEC_EN is 0,
-* an accepted transfer waits, because it lies beyond the window, needs a table entry while the table is full, or is a loss declaration that waits for delivery to reach it,
+* an accepted transfer waits, because it lies beyond the window, needs a table entry while the table is full, or is a loss declaration or synchronise transfer that waits for the bytes before it to be read,
 * an out-of-order data word starts at a byte other than 0 of a buffer row directly behind another segment's partial last row, which may cost one cycle.
 
 The last reason never occurs inside a contiguous in-order burst. The present design never uses it. A maximum in-order frame with its header (272 words) is accepted in 272 consecutive cycles from empty buffers.
