@@ -142,6 +142,9 @@ class Encapsulator:
         self.state = "idle"
         self.frames = []
         self.source = -1
+        self.held_lane = None
+        self.partner_discards = 0
+        self.quiet_words = 0
         self.stored_rows = 0
         self.queue = 0
         self.transmitting = True
@@ -150,6 +153,10 @@ class Encapsulator:
         self.counters.count("ENC_DROP")
 
     def word(self, dlm0, dlm1, data, enabled=True, timestamp=0):
+        if dlm0 == SOF:
+            self.source += 1
+        if self.state == "resync" and not self._lanes_meet(dlm0, dlm1):
+            return
         if dlm0 != dlm1:
             self.counters.count("LANE_ERR")
             if self.state == "open":
@@ -159,13 +166,10 @@ class Encapsulator:
             return
         dlm = dlm0
         if dlm == SOF:
-            self.source += 1
             if self.state == "open":
                 self._drop()
             self.open = bytearray(data) if enabled else None
             self.state = "open" if enabled else "disabled"
-            return
-        if self.state == "resync":
             return
         if self.state == "disabled":
             if dlm == EOF:
@@ -217,6 +221,32 @@ class Encapsulator:
             self._drop()
         self.open = None
         self.state = "resync"
+        self.held_lane = None
+        self.quiet_words = 0
+
+    # after a flush each lane discards up to its own SOF half-word, and a lane holding its SOF gives it up
+    # once the other lane has discarded three further half-words. the lanes run on their own clocks, so a
+    # stimulus that would pair SOF half-words of different words, or bring an SOF while a lane that gave up
+    # still drains its fifo, has no single outcome and is refused
+    def _lanes_meet(self, dlm0, dlm1):
+        found = (dlm0 == SOF, dlm1 == SOF)
+        if self.quiet_words:
+            assert not any(found), "SOF word too soon after a lane gave its SOF up"
+            self.quiet_words -= 1
+            return False
+        if self.held_lane is None:
+            if all(found):
+                return True
+            if any(found):
+                self.held_lane = found.index(True)
+                self.partner_discards = 0
+            return False
+        assert not any(found), "SOF half-word while the other lane holds one from an earlier word"
+        self.partner_discards += 1
+        if self.partner_discards == 3:
+            self.held_lane = None
+            self.quiet_words = 8
+        return False
 
     def hold(self):
         # tcp_tx_ready held low, so every frame stays in the ingress buffer

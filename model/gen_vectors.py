@@ -91,13 +91,17 @@ class Run:
     def fc_idle(self, count=6):
         self.records.append(record(FC_IN, WAIT, index=count))
 
-    def fc_frame(self, mid_words=None, body=None, bad_crc=False, idles=6, eof_lane_error=False):
+    def fc_frame(self, mid_words=None, body=None, bad_crc=False, idles=6, eof_lane_error=False, sof_lost_lane=None):
         frame = self.frame(mid_words, body, bad_crc)
         words = frame_words(frame)
         for i, word in enumerate(words):
             dlm = SOF if i == 0 else EOF if i == len(words) - 1 else MID
             if dlm == EOF and eof_lane_error:
                 self.fc_word(EOF, word, dlm1=MID)
+            elif dlm == SOF and sof_lost_lane is not None:
+                lanes = [SOF, SOF]
+                lanes[sof_lost_lane] = MID
+                self.fc_word(lanes[0], word, dlm1=lanes[1])
             else:
                 self.fc_word(dlm, word)
         if idles:
@@ -407,7 +411,20 @@ def decap():
     seq += len(data)
     run.rx_empty(seq)
     run.rx_loss(seq, 9000)
-    run.rx_segment(seq, run.stream([run.frame(7)]))
+    data = run.stream([run.frame(7)])
+    run.rx_segment(seq, data)
+    seq += len(data)
+    run.rx_check()
+
+    # long headers at every byte lane, each behind a header too short to be valid
+    for lane in range(8):
+        seq += 0x400 - seq % 8 + lane
+        run.rx_sync(seq)
+        decoy = header(2 * lane + 1)[:16]
+        frames = [run.frame(503 + 2 * lane), run.frame(518 - lane), run.frame(9)]
+        data = decoy + run.junk(8) + run.stream(frames)
+        run.rx_segment(seq, data)
+        seq += len(data)
     run.rx_check()
     return run
 
@@ -553,6 +570,29 @@ def timeout():
     run.rx_segment(seq, data[:100])
     seq += len(data)
     run.rx_check()
+
+    # holes whose far side lies across a 32 KB boundary of the sequence space
+    seq = (seq | 0x7FFF) + 1 - 100
+    run.rx_sync(seq)
+    first = run.stream([run.frame(30)])
+    data = first + run.stream([run.frame(31), run.frame(32)])
+    run.rx_segment(seq, data[:64])
+    run.rx_segment(seq + len(first), data[len(first):])
+    run.rx_timeout()
+    run.rx_segment(seq + 64, data[64:len(first)])
+    seq += len(data)
+    run.rx_check()
+
+    run.rx_write("HOLE_TIMEOUT", 0)
+    seq = (seq | 0x7FFF) + 1 - 200
+    run.rx_sync(seq)
+    first = run.stream([run.frame(40)])
+    data = first + run.stream([run.frame(535) for _ in range(4)] + [run.frame(60)])
+    run.rx_segment(seq, data[:64])
+    run.rx_segment(seq + len(first), data[len(first):])
+    run.rx_segment(seq + 64, data[64:len(first)])
+    seq += len(data)
+    run.rx_check()
     return run
 
 
@@ -646,6 +686,7 @@ def resets():
                 run.encap.flush()
             run.fc_word(SOF if i == 0 else EOF if i == len(words) - 1 else MID, word)
         run.fc_idle(20)
+        run.fc_frame(24, sof_lost_lane=1 if mark == 3 else 0, idles=12)
         run.fc_frame(20)
         run.fc_frame(21)
         run.fc_check()

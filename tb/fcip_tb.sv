@@ -1200,6 +1200,40 @@ module fcip_tb;
     expect_read(ADDR_REO_DROP, 32'hFFFF, "after more than 65535 drops");
     reg_write(ADDR_REO_DROP, 32'h0);
     expect_read(ADDR_REO_DROP, 32'h0, "after a clear");
+
+    // test mode, ctl_clk taken from core_clk
+    // switch on a falling edge, where the new clock source is low and no extra ctl_clk edge can arise
+    @(negedge core_clk);
+    test_mode = 1;
+    fork
+      watch_test_mode();
+    join_none
+    reg_write(ADDR_HOLE_TIMEOUT, 32'h0000_5A5A);
+    expect_read(ADDR_HOLE_TIMEOUT, 32'h0000_5A5A, "in test mode");
+    expect_read(ADDR_ID, ID_VALUE, "in test mode");
+    reg_write(ADDR_CTRL, 32'h4);
+    reg_read(ADDR_TS_LO, first);
+    first_edge = axi.ar_edge;
+    repeat (23) @(negedge core_clk);
+    reg_read(ADDR_TS_LO, data);
+    // axi.ar_edge still steps once in two core_clk cycles, at the functional ctl_clk rate
+    if (data - first != 32'(2 * (axi.ar_edge - first_edge)))
+      fail($sformatf("timestamp moved %0d in %0d core_clk cycles in test mode", data - first,
+                     2 * (axi.ar_edge - first_edge)));
+    reg_write(ADDR_CTRL, 32'h0);
+  endtask
+
+  // with test_mode at 1 every register output moves on the rising edge of core_clk alone
+  task automatic watch_test_mode();
+    logic [40:0] early;
+    forever begin
+      @(posedge core_clk);
+      #(core_period * 0.25);
+      early = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp};
+      #(core_period * 0.5);
+      if (early !== {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp})
+        fail("a register port changed between rising edges of core_clk in test mode");
+    end
   endtask
 
   // runs

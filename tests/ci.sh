@@ -27,7 +27,7 @@ function_side() {
   step unit_encap sh tests/unit/encap/run.sh
   step unit_infra sh tests/unit/infra/run.sh
   step latency sh tests/latency/run.sh
-  step signoff_function signoff run signoff/fcip.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+  step signoff_function signoff run signoff/fcip.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 }
 
 flow_side() {
