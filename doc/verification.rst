@@ -1,0 +1,57 @@
+Verification
+============
+
+The block is verified at three levels. Each unit has a directed, self-checking unit testbench. The top level has a self-checking testbench whose expectations come from the reference model, and which the sign-off command runs on the RTL for the bench, coverage and mutant checks. The ordering rules of the reorder manager are model-checked in Murphi (see the model document). The in-order latency is measured by a test of its own.
+
+Reference model
+---------------
+
+``model/fcip_model.py`` is the transaction-level model of both directions, written from the interface and the specification. ``model/gen_vectors.py`` uses it to write the stimulus and the expected results of every bench run into ``tb/vectors/``. The files there are generated, and ``make vectors`` writes them again. The generator refuses stimulus whose outcome would depend on the timing of the clock crossings, so each expected result is exact or bounded by a stated range.
+
+Top-level testbench
+-------------------
+
+``tb/fcip_tb.sv`` drives the FC lanes, the TCP streams and the AXI4-Lite port from the vectors and checks every output in every cycle. The core clock runs at 13.333 ns and the lane clocks at 18.823 ns with unrelated phases.
+
+=================== ===============================================================================================
+run                 content
+=================== ===============================================================================================
+workload            maximum frames both ways at full rate, the throughput figures and the activity for power
+encap               minimum and maximum frames, CRC failures, every drop condition, ingress overflow under back-pressure
+decap               every sequence and frame offset modulo 8, CRC failures, hunting after a skip onto false headers and onto long headers at each offset
+reorder             out-of-order segments, misaligned back-to-back segments, full table, full window, losses, wrap-around
+timeout             holes skipped on timeout and beyond the window, a frame split by a hole, holes across a 32 KB boundary
+random +seed=1      random traffic in both directions with holes, losses and back-pressure
+registers           every register field, SLVERR, counters and their clear, ctl_clk in test mode
+resets              each reset alone in mid-traffic with an access in the first cycle after it, lane re-pairing
+sweep +seed=1, 2    the resets at their minimum length, alone and together, across the cycles of a transfer
+model               the five counterexamples of the Murphi models
+=================== ===============================================================================================
+
+The workload run prints ``FIGURE tx_frame_cycles``, ``FIGURE rx_frame_cycles`` and ``FIGURE decap_cycles_per_frame``. The last run of the sign-off command gave 272, 272 and 766.
+
+Coverage and mutants
+--------------------
+
+The sign-off command reached 100% of lines (854) and branches (424) of the RTL with these runs. Of its mutants, 29 of 30 drawn over all modules and 18 of 20 in control logic were caught. Three mutants survive, and no test at the ports can catch them, for these reasons.
+
+=========================================== =====================================================================================================
+mutant                                      reason it cannot be seen at the ports
+=========================================== =====================================================================================================
+``pair_flush`` in the lane pairing never    the flush input is high through a core reset and for two cycles after it, so the register differs only
+reset                                       before the first reset, when no output is judged
+``store`` stuck at 1 in the ingress upper   the extra writes land only in the unused upper half of a frame's last row or in free rows that a later
+half write enable                           word overwrites before its frame is sent, so no byte that is sent changes
+``wr_last`` inverted in the egress frame    the frame length register that it loads is constant over the frame, so loading it on an earlier beat
+length load                                 gives the same value
+=========================================== =====================================================================================================
+
+Unit testbenches
+----------------
+
+Each unit testbench is in ``tests/unit/`` and ends with a count of passed and failed checks. The reorder testbench runs at 8 and 16 table entries.
+
+In-order latency
+----------------
+
+``tests/latency/`` instantiates the block, sends in-order streams for all 64 combinations of sequence number and frame offset modulo 8, and records for every frame byte the edge at which it is written into the egress buffer. Every byte must be stored by edge 6 after its ``tcp_rx`` handshake. All 64 cases stored every byte at edge 6. The test fails with the limit given one edge lower, which was run once to show that the check can fail.
