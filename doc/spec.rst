@@ -95,8 +95,8 @@ edge   stage
 0      ``tcp_rx`` handshake, input register (south band)
 1      table compare, window check, byte rotation into two rows with byte valids, write-stage register
 2      reorder buffer write, forwarded rows and byte valids in the read-stage register (north band)
-3      hunter window register
-4      header check at eight offsets, realignment to the frame
+3      hunter window register with the header check at eight offsets
+4      first valid header and frame distances, realignment to the frame
 5      header strip, CRC, egress write-stage register
 6      egress buffer write with byte masks
 ====== ===================================================================================================

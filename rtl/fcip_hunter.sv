@@ -33,7 +33,10 @@ module fcip_hunter
   logic [1:0]   shift_in;
   logic [DISTANCE_BITS-1:0] row_step;
   logic [63:0]  merge_source;
-  logic [63:0]  row_c_next;
+  logic [63:0]  next_a;
+  logic [63:0]  next_b;
+  logic [63:0]  next_c;
+  logic [63:0]  next_d;
 
   logic [63:0]  row_a;
   logic [63:0]  row_b;
@@ -42,7 +45,9 @@ module fcip_hunter
   logic [15:0]  window_mask;
   logic         window_skip;
   logic         window_restart;
-  logic [1:0]   window_shift;
+  logic         move_none;
+  logic         move_one;
+  logic         move_two;
   logic         restart_pending;
 
   logic         locked;
@@ -54,28 +59,31 @@ module fcip_hunter
   // window register
   assign has_bytes = rd_valid & (rd_mask != 16'd0);
   assign skip_in = rd_valid & rd_skip;
-  assign shift = (skip_in | restart_pending) ? 2'd2 : window_shift;
+  assign shift = {skip_in | move_two, ~skip_in & move_one};
   assign shift_in = has_bytes ? shift : 2'd0;
   assign row_step = {{(DISTANCE_BITS-5){1'b0}}, shift_in, 3'b000};
-  assign merge_source = (shift == 2'd0) ? row_c : row_d;
+
+  // the rows move by the registered step even when a skip arrives, which keeps rd_skip off the
+  // header check, and the rows from before a skip never hold a candidate that can be taken
+  assign merge_source = move_none ? row_c : row_d;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      row_c_next[8*lane +: 8] = rd_mask[lane] ? rd_data[8*lane +: 8] : merge_source[8*lane +: 8];
+      next_c[8*lane +: 8] = rd_mask[lane] ? rd_data[8*lane +: 8] : merge_source[8*lane +: 8];
     end
   end
 
+  assign next_a = ({64{move_none}} & row_a) | ({64{move_one}} & row_b) | ({64{move_two}} & row_c);
+  assign next_b = ({64{move_none}} & row_b) | ({64{move_one}} & row_c) | ({64{move_two}} & row_d);
+
+  assign next_d = rd_data[127:64];
+
   always_ff @(posedge clk) begin
     if (has_bytes) begin
-      if (shift == 2'd1) begin
-        row_a <= row_b;
-        row_b <= row_c;
-      end else if (shift == 2'd2) begin
-        row_a <= row_c;
-        row_b <= row_d;
-      end
-      row_c <= row_c_next;
-      row_d <= rd_data[127:64];
+      row_a <= next_a;
+      row_b <= next_b;
+      row_c <= next_c;
+      row_d <= next_d;
     end
   end
 
@@ -84,18 +92,25 @@ module fcip_hunter
       window_mask <= '0;
       window_skip <= 1'b0;
       window_restart <= 1'b0;
-      window_shift <= 2'd0;
+      move_none <= 1'b0;
+      move_one <= 1'b0;
+      move_two <= 1'b1;
       restart_pending <= 1'b1;
     end else begin
       window_skip <= skip_in;
       window_restart <= has_bytes & (skip_in | restart_pending);
       if (has_bytes) begin
         window_mask <= rd_mask;
-        window_shift <= {rd_mask[15], rd_mask[7] & ~rd_mask[15]};
+        move_none <= ~rd_mask[7] & ~rd_mask[15];
+        move_one <= rd_mask[7] & ~rd_mask[15];
+        move_two <= rd_mask[15];
         restart_pending <= 1'b0;
       end else begin
         window_mask <= '0;
         if (skip_in) begin
+          move_none <= 1'b0;
+          move_one <= 1'b0;
+          move_two <= 1'b1;
           restart_pending <= 1'b1;
         end
       end
@@ -115,27 +130,57 @@ module fcip_hunter
   end
 
   // header candidates at eight offsets
-  logic [247:0] window_bytes;
+  // each candidate is checked on the rows that the window loads next and registered with them, so
+  // the pick has a cycle of its own (the result is read only in the cycle after a load)
+  logic [247:0] next_bytes;
+  logic [15:0]  position_ok;
+  logic [9:0]   position_length [16];
+  logic [7:0]   header_ok;
+  logic [9:0]   header_words [8];
+  logic [7:0]   candidate_ok;
+  logic [9:0]   candidate_words [8];
   logic [7:0]   in_row_a;
   logic [7:0]   in_row_b;
   logic [7:0]   in_word;
-  logic [7:0]   candidate_ok;
-  logic [9:0]   candidate_length [8];
-  logic signed [DISTANCE_BITS-1:0] candidate_start [8];
-  logic signed [DISTANCE_BITS-1:0] candidate_end [8];
+  logic [DISTANCE_BITS-1:0] candidate_start [8];
+  logic [DISTANCE_BITS-1:0] candidate_end [8];
 
-  assign window_bytes = {row_d[55:0], row_c, row_b, row_a};
+  assign next_bytes = {next_d[55:0], next_c, next_b, next_a};
 
-  // each candidate is tested once, in the cycle that brings its sixteenth byte, and its frame
-  // start and end are formed relative to the row that the window moves to next
-  for (genvar offset = 0; offset < 8; offset++) begin : g_candidate
-    logic [127:0] header;
+  // header check at sixteen start bytes
+  // the row is chosen after the check, so that no 16-byte header is multiplexed
+  for (genvar position = 0; position < 16; position++) begin : g_position
+    logic [11:0]  pattern_match;
     logic [15:0]  flags_length;
-    logic         pattern_ok;
     logic         complement_ok;
     logic         length_ok;
-    logic signed [DISTANCE_BITS-1:0] position;
 
+    for (genvar index = 0; index < 12; index++) begin : g_byte
+      assign pattern_match[index] = next_bytes[8*(position+index) +: 8] == HEADER_WORDS[8*index +: 8];
+    end
+
+    assign flags_length = {next_bytes[8*(position+12) +: 8], next_bytes[8*(position+13) +: 8]};
+    assign complement_ok = next_bytes[8*(position+14) +: 16] == ~next_bytes[8*(position+12) +: 16];
+    assign length_ok = (flags_length[15:10] == 6'd0) &&
+                       (flags_length[9:0] >= 10'(HEADER_MIN_WORDS)) &&
+                       (flags_length[9:0] <= 10'(HEADER_MAX_WORDS));
+    assign position_ok[position] = (&pattern_match) & complement_ok & length_ok;
+    assign position_length[position] = flags_length[9:0];
+  end
+
+  for (genvar offset = 0; offset < 8; offset++) begin : g_candidate
+    logic [9:0]   header_length;
+
+    assign header_ok[offset] = rd_mask[offset+7] ? position_ok[offset+8] : position_ok[offset];
+    assign header_length = rd_mask[offset+7] ? position_length[offset+8] : position_length[offset];
+    assign header_words[offset] = header_length - 10'(HEADER_BYTES / 4);
+
+    always_ff @(posedge clk) begin
+      candidate_ok[offset] <= header_ok[offset];
+      candidate_words[offset] <= header_words[offset];
+    end
+
+    // frame start and end before the row step
     if (offset == 0) begin : g_first
       assign in_row_a[offset] = 1'b0;
     end else begin : g_other
@@ -144,19 +189,9 @@ module fcip_hunter
     assign in_row_b[offset] = window_mask[offset+7];
     assign in_word[offset] = in_row_a[offset] | in_row_b[offset];
 
-    assign header = in_row_b[offset] ? window_bytes[8*(offset+8) +: 128] : window_bytes[8*offset +: 128];
-    assign flags_length = {header[103:96], header[111:104]};
-    assign pattern_ok = (header[95:0] == HEADER_WORDS);
-    assign complement_ok = (header[127:112] == ~header[111:96]);
-    assign length_ok = (flags_length[15:10] == 6'd0) &&
-                       (flags_length[9:0] >= 10'(HEADER_MIN_WORDS)) &&
-                       (flags_length[9:0] <= 10'(HEADER_MAX_WORDS));
-    assign candidate_ok[offset] = pattern_ok & complement_ok & length_ok;
-    assign candidate_length[offset] = flags_length[9:0];
-    assign position = DISTANCE_BITS'(offset) - (in_row_b[offset] ? DISTANCE_BITS'(8) : DISTANCE_BITS'(16)) -
-                      row_step;
-    assign candidate_start[offset] = position + DISTANCE_BITS'(HEADER_BYTES);
-    assign candidate_end[offset] = position + {2'b00, flags_length[9:0], 2'b00};
+    assign candidate_start[offset] = in_row_b[offset] ? DISTANCE_BITS'(offset + HEADER_BYTES - 8) :
+                                                        DISTANCE_BITS'(offset + HEADER_BYTES - 16);
+    assign candidate_end[offset] = candidate_start[offset] + {2'b00, candidate_words[offset], 2'b00};
   end
 
   // frame bytes of the word
@@ -239,17 +274,17 @@ module fcip_hunter
   assign accept = (check_due & check_ok) | found;
   assign pick = (check_due & check_ok) ? (8'd1 << end_distance[2:0]) : ((hits_a != 8'd0) ? first_a : first_b);
 
-  logic [9:0]   pick_length;
+  logic [9:0]   pick_words;
   logic [DISTANCE_BITS-1:0] pick_start;
   logic [DISTANCE_BITS-1:0] pick_end;
 
   always_comb begin
-    pick_length = '0;
+    pick_words = '0;
     pick_start = '0;
     pick_end = '0;
     for (int offset = 0; offset < 8; offset++) begin
       if (pick[offset]) begin
-        pick_length = pick_length | candidate_length[offset];
+        pick_words = pick_words | candidate_words[offset];
         pick_start = pick_start | candidate_start[offset];
         pick_end = pick_end | candidate_end[offset];
       end
@@ -258,21 +293,16 @@ module fcip_hunter
 
   // frame distances
   // after a skip the frame end is placed just before the first new byte, where hunting starts
-  logic signed [DISTANCE_BITS-1:0] restart_end;
+  logic [DISTANCE_BITS-1:0] start_held;
+  logic [DISTANCE_BITS-1:0] end_held;
 
-  assign restart_end = DISTANCE_BITS'(first_lane) - DISTANCE_BITS'(1) - row_step;
+  assign start_held = accept ? pick_start : start_distance;
+  assign end_held = accept ? pick_end :
+                    window_restart ? (DISTANCE_BITS'(first_lane) - DISTANCE_BITS'(1)) : end_distance;
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      start_distance <= pick_start;
-      end_distance <= pick_end;
-    end else if (window_restart) begin
-      start_distance <= start_distance - row_step;
-      end_distance <= restart_end;
-    end else begin
-      start_distance <= start_distance - row_step;
-      end_distance <= end_distance - row_step;
-    end
+    start_distance <= start_held - row_step;
+    end_distance <= end_held - row_step;
   end
 
   // header register
@@ -286,7 +316,7 @@ module fcip_hunter
   );
 
   always_ff @(posedge header_clk) begin
-    frame_words <= pick_length - 10'(HEADER_BYTES / 4);
+    frame_words <= pick_words;
   end
 
   // lock state

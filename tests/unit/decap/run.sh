@@ -9,4 +9,4 @@ verilator --binary --timing -Wno-fatal -j 2 \
   rtl/sram_512x32.sv rtl/fcip_clock_gate.sv tb/models/*.v \
   tests/unit/decap/decap_tb.sv > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 "$out/decap_tb" | tee "$out/run.log"
-tail -1 "$out/run.log" | grep -q ", 0 failed$"
+grep -q "^[0-9]* passed, 0 failed$" "$out/run.log"
