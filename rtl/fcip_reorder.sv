@@ -42,14 +42,20 @@ module fcip_reorder #(
     return a[31] ^ b[31] ^ borrow;
   endfunction
 
-  // word [seq, seq + length) reaches past read + 8,192
-  function automatic logic outside_window(input logic [31:0] seq, input logic [13:0] length,
+  // word [seq, end) reaches past read + 8,192
+  // the end is taken modulo 2^15, which is exact while the word starts less than 16 KB beyond read
+  function automatic logic outside_window(input logic [31:0] seq, input logic [14:0] end_low,
                                           input logic [31:0] read);
-    logic [31:0] distance;
+    logic [17:0] distance_upper;
     logic [14:0] reach;
-    distance = seq - read;
-    reach = {1'b0, distance[13:0]} + {1'b0, length};
-    return (distance[31:14] != 18'd0) | (reach > WINDOW_BYTES);
+    distance_upper = 18'((seq - read) >> 14);
+    reach = end_low - read[14:0];
+    return (distance_upper != 18'd0) | (reach > WINDOW_BYTES);
+  endfunction
+
+  // word starts less than 16 KB beyond read
+  function automatic logic near_window(input logic [31:0] seq, input logic [31:0] read);
+    return 18'((seq - read) >> 14) == 18'd0;
   endfunction
 
   // input register and skid register, used as a two-word queue so that only the slot pointers wait on the decision
@@ -58,6 +64,10 @@ module fcip_reorder #(
   logic [7:0]  slot_keep [2];
   logic [31:0] slot_seq [2];
   logic        slot_lost [2];
+  logic [14:0] slot_start [2];
+  logic [15:0] slot_end_low [2];
+  logic [3:0]  receive_count;
+  logic [13:0] receive_length;
   logic        write_slot;
   logic        read_slot;
   logic [2:0]  start_count;
@@ -115,6 +125,20 @@ module fcip_reorder #(
     end
   end
 
+  // lane count
+  always_comb begin
+    receive_count = 4'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (tcp_rx_keep[lane]) begin
+        receive_count = 4'(lane + 1);
+      end
+    end
+  end
+
+  assign receive_length = tcp_rx_lost ? tcp_rx_data[13:0] : {10'd0, receive_count};
+
+  // the low end bits and their carry are added at the input, and the table has its own copy of
+  // the start bits, so the table compares start from lightly loaded registers
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
       if (accept & (write_slot == 1'(i))) begin
@@ -122,6 +146,8 @@ module fcip_reorder #(
         slot_keep[i] <= tcp_rx_keep;
         slot_seq[i] <= tcp_rx_seq;
         slot_lost[i] <= tcp_rx_lost;
+        slot_start[i] <= tcp_rx_seq[14:0];
+        slot_end_low[i] <= {1'b0, tcp_rx_seq[14:0]} + {2'b00, receive_length};
       end
     end
   end
@@ -138,15 +164,19 @@ module fcip_reorder #(
   logic               op_first;
   logic               op_clear;
   logic               op_remove_head;
-  logic [ENTRIES-1:0] op_insert_before;
-  logic [ENTRIES-1:0] op_insert_here;
-  logic [ENTRIES-1:0] op_grow_here;
+  logic               op_insert;
+  logic               op_grow;
+  logic [ENTRIES-1:0] op_below;
+  logic [ENTRIES-1:0] op_end_match;
   logic [31:0]        op_new_entry;
   logic               op_bank;
   logic [8:0]         op_address0;
   logic [8:0]         op_address1;
   logic [63:0]        op_data0;
   logic [63:0]        op_data1;
+  logic               op_write;
+  logic [7:0]         op_lanes0;
+  logic [7:0]         op_lanes1;
   logic [7:0]         op_mask0;
   logic [7:0]         op_mask1;
   logic [3:0]         write_enable;
@@ -163,10 +193,7 @@ module fcip_reorder #(
   logic        word_sync;
   logic        word_loss;
   logic        word_data;
-  logic [3:0]  slot_count [2];
-  logic [13:0] slot_length [2];
   logic [31:0] slot_end [2];
-  logic [13:0] word_length;
   logic [31:0] word_end;
 
   assign loss_length = input_data[15:0];
@@ -177,18 +204,10 @@ module fcip_reorder #(
   // word end of each slot ahead of the slot multiplexer
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      slot_count[i] = 4'd0;
-      for (int lane = 0; lane < 8; lane++) begin
-        if (slot_keep[i][lane]) begin
-          slot_count[i] = 4'(lane + 1);
-        end
-      end
-      slot_length[i] = slot_lost[i] ? slot_data[i][13:0] : {10'd0, slot_count[i]};
-      slot_end[i] = slot_seq[i] + {18'd0, slot_length[i]};
+      slot_end[i] = {slot_seq[i][31:15] + {16'd0, slot_end_low[i][15]}, slot_end_low[i][14:0]};
     end
   end
 
-  assign word_length = slot_length[read_slot];
   assign word_end = slot_end[read_slot];
 
   // pointers as the stage-2 operation leaves them
@@ -201,6 +220,8 @@ module fcip_reorder #(
   logic        read_at_delivery;
   logic [2:0]  delivery_behind;
   logic [2:0]  read_beyond;
+  logic [2:0]  read_near;
+  logic        near;
   logic [2:0]  delivery_equal;
   logic [2:0]  read_equal;
   logic [2:0]  delivery_choice;
@@ -217,15 +238,19 @@ module fcip_reorder #(
   assign delivery_behind[0] = precedes(input_seq, delivery_pointer);
   assign delivery_behind[1] = precedes(input_seq, op_word_target);
   assign delivery_behind[2] = precedes(input_seq, op_head_target);
-  assign read_beyond[0] = outside_window(input_seq, word_length, read_pointer);
-  assign read_beyond[1] = outside_window(input_seq, word_length, op_word_read_target);
-  assign read_beyond[2] = outside_window(input_seq, word_length, op_head_target);
+  assign read_beyond[0] = outside_window(input_seq, word_end[14:0], read_pointer);
+  assign read_beyond[1] = outside_window(input_seq, word_end[14:0], op_word_read_target);
+  assign read_beyond[2] = outside_window(input_seq, word_end[14:0], op_head_target);
+  assign read_near[0] = near_window(input_seq, read_pointer);
+  assign read_near[1] = near_window(input_seq, op_word_read_target);
+  assign read_near[2] = near_window(input_seq, op_head_target);
   assign delivery_equal[0] = input_seq == delivery_pointer;
   assign delivery_equal[1] = input_seq == op_word_target;
   assign delivery_equal[2] = input_seq == op_head_target;
 
   assign behind = |(delivery_choice & delivery_behind);
   assign beyond = |(read_choice & read_beyond);
+  assign near = |(read_choice & read_near);
   assign at_delivery = |(delivery_choice & delivery_equal);
 
   // a stage-2 load of R loads D too, with the same target except behind a first data word
@@ -234,16 +259,36 @@ module fcip_reorder #(
   assign read_equal[2] = read_pointer == op_head_target;
   assign read_at_delivery = op_r_load ? !op_read_split : |(delivery_choice & read_equal);
 
+  // table update, decoded in stage 2 from the stage-1 compare results
+  logic [ENTRIES-1:0] insert_before;
+  logic [ENTRIES-1:0] insert_here;
+  logic [ENTRIES-1:0] grow_here;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      insert_before[i] = !op_insert | op_below[i];
+      insert_here[i] = op_insert & !op_below[i] & ((i == 0) | op_below[(i == 0) ? 0 : i - 1]);
+      grow_here[i] = op_grow & op_end_match[i];
+    end
+  end
+
   // table compare against the forwarded table
   logic [31:0]        head;
   logic               table_full;
   logic               table_overlap;
   logic [ENTRIES-1:0] end_match;
   logic [ENTRIES-1:0] below;
+  logic [1:0]              slot_overlap;
+  logic [1:0][ENTRIES-1:0] slot_end_match;
+  logic [1:0][ENTRIES-1:0] slot_below;
+  logic [1:0][14:0]        slot_start_low;
+  logic [1:0][14:0]        slot_end_position;
   logic               head_valid;
   logic               head_lost;
   logic [14:0]        head_start;
   logic [14:0]        head_end;
+  logic signed [14:0] head_clearance;
+  logic signed [14:0] head_lead;
   logic               head_at_delivery;
   logic               at_hole;
 
@@ -255,18 +300,26 @@ module fcip_reorder #(
     .scan_en(scan_en),
     .clear(op_clear),
     .remove_head(op_remove_head),
-    .insert_before(op_insert_before),
-    .insert_here(op_insert_here),
-    .grow_here(op_grow_here),
+    .insert_before(insert_before),
+    .insert_here(insert_here),
+    .grow_here(grow_here),
     .new_entry(op_new_entry),
-    .word_start(input_seq[14:0]),
-    .word_end(word_end[14:0]),
+    .word_start(slot_start_low),
+    .word_end(slot_end_position),
     .head(head),
     .full(table_full),
-    .overlap(table_overlap),
-    .end_match(end_match),
-    .below(below)
+    .overlap(slot_overlap),
+    .end_match(slot_end_match),
+    .below(slot_below)
   );
+
+  assign slot_start_low[0] = slot_start[0];
+  assign slot_start_low[1] = slot_start[1];
+  assign slot_end_position[0] = slot_end_low[0][14:0];
+  assign slot_end_position[1] = slot_end_low[1][14:0];
+  assign table_overlap = slot_overlap[read_slot];
+  assign end_match = slot_end_match[read_slot];
+  assign below = slot_below[read_slot];
 
   assign head_valid = head[31];
   assign head_lost = head[30];
@@ -276,6 +329,11 @@ module fcip_reorder #(
                                                                  head_start == op_word_target[14:0],
                                                                  head_start == delivery_pointer[14:0]});
   assign at_hole = read_at_delivery & head_valid & !head_at_delivery;
+
+  // every held position lies within 8,192 bytes of R, so these 15-bit differences keep their sign for
+  // a word that starts less than 16 KB beyond R
+  assign head_clearance = head_start - word_end[14:0];
+  assign head_lead = input_seq[14:0] - head_start;
 
   // word decision
   logic word_first;
@@ -356,7 +414,8 @@ module fcip_reorder #(
   // a word that grows the head as it is absorbed takes delivery to its own end
   assign word_target = word_sync ? input_seq : word_end;
   // a forced skip stops at the waiting word where it starts ahead of the first entry
-  assign skip_to_word = (word_beyond | word_table_wait) & precedes(input_seq, head_start_position);
+  // the table results are left out, because a word that fits before the head fills the hole instead
+  assign skip_to_word = word_placed & !behind & (beyond | (head_clearance >= 0)) & near & (head_lead < 0);
   assign head_target = (!head_valid | skip_to_word) ? input_seq : (head_at_delivery ? head_end_position : head_start_position);
   assign head_move = (absorb & !grow_head) | lost_jump | hole_skip | empty_skip;
   assign word_read_target = (!synced & !input_lost) ? input_seq : word_target;
@@ -383,11 +442,9 @@ module fcip_reorder #(
       op_first <= 1'b0;
       op_clear <= 1'b0;
       op_remove_head <= 1'b0;
-      op_insert_before <= '1;
-      op_insert_here <= '0;
-      op_grow_here <= '0;
-      op_mask0 <= 8'd0;
-      op_mask1 <= 8'd0;
+      op_insert <= 1'b0;
+      op_grow <= 1'b0;
+      op_write <= 1'b0;
       event_skip <= 1'b0;
       event_drop <= 1'b0;
     end else begin
@@ -400,13 +457,9 @@ module fcip_reorder #(
       op_first <= word_first;
       op_clear <= sync_apply;
       op_remove_head <= absorb | lost_jump;
-      for (int i = 0; i < ENTRIES; i++) begin
-        op_insert_before[i] <= !word_insert | below[i];
-        op_insert_here[i] <= word_insert & !below[i] & ((i == 0) | below[(i == 0) ? 0 : i - 1]);
-        op_grow_here[i] <= grow_entry & end_match[i];
-      end
-      op_mask0 <= write_word ? (input_seq[3] ? rotated_valid[15:8] : rotated_valid[7:0]) : 8'd0;
-      op_mask1 <= write_word ? (input_seq[3] ? rotated_valid[7:0] : rotated_valid[15:8]) : 8'd0;
+      op_insert <= word_insert;
+      op_grow <= grow_entry;
+      op_write <= write_word;
       event_skip <= word_loss_jump | lost_jump | hole_skip | empty_skip | (word_first & word_loss);
       event_drop <= word_drop;
     end
@@ -418,12 +471,19 @@ module fcip_reorder #(
     op_word_target <= word_target;
     op_word_read_target <= word_read_target;
     op_new_entry <= {1'b1, input_lost, input_seq[14:0], word_end[14:0]};
+    op_below <= below;
+    op_end_match <= end_match;
+    op_lanes0 <= input_seq[3] ? rotated_valid[15:8] : rotated_valid[7:0];
+    op_lanes1 <= input_seq[3] ? rotated_valid[7:0] : rotated_valid[15:8];
     op_bank <= input_seq[3];
     op_address0 <= input_seq[3] ? row_pair + 9'd1 : row_pair;
     op_address1 <= row_pair;
     op_data0 <= input_seq[3] ? rotated_data[127:64] : rotated_data[63:0];
     op_data1 <= input_seq[3] ? rotated_data[63:0] : rotated_data[127:64];
   end
+
+  assign op_mask0 = op_write ? op_lanes0 : 8'd0;
+  assign op_mask1 = op_write ? op_lanes1 : 8'd0;
 
   assign write_enable[0] = |op_mask0[3:0];
   assign write_enable[1] = |op_mask0[7:4];

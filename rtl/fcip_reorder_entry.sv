@@ -1,21 +1,28 @@
 module fcip_reorder_entry (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        clear,
-  input  logic        remove_head,
-  input  logic        insert_before,
-  input  logic        insert_here,
-  input  logic        grow_here,
-  input  logic [31:0] new_entry,
-  input  logic [31:0] lower_grown,
-  input  logic [31:0] upper_inserted,
-  output logic [31:0] grown,
-  output logic [31:0] inserted,
-  output logic [31:0] view,
-  input  logic [14:0] word_start,
-  output logic        end_match,
-  output logic        below
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            clear,
+  input  logic            remove_head,
+  input  logic            insert_before,
+  input  logic            insert_here,
+  input  logic            grow_here,
+  input  logic [31:0]     new_entry,
+  input  logic [31:0]     lower_grown,
+  input  logic [31:0]     upper_inserted,
+  output logic [31:0]     grown,
+  output logic [31:0]     inserted,
+  output logic [31:0]     view,
+  input  logic [1:0][14:0] word_start,
+  input  logic [1:0][14:0] word_end,
+  input  logic [1:0]      new_below,
+  input  logic [1:0]      new_end_equal,
+  input  logic [5:0]      new_facts,
+  input  logic [5:0]      lower_grown_facts,
+  input  logic [5:0]      upper_inserted_facts,
+  output logic [5:0]      grown_facts,
+  output logic [5:0]      inserted_facts,
+  output logic [5:0]      view_facts
 );
 
   // entry bits: valid, lost, start, end (positions modulo 2^15)
@@ -24,7 +31,6 @@ module fcip_reorder_entry (
   logic [31:0]       entry;
   logic              update;
   logic              entry_clock;
-  logic signed [14:0] start_distance;
 
   assign entry = {entry_valid, entry_fields};
 
@@ -54,10 +60,38 @@ module fcip_reorder_entry (
     entry_fields <= view[30:0];
   end
 
+  // word facts of the stored entry, {overlap, end match, below} per slot
   // every held position lies within 8,192 bytes of the read pointer, so 15-bit differences keep their sign
-  assign start_distance = word_start - view[14:0];
+  logic signed [14:0] start_distance [2];
+  logic signed [14:0] end_distance [2];
+  logic [1:0]         stored_below;
+  logic [1:0]         stored_end_equal;
+  logic [1:0]         start_before;
+  logic [5:0]         stored_facts;
+  logic [5:0]         growth_facts;
 
-  assign end_match = view[31] & !view[30] & (view[14:0] == word_start);
-  assign below = view[31] & (start_distance >= 0);
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      start_distance[s] = word_start[s] - entry[14:0];
+      end_distance[s] = entry[29:15] - word_end[s];
+      stored_below[s] = start_distance[s] >= 0;
+      stored_end_equal[s] = entry[14:0] == word_start[s];
+      start_before[s] = end_distance[s] < 0;
+    end
+  end
+
+  assign stored_facts = {{2{entry[31]}} & ~stored_below & start_before,
+                         {2{entry[31] & !entry[30]}} & stored_end_equal,
+                         {2{entry[31]}} & stored_below};
+
+  // a grown entry keeps its start and takes the end of the new entry
+  assign growth_facts = {{2{entry[31]}} & ~new_below & start_before,
+                         {2{entry[31] & !entry[30]}} & new_end_equal,
+                         {2{entry[31]}} & new_below};
+
+  // the facts follow the entry through the same selects as its value
+  assign grown_facts = grow_here ? growth_facts : stored_facts;
+  assign inserted_facts = insert_before ? grown_facts : (insert_here ? new_facts : lower_grown_facts);
+  assign view_facts = clear ? 6'd0 : (remove_head ? upper_inserted_facts : inserted_facts);
 
 endmodule

@@ -1,46 +1,73 @@
 module fcip_reorder_table #(
   parameter int ENTRIES = 16
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
-  input  logic               clear,
-  input  logic               remove_head,
-  input  logic [ENTRIES-1:0] insert_before,
-  input  logic [ENTRIES-1:0] insert_here,
-  input  logic [ENTRIES-1:0] grow_here,
-  input  logic [31:0]        new_entry,
-  input  logic [14:0]        word_start,
-  input  logic [14:0]        word_end,
-  output logic [31:0]        head,
-  output logic               full,
-  output logic               overlap,
-  output logic [ENTRIES-1:0] end_match,
-  output logic [ENTRIES-1:0] below
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    clear,
+  input  logic                    remove_head,
+  input  logic [ENTRIES-1:0]      insert_before,
+  input  logic [ENTRIES-1:0]      insert_here,
+  input  logic [ENTRIES-1:0]      grow_here,
+  input  logic [31:0]             new_entry,
+  input  logic [1:0][14:0]        word_start,
+  input  logic [1:0][14:0]        word_end,
+  output logic [31:0]             head,
+  output logic                    full,
+  output logic [1:0]              overlap,
+  output logic [1:0][ENTRIES-1:0] end_match,
+  output logic [1:0][ENTRIES-1:0] below
 );
 
-  logic [31:0]        grown [ENTRIES];
-  logic [31:0]        inserted [ENTRIES];
-  logic [31:0]        view [ENTRIES];
-  logic [31:0]        lower_grown [ENTRIES];
-  logic [31:0]        upper_inserted [ENTRIES];
-  logic [ENTRIES-1:0] first_above;
-  logic [14:0]        next_start;
-  logic               next_valid;
-  logic signed [14:0] next_distance;
+  logic [31:0] grown [ENTRIES];
+  logic [31:0] inserted [ENTRIES];
+  logic [31:0] view [ENTRIES];
+  logic [31:0] lower_grown [ENTRIES];
+  logic [31:0] upper_inserted [ENTRIES];
+  logic [5:0]  grown_facts [ENTRIES];
+  logic [5:0]  inserted_facts [ENTRIES];
+  logic [5:0]  view_facts [ENTRIES];
+  logic [5:0]  lower_grown_facts [ENTRIES];
+  logic [5:0]  upper_inserted_facts [ENTRIES];
+
+  // new entry against both slot words
+  logic signed [14:0] new_start_distance [2];
+  logic signed [14:0] new_end_distance [2];
+  logic [1:0]         new_below;
+  logic [1:0]         new_end_equal;
+  logic [1:0]         new_start_before;
+  logic [5:0]         new_facts;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      new_start_distance[s] = word_start[s] - new_entry[14:0];
+      new_end_distance[s] = new_entry[29:15] - word_end[s];
+      new_below[s] = new_start_distance[s] >= 0;
+      new_end_equal[s] = new_entry[14:0] == word_start[s];
+      new_start_before[s] = new_end_distance[s] < 0;
+    end
+  end
+
+  assign new_facts = {~new_below & new_start_before,
+                      {2{!new_entry[30]}} & new_end_equal,
+                      new_below};
 
   // entries are kept sorted by start, valid ones first
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     if (i == 0) begin : g_first
       assign lower_grown[i] = 32'd0;
+      assign lower_grown_facts[i] = 6'd0;
     end else begin : g_next
       assign lower_grown[i] = grown[i-1];
+      assign lower_grown_facts[i] = grown_facts[i-1];
     end
 
     if (i == ENTRIES - 1) begin : g_last
       assign upper_inserted[i] = 32'd0;
+      assign upper_inserted_facts[i] = 6'd0;
     end else begin : g_previous
       assign upper_inserted[i] = inserted[i+1];
+      assign upper_inserted_facts[i] = inserted_facts[i+1];
     end
 
     fcip_reorder_entry u_entry (
@@ -59,26 +86,32 @@ module fcip_reorder_table #(
       .inserted(inserted[i]),
       .view(view[i]),
       .word_start(word_start),
-      .end_match(end_match[i]),
-      .below(below[i])
+      .word_end(word_end),
+      .new_below(new_below),
+      .new_end_equal(new_end_equal),
+      .new_facts(new_facts),
+      .lower_grown_facts(lower_grown_facts[i]),
+      .upper_inserted_facts(upper_inserted_facts[i]),
+      .grown_facts(grown_facts[i]),
+      .inserted_facts(inserted_facts[i]),
+      .view_facts(view_facts[i])
     );
+
+    assign below[0][i] = view_facts[i][0];
+    assign below[1][i] = view_facts[i][1];
+    assign end_match[0][i] = view_facts[i][2];
+    assign end_match[1][i] = view_facts[i][3];
   end
 
   assign head = view[0];
   assign full = view[ENTRIES-1][31];
 
-  // entries are disjoint and sorted, so only the first entry that ends beyond the word start can overlap it
+  // entries are disjoint, so the overlap of each one is tested in parallel
   always_comb begin
-    next_start = 15'd0;
-    next_valid = 1'b0;
+    overlap = 2'b00;
     for (int i = 0; i < ENTRIES; i++) begin
-      first_above[i] = !below[i] & ((i == 0) | below[(i == 0) ? 0 : i - 1]);
-      next_start = next_start | (first_above[i] ? view[i][29:15] : 15'd0);
-      next_valid = next_valid | (first_above[i] & view[i][31]);
+      overlap = overlap | view_facts[i][5:4];
     end
   end
-
-  assign next_distance = next_start - word_end;
-  assign overlap = next_valid & (next_distance < 0);
 
 endmodule
