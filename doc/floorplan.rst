@@ -1,0 +1,148 @@
+Floorplan
+=========
+
+The block is a 6:1 strip between the FC port block on its north edge and the TCP offload engine on its south edge. The eight SRAMs stand in one row across the middle of the strip, and the logic fills a band north and a band south of the row. Every 64-bit word crosses the strip once, through an SRAM, which is written from the side its data comes from and read on the side its data goes to.
+
+The floorplan is built by the flow's hooks in ``flow/`` from the synthesized netlist, and finds every object by query. The figures below are those of the RTL at commit 4fdfd14.
+
+Outline
+-------
+
+``flow/floorplan.tcl`` derives the core from the synthesized area before the floorplan is initialized. Utilization is counted as standard cells with taps (no fill or decap) plus macros, over the core, and the target is 46%.
+
+================================================ ============== ============================================
+quantity                                         value          source
+================================================ ============== ============================================
+macros M, 8 x 683.10 x 416.54 um                 2.2763 mm2     SRAM LEF
+synthesized standard cells                       0.2906 mm2     synthesized netlist, 40,860 cells
+scan flops in place of 5,323 flops               +0.0334 mm2    each flop's scan equivalent
+port buffers, repair and clock tree              +10%           allowance
+placed standard cells P                          0.3563 mm2
+taps t, one 0.46 um site every 28 um of row      1.64%          of the rows beside the macros
+core A = (M (1 - t) + P) / (0.46 - t)            5.851 mm2
+core height, rounded up to 364 rows of 2.72 um   990.08 um      sqrt(A / 6)
+core width, 6 x height on the 0.46 um site grid  5940.44 um
+================================================ ============== ============================================
+
+The die adds 10.12 um (22 sites) on the west and east and 10.88 um (4 rows) on the north and south, for 5960.68 by 1011.84 um. The placed utilization is measured by ``scripts/check_floorplan.tcl`` and must lie within 46% plus or minus 2 points. The placed design came out at 46.09%. The allowance of 10% holds only while repair keeps to the cells' own slew limit of 1.5 ns. With a design limit of 0.75 ns, placement added a quarter of the cell area in buffers and the utilization rose to 47.4%.
+
+Macro row
+---------
+
+``flow/macros.tcl`` places the macros and fixes them. From west to east:
+
+===== ================================ ============ ======= ==========================================
+label instance                         x (um)       orient  port use
+===== ================================ ============ ======= ==========================================
+REO0  u_reorder/u_bank0_lo/u_macro     40.48        R0      written from the south, read to the north
+REO1  u_reorder/u_bank0_hi/u_macro     782.92       R0      written from the south, read to the north
+REO2  u_reorder/u_bank1_lo/u_macro     1525.36      R0      written from the south, read to the north
+REO3  u_reorder/u_bank1_hi/u_macro     2267.80      R0      written from the south, read to the north
+EGR0  u_decap/u_egress/u_ram_lo/u_macro 3010.24     MX      written from the north, read to the south
+EGR1  u_decap/u_egress/u_ram_hi/u_macro 3752.68     MX      written from the north, read to the south
+ING0  u_encap/u_ram_lo/u_macro         4495.12      MX      written from the north, read to the south
+ING1  u_encap/u_ram_hi/u_macro         5237.56      MX      written from the north, read to the south
+===== ================================ ============ ======= ==========================================
+
+The row needs 8 x 683.10 = 5464.80 um of macros, seven channels of 45 to 60 um and two end gaps of 25 to 40 um, so a core from 5829.80 to 5964.80 um wide. The 5940.44 um core leaves 475.64 um. The channels take what end gaps of 30 um leave, on the 0.46 um site grid, which gives channels of 59.34 um and end gaps of 30.36 um (west) and 29.90 um (east). If the outline left less than 365 um or more than 500 um beside the macros, the floorplan stops with FLW-0901, because the row and the 46% outline then conflict. The table is never sized up to fill area.
+
+All macros share one bottom edge at y = 294.96 um, so the top edge lies at 711.50 um, 0.8 um above a multiple of 6.9 um from the die origin, the grid on which SRAM tops were seen to route cleanly. The row stands in the middle of the core, with a south band of 284.08 um and a north band of 289.46 um.
+
+Soft placement blockages cover the seven channels and the two end gaps over the height of the row. Global placement keeps logic out of them, and the legalizer and repair may still use their sites. These sites are reserved for the drivers of the SRAM side pins (``addr0[2:8]``, ``clk0``, ``csb0`` and ``web0`` on one side, ``addr1[2:6]`` and ``csb1`` on the other) and for buffers on the nets that pass through. After repair, ``flow/side_pins.tcl`` inserts a ``sky130_fd_sc_hd__buf_8`` 6 um beside each of the 120 side pins other than the clocks, and detailed placement legalizes it into those sites, so every side pin is driven from within 12 um. Rows are cut 2 um clear of the macros, and every row beside them is at least 14 um long, so it keeps its taps.
+
+Channels
+--------
+
+The macros block met1 to met4 over their whole area, so every net between the bands passes through a channel or an end gap. Met2 (0.46 um pitch) and met4 (0.92 um pitch, less two straps of 1.6 um every 27.14 um) run north and south, which gives a 59.34 um channel 177 vertical tracks. ``scripts/check_floorplan.tcl`` counts the nets of each channel on the placed design. A net with pins in both bands (an SRAM pin on a top or bottom edge counts to its band) takes the least used channel within the span of its pins, or else the nearest one. A net on an SRAM side pin belongs to the channel beside that pin. The count is held to 80% of the channel's tracks.
+
+============ ========== ====== ======== ==========================================================
+channel      width (um) nets   tracks   main traffic
+============ ========== ====== ======== ==========================================================
+west gap     30.36      61     91       control registers between the bands, REO0 side pins
+REO0-REO1    59.34      53     177      control registers between the bands, reorder manager
+REO1-REO2    59.34      89     177      reorder manager, write side (south) to read side (north)
+REO2-REO3    59.34      107    178      reorder manager, write side (south) to read side (north)
+REO3-EGR0    59.34      17     177      side pins of REO3 and EGR0
+EGR0-EGR1    59.34      68     177      egress read side (south) up to the transmit lanes
+EGR1-ING0    59.34      17     178      side pins of EGR1 and ING0
+ING0-ING1    59.34      31     178      encapsulator write side (north) to transmit side (south)
+east gap     29.90      7      89       ING1 side pins
+============ ========== ====== ======== ==========================================================
+
+The row carries 450 nets on 1422 tracks. The fullest channel is the one between REO2 and REO3, at 60% of its tracks, and the west end gap is the fullest in proportion, at 67%. The channel between EGR1 and ING0 was expected to be the fullest, but it carries little more than the side pins of its two macros, because the transmit lanes sit over EGR and the encapsulator's write side over ING, so the egress read data cross between EGR0 and EGR1 instead. A global route of the placed design (met1 to met4, 20% of each layer held back) ended with no overflow. The channels are therefore kept at the width that the outline gives, and no channel is widened.
+
+The placed design is shown below, the reorder manager in blue, the decapsulator and hunter in red, the encapsulator in green, the receive lanes in orange, the transmit lanes in violet, the control registers in brown and the buffers and taps in grey. The SRAMs are dark, and the soft blockages over the channels yellow.
+
+.. image:: fcip_placed.png
+   :width: 100%
+
+Pins
+----
+
+``flow/pins.tcl`` places every pin at the die edge on the routing tracks, in groups centred on the macros that their unit serves. Pins on the north and south edges are on met2, those on the west and east edges on met3.
+
+========= ============================================ ========================================== =========
+edge      pins                                         place                                      pitch
+========= ============================================ ========================================== =========
+north     lane 0 receive: ``fc_rx0_data[15:8]``,       centred over ING0                          4.6 um
+          ``fc_rx0_dlm[1:0]``, ``fc_rxclk0``,
+          ``fc_rx0_data[7:0]``, ``fc_rx0_rst_n``
+north     lane 1 receive, in the same order            centred over ING1                          4.6 um
+north     lane 0 transmit: ``fc_tx0_data[15:8]``,      120 um west of the EGR0 to EGR1 channel    4.6 um
+          ``fc_tx0_dlm[1:0]``, ``fc_tx0_clk``,
+          ``fc_tx0_data[7:0]``
+north     ``fc_txclk``, ``fc_tx_rst_n``                at the EGR0 to EGR1 channel                4.6 um
+north     lane 1 transmit, in the same order           120 um east of the EGR0 to EGR1 channel    4.6 um
+south     ``tcp_rx_*``                                 centred under REO0 to REO3                 9.2 um
+south     ``core_rst_n``, ``core_clk``                 middle of the edge                         9.2 um
+south     ``tcp_tx_*``                                 centred under ING0 and ING1                9.2 um
+west      ``axi_rst_n``, ``ctl_phase``, ``axi_*``      centred                                    6.8 um
+east      ``test_mode``, ``scan_en``, ``scan_in``,     centred                                    13.6 um
+          ``scan_out``
+========= ============================================ ========================================== =========
+
+Each lane clock stands among its lane's data pins, so the capture and launch flops sit with their clock at the pins and the lane trees stay local. Each forwarded clock leaves from a clock inverter beside its lane's data pins.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one grid on the supplies VDD and VSS. The SRAM supplies ``vccd1`` and ``vssd1`` join them by global connection.
+
+========= ============= ============ ============ ================================================
+layer     direction     width (um)   pitch (um)   role
+========= ============= ============ ============ ================================================
+met1      horizontal    0.48         2.72         rails along the standard cell rows
+met4      vertical      1.60         27.14        straps, cut around the macros
+met5      horizontal    1.60         27.20        the chip's straps, and the block's supply pins
+========= ============= ============ ============ ================================================
+
+Met5 crosses the macros, and a macro grid joins it by via4 to the vertical met4 sides of each SRAM's own supply ring. Signals stay on met1 to met4 (``MAX_ROUTING_LAYER = met4``). The chip's met5 straps run through the block and feed it at both ends of each strap, which are the power sources of the sign-off configuration. The static drop budget is 3% of the supply on each rail, with 4 mW for each SRAM. These source points follow the outline and are written again when it changes.
+
+Scan chains
+-----------
+
+Every flop becomes a scan flop at the floorplan, before the first placement, so the outline and the placement see its size. ``scan_replace`` chooses the flops with a complementary output, which are 12% larger, so ``flow/scan_replace.tcl`` puts back the plain flop wherever that output is unused. ``scan_replace`` makes new instances, which drops every constraint that names the old ones, so the hook reads the constraints again.
+
+``flow/scan_stitch.tcl`` stitches the chains after global placement, by clock domain and by location. The eight core_clk and ctl_clk chains lie in bands along the strip, each running west in the lower half of its band and back east in the upper half, so that both ends sit at the test pins on the east edge. Each lane domain has one chain. No chain ends on the first stage of a synchroniser.
+
+============ ============================ ======================
+chain        domain                       scan_in, scan_out bit
+============ ============================ ======================
+0 to 7       core_clk and ctl_clk         0 to 7
+8            fc_rxclk0                    8
+9            fc_rxclk1                    9
+10           fc_txclk                     10
+============ ============================ ======================
+
+Clock plan
+----------
+
+The core_clk pin is at the middle of the south edge. The farthest sinks lie about 3 mm east and west of it and 1 mm north, some 3.7 mm of tree path. Insertion must stay within 3.5 ns and skew within 0.6 ns, which the stock tree builder does not reach over such a span, so the trunk is to be built by a script of the flow before the tree builder runs. The plan for it is as follows.
+
+* A trunk of clock buffers runs east and west from the pin along the middle of the south band, with a buffer at each channel mouth, so that each stage drives an equal length of wire.
+* From each channel mouth a branch rises through the channel to the middle of the north band. The SRAM clock pins (``clk0`` on the side next to that channel, ``clk1`` on the edge near the east corner) take their clock from the branch beside them.
+* Each trunk and branch buffer drives a tap net. The tree builder then builds the leaves of each tap net alone (``clock_tree_synthesis -clk_nets``), including the nets behind the clock gates.
+* ctl_clk is taken from the test clock mux at the west end, whose input comes from the trunk, so the control registers are balanced against the core registers through the mux.
+* The lane clocks fc_rxclk0, fc_rxclk1 and fc_txclk keep their own small trees beside their pins, with 1.5 ns of insertion.
+
+After the tree the flow reads the constraints again, so that the port budgets count from the clock arrival on the built tree, and then repairs timing.

@@ -1,0 +1,91 @@
+FCIP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+WORK ?= $(FCIP_ROOT)/build/flow
+override WORK := $(abspath $(WORK))
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+
+RESULTS = $(WORK)/results/sky130hd/fcip/base
+STAMPS = $(WORK)/stamps
+VIEWS = $(WORK)/views
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+ORFS = $(MAKE) --no-print-directory -C $(FCIP_ROOT) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FCIP_ROOT)/flow/config.mk WORK_HOME=$(WORK) FCIP_VIEWS=$(VIEWS) \
+  NUM_CORES=$(NUM_CORES) $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+PIN_CORES = taskset -c 0-$(shell expr $(NUM_CORES) - 1)
+
+RTL = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard $(FCIP_ROOT)/rtl/*.sv)))
+SDC = $(wildcard $(FCIP_ROOT)/constraints/*.sdc)
+SYNTH_INPUTS = $(RTL) $(SDC) $(FCIP_ROOT)/flow/config.mk
+FLOORPLAN_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,floorplan.tcl scan_replace.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl)
+PLACE_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,scan_stitch.tcl side_pins.tcl padding.tcl global_connect.tcl)
+
+.PHONY: synth floorplan place ci views clean
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+# stage stamps hold the hash of their inputs and change only when that hash does
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(INPUTS_$*)) | sed 's| .*/| |' >$@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+INPUTS_synth = $(SYNTH_INPUTS)
+INPUTS_floorplan = $(FLOORPLAN_INPUTS) $(FCIP_ROOT)/flow/config.mk
+INPUTS_place = $(PLACE_INPUTS) $(FCIP_ROOT)/flow/config.mk
+
+# sram views with antenna gate area and without the 0.04 ns pin slew limit
+$(VIEWS)/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	awk '{print} /DIRECTION INPUT/ {print "      ANTENNAGATEAREA 0.06 ;"}' $< >$@
+
+$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	grep -v 'max_transition *: *0.04;' $< >$@
+
+views: $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha | views
+	$(PIN_CORES) $(ORFS) clean_synth
+	TMPDIR=/tmp $(PIN_CORES) $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
+	$(PIN_CORES) $(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	$(PIN_CORES) $(ORFS) do-place
+
+PLACED = $(RESULTS)/3_place.odb
+OPENROAD = $(PIN_CORES) env DATABASE=$(PLACED) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+  openroad -exit -no_splash -threads $(NUM_CORES)
+
+.PHONY: check-flow check-floorplan early timing image
+check-flow: place
+	cd $(FCIP_ROOT) && $(OPENROAD) scripts/check_flow.tcl
+
+check-floorplan: place
+	cd $(FCIP_ROOT) && $(OPENROAD) scripts/check_floorplan.tcl
+
+early: place
+	cd $(FCIP_ROOT) && $(PIN_CORES) signoff run signoff/fcip.toml --early $(PLACED)
+
+ci: check-flow check-floorplan early
+
+timing: place
+	cd $(FCIP_ROOT) && $(OPENROAD) scripts/timing_report.tcl | tee $(WORK)/timing_place.txt
+
+# picture of the placed units
+image: $(WORK)/fcip_place.png
+$(WORK)/fcip_place.png: $(PLACED)
+	echo 'read_db $(PLACED); write_def $(WORK)/fcip_place.def' | openroad -exit -no_splash
+	klayout -zz -r $(FCIP_ROOT)/scripts/layout_image.py -rd def=$(WORK)/fcip_place.def \
+	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef" -rd out=$@
+
+clean:
+	rm -rf $(WORK)
+
+FORCE:

@@ -1,0 +1,2 @@
+# supplies of the cells that placement added
+global_connect

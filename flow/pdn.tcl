@@ -1,0 +1,22 @@
+# supplies of cells and SRAMs
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPB$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^vccd1$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VNB$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^vssd1$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid: met1 rails, met4 straps, met5 straps that are the chip's straps and the block's pins
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# SRAM rings join the met5 straps that cross them
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells sky130_sram_2kbyte_1rw1r_32x512_8 \
+  -halo {2 2 2 2} -grid_over_boundary
+add_pdn_connect -grid sram -layers {met4 met5}
