@@ -42,14 +42,14 @@ module fcip_reorder #(
     return a[31] ^ b[31] ^ borrow;
   endfunction
 
-  // word [seq, end) reaches past read + 8,192
+  // word [seq, seq + length) reaches past read + 8,192
   // the end is taken modulo 2^15, which is exact while the word starts less than 16 KB beyond read
-  function automatic logic outside_window(input logic [31:0] seq, input logic [14:0] end_low,
+  function automatic logic outside_window(input logic [31:0] seq, input logic [13:0] length,
                                           input logic [31:0] read);
     logic [17:0] distance_upper;
     logic [14:0] reach;
     distance_upper = 18'((seq - read) >> 14);
-    reach = end_low - read[14:0];
+    reach = seq[14:0] + {1'b0, length} - read[14:0];
     return (distance_upper != 18'd0) | (reach > WINDOW_BYTES);
   endfunction
 
@@ -65,9 +65,6 @@ module fcip_reorder #(
   logic [31:0] slot_seq [2];
   logic        slot_lost [2];
   logic [14:0] slot_start [2];
-  logic [15:0] slot_end_low [2];
-  logic [3:0]  receive_count;
-  logic [13:0] receive_length;
   logic        write_slot;
   logic        read_slot;
   logic [2:0]  start_count;
@@ -125,20 +122,8 @@ module fcip_reorder #(
     end
   end
 
-  // lane count
-  always_comb begin
-    receive_count = 4'd0;
-    for (int lane = 0; lane < 8; lane++) begin
-      if (tcp_rx_keep[lane]) begin
-        receive_count = 4'(lane + 1);
-      end
-    end
-  end
-
-  assign receive_length = tcp_rx_lost ? tcp_rx_data[13:0] : {10'd0, receive_count};
-
-  // the low end bits and their carry are added at the input, and the table has its own copy of
-  // the start bits, so the table compares start from lightly loaded registers
+  // the input register is loaded straight from the pins, and the table has its own copy of the
+  // start bits, so the table compares start from lightly loaded registers
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
       if (accept & (write_slot == 1'(i))) begin
@@ -147,7 +132,6 @@ module fcip_reorder #(
         slot_seq[i] <= tcp_rx_seq;
         slot_lost[i] <= tcp_rx_lost;
         slot_start[i] <= tcp_rx_seq[14:0];
-        slot_end_low[i] <= {1'b0, tcp_rx_seq[14:0]} + {2'b00, receive_length};
       end
     end
   end
@@ -193,6 +177,9 @@ module fcip_reorder #(
   logic        word_sync;
   logic        word_loss;
   logic        word_data;
+  logic [3:0]  slot_count [2];
+  logic [1:0][13:0] slot_length;
+  logic [13:0] word_length;
   logic [31:0] slot_end [2];
   logic [31:0] word_end;
 
@@ -201,13 +188,27 @@ module fcip_reorder #(
   assign word_loss = input_valid & input_lost & (loss_length != 16'd0) & (loss_length <= MAX_LOSS);
   assign word_data = input_valid & !input_lost & (input_keep != 8'd0);
 
-  // word end of each slot ahead of the slot multiplexer
+  // lane count and word length of each slot
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      slot_end[i] = {slot_seq[i][31:15] + {16'd0, slot_end_low[i][15]}, slot_end_low[i][14:0]};
+      slot_count[i] = 4'd0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (slot_keep[i][lane]) begin
+          slot_count[i] = 4'(lane + 1);
+        end
+      end
+      slot_length[i] = slot_lost[i] ? slot_data[i][13:0] : {10'd0, slot_count[i]};
     end
   end
 
+  // the table and window compares take the length as a third operand, so this adder stays off their paths
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      slot_end[i] = slot_seq[i] + {18'd0, slot_length[i]};
+    end
+  end
+
+  assign word_length = slot_length[read_slot];
   assign word_end = slot_end[read_slot];
 
   // pointers as the stage-2 operation leaves them
@@ -238,9 +239,9 @@ module fcip_reorder #(
   assign delivery_behind[0] = precedes(input_seq, delivery_pointer);
   assign delivery_behind[1] = precedes(input_seq, op_word_target);
   assign delivery_behind[2] = precedes(input_seq, op_head_target);
-  assign read_beyond[0] = outside_window(input_seq, word_end[14:0], read_pointer);
-  assign read_beyond[1] = outside_window(input_seq, word_end[14:0], op_word_read_target);
-  assign read_beyond[2] = outside_window(input_seq, word_end[14:0], op_head_target);
+  assign read_beyond[0] = outside_window(input_seq, word_length, read_pointer);
+  assign read_beyond[1] = outside_window(input_seq, word_length, op_word_read_target);
+  assign read_beyond[2] = outside_window(input_seq, word_length, op_head_target);
   assign read_near[0] = near_window(input_seq, read_pointer);
   assign read_near[1] = near_window(input_seq, op_word_read_target);
   assign read_near[2] = near_window(input_seq, op_head_target);
@@ -282,7 +283,6 @@ module fcip_reorder #(
   logic [1:0][ENTRIES-1:0] slot_end_match;
   logic [1:0][ENTRIES-1:0] slot_below;
   logic [1:0][14:0]        slot_start_low;
-  logic [1:0][14:0]        slot_end_position;
   logic               head_valid;
   logic               head_lost;
   logic [14:0]        head_start;
@@ -305,7 +305,7 @@ module fcip_reorder #(
     .grow_here(grow_here),
     .new_entry(op_new_entry),
     .word_start(slot_start_low),
-    .word_end(slot_end_position),
+    .word_length(slot_length),
     .head(head),
     .full(table_full),
     .overlap(slot_overlap),
@@ -315,8 +315,6 @@ module fcip_reorder #(
 
   assign slot_start_low[0] = slot_start[0];
   assign slot_start_low[1] = slot_start[1];
-  assign slot_end_position[0] = slot_end_low[0][14:0];
-  assign slot_end_position[1] = slot_end_low[1][14:0];
   assign table_overlap = slot_overlap[read_slot];
   assign end_match = slot_end_match[read_slot];
   assign below = slot_below[read_slot];

@@ -14,7 +14,8 @@ module fcip_reorder_entry (
   output logic [31:0]     inserted,
   output logic [31:0]     view,
   input  logic [1:0][14:0] word_start,
-  input  logic [1:0][14:0] word_end,
+  input  logic [1:0][14:0] end_sum,
+  input  logic [1:0][14:0] end_carry,
   input  logic [1:0]      new_below,
   input  logic [1:0]      new_end_equal,
   input  logic [5:0]      new_facts,
@@ -63,6 +64,8 @@ module fcip_reorder_entry (
   // word facts of the stored entry, {overlap, end match, below} per slot
   // every held position lies within 8,192 bytes of the read pointer, so 15-bit differences keep their sign
   logic signed [14:0] start_distance [2];
+  logic [14:0]        end_partial [2];
+  logic [14:0]        end_partial_carry [2];
   logic signed [14:0] end_distance [2];
   logic [1:0]         stored_below;
   logic [1:0]         stored_end_equal;
@@ -73,7 +76,9 @@ module fcip_reorder_entry (
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       start_distance[s] = word_start[s] - entry[14:0];
-      end_distance[s] = entry[29:15] - word_end[s];
+      end_partial[s] = entry[29:15] ^ end_sum[s] ^ end_carry[s];
+      end_partial_carry[s] = (entry[29:15] & end_sum[s]) | (entry[29:15] & end_carry[s]) | (end_sum[s] & end_carry[s]);
+      end_distance[s] = end_partial[s] + {end_partial_carry[s][13:0], 1'b1};
       stored_below[s] = start_distance[s] >= 0;
       stored_end_equal[s] = entry[14:0] == word_start[s];
       start_before[s] = end_distance[s] < 0;

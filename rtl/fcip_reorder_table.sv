@@ -11,7 +11,7 @@ module fcip_reorder_table #(
   input  logic [ENTRIES-1:0]      grow_here,
   input  logic [31:0]             new_entry,
   input  logic [1:0][14:0]        word_start,
-  input  logic [1:0][14:0]        word_end,
+  input  logic [1:0][13:0]        word_length,
   output logic [31:0]             head,
   output logic                    full,
   output logic [1:0]              overlap,
@@ -31,6 +31,10 @@ module fcip_reorder_table #(
   logic [5:0]  upper_inserted_facts [ENTRIES];
 
   // new entry against both slot words
+  logic [1:0][14:0]   end_sum;
+  logic [1:0][14:0]   end_carry;
+  logic [14:0]        new_sum [2];
+  logic [14:0]        new_carry [2];
   logic signed [14:0] new_start_distance [2];
   logic signed [14:0] new_end_distance [2];
   logic [1:0]         new_below;
@@ -38,10 +42,21 @@ module fcip_reorder_table #(
   logic [1:0]         new_start_before;
   logic [5:0]         new_facts;
 
+  // minus the word end in carry-save form, ~start + ~length + 2, with the constant in the free low
+  // carry bits, so that the entries load the start register once per slot and add only three operands
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      end_sum[s] = word_start[s] ^ {1'b0, word_length[s]};
+      end_carry[s] = {~word_start[s][13:0] & ~word_length[s], 1'b1};
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       new_start_distance[s] = word_start[s] - new_entry[14:0];
-      new_end_distance[s] = new_entry[29:15] - word_end[s];
+      new_sum[s] = new_entry[29:15] ^ end_sum[s] ^ end_carry[s];
+      new_carry[s] = (new_entry[29:15] & end_sum[s]) | (new_entry[29:15] & end_carry[s]) | (end_sum[s] & end_carry[s]);
+      new_end_distance[s] = new_sum[s] + {new_carry[s][13:0], 1'b1};
       new_below[s] = new_start_distance[s] >= 0;
       new_end_equal[s] = new_entry[14:0] == word_start[s];
       new_start_before[s] = new_end_distance[s] < 0;
@@ -86,7 +101,8 @@ module fcip_reorder_table #(
       .inserted(inserted[i]),
       .view(view[i]),
       .word_start(word_start),
-      .word_end(word_end),
+      .end_sum(end_sum),
+      .end_carry(end_carry),
       .new_below(new_below),
       .new_end_equal(new_end_equal),
       .new_facts(new_facts),
