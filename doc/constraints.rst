@@ -71,22 +71,15 @@ The forwarded clock rises 9.41 ns after the transmit data launch, so output dela
 
 Reset inputs ``core_rst_n``, ``axi_rst_n``, ``fc_rx0_rst_n`` and ``fc_rx1_rst_n`` are given their input delay against core_clk, and ``fc_tx_rst_n`` against fc_txclk, the clock of the synchroniser that first takes each of them. The input delay gives the path an arrival, so the bound below applies to it.
 
-The design slew limit is 0.75 ns. It also stands for the 0.04 ns limit of the SRAM address and mask pins, which no cell meets at the slow corner. The flow reads a copy of the SRAM Liberty without that limit, and the sign-off configuration lists those pins under ``[[timing.macro_pin]]``.
+The design slew limit is the cells' own 1.5 ns. It also stands for the 0.04 ns limit of the SRAM address and mask pins, which no cell meets at the slow corner. The flow reads a copy of the SRAM Liberty without that limit, and the sign-off configuration lists those pins under ``[[timing.macro_pin]]``. Each side pin of an SRAM is driven by a ``sky130_fd_sc_hd__buf_8`` beside it (see the floorplan document), which keeps those pins' edges far sharper than the limit. A design limit of 0.75 ns was tried first and made placement add a quarter of the cell area in buffers.
 
 Exceptions
 ----------
 
-Every exception bounds a crossing between asynchronous domains. Each bound is 13.3 ns with ``-ignore_clock_latency``, and each comes with a false path for hold only. 13.3 ns is below the core_clk period, so the bits of a Gray pointer arrive at their synchroniser within one period of the faster clock.
+Every exception bounds a crossing between asynchronous domains. Each bound is 13.3 ns with ``-ignore_clock_latency``, and each comes with a false path for hold only. 13.3 ns is below the core_clk period, so the bits of a Gray pointer arrive at their synchroniser within one period of the faster clock. The bound counts from the input delay of a reset port, so 7.3 ns are left inside the block for a reset.
 
-============================================ ===================================== =================================================
-paths                                        from, to                              reason
-============================================ ===================================== =================================================
-reset inputs to their synchronisers          the five reset ports                  The resets are asynchronous and reach only the first stage of a two-flop synchroniser, which takes them on a clock edge.
-into every synchroniser's first stage        to ``*/stage1*/D``                    Gray pointers, and lane FIFO resets passed from one side to the other, are sampled by a clock that has no phase relation to their launch.
-FIFO words to the reading side               from ``u_rx_lane0/u_fifo/storage*``,  A word is read only where the synchronised write pointer shows it written, at least two reading cycles after it was written, so it is stable when read.
-                                             ``u_rx_lane1/u_fifo/storage*`` to
-                                             core_clk, ``u_tx_lane/u_fifo/storage*``
-                                             to fc_txclk
-============================================ ===================================== =================================================
+* Reset inputs to their synchronisers, ``-from`` the five reset ports. The resets are asynchronous, and each reaches only the first stage of a two-flop synchroniser, which takes it on a clock edge.
+* Every synchroniser's first stage, ``-to */stage1*/D``. Gray pointers, and the lane FIFO resets passed from one side to the other, are sampled by a clock that has no phase relation to their launch.
+* FIFO words to the reading side, ``-from u_rx_lane0/u_fifo/storage*`` and ``u_rx_lane1/u_fifo/storage*`` to core_clk, and ``-from u_tx_lane/u_fifo/storage*`` to fc_txclk. A word is read only where the synchronised write pointer shows it written, at least two reading cycles after it was written, so it is stable when read.
 
 Case analysis holds ``test_mode`` and ``scan_en`` in each mode as given above. It is the only other exception in the files.

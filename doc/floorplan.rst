@@ -3,7 +3,7 @@ Floorplan
 
 The block is a 6:1 strip between the FC port block on its north edge and the TCP offload engine on its south edge. The eight SRAMs stand in one row across the middle of the strip, and the logic fills a band north and a band south of the row. Every 64-bit word crosses the strip once, through an SRAM, which is written from the side its data comes from and read on the side its data goes to.
 
-The floorplan is built by the flow's hooks in ``flow/`` from the synthesized netlist, and finds every object by query. The figures below are those of the RTL at commit 4fdfd14.
+The floorplan is built by the flow's hooks in ``flow/`` from the synthesized netlist, and finds every object by query. The figures below are those of the RTL at commit 333494e.
 
 Outline
 -------
@@ -14,35 +14,35 @@ Outline
 quantity                                         value          source
 ================================================ ============== ============================================
 macros M, 8 x 683.10 x 416.54 um                 2.2763 mm2     SRAM LEF
-synthesized standard cells                       0.2906 mm2     synthesized netlist, 40,860 cells
-scan flops in place of 5,323 flops               +0.0334 mm2    each flop's scan equivalent
+synthesized standard cells                       0.2981 mm2     synthesized netlist, 41,876 cells
+scan flops in place of 5,439 flops               +0.0341 mm2    each flop's scan equivalent
 port buffers, repair and clock tree              +10%           allowance
-placed standard cells P                          0.3563 mm2
+placed standard cells P                          0.3654 mm2
 taps t, one 0.46 um site every 28 um of row      1.64%          of the rows beside the macros
-core A = (M (1 - t) + P) / (0.46 - t)            5.851 mm2
+core A = (M (1 - t) + P) / (0.46 - t)            5.871 mm2
 core height, rounded up to 364 rows of 2.72 um   990.08 um      sqrt(A / 6)
 core width, 6 x height on the 0.46 um site grid  5940.44 um
 ================================================ ============== ============================================
 
-The die adds 10.12 um (22 sites) on the west and east and 10.88 um (4 rows) on the north and south, for 5960.68 by 1011.84 um. The placed utilization is measured by ``scripts/check_floorplan.tcl`` and must lie within 46% plus or minus 2 points. The placed design came out at 46.09%. The allowance of 10% holds only while repair keeps to the cells' own slew limit of 1.5 ns. With a design limit of 0.75 ns, placement added a quarter of the cell area in buffers and the utilization rose to 47.4%.
+The die adds 10.12 um (22 sites) on the west and east and 10.88 um (4 rows) on the north and south, for 5960.68 by 1011.84 um. The placed utilization is measured by ``scripts/check_floorplan.tcl`` and must lie within 46% plus or minus 2 points. The placed design came out at 46.37%. The allowance of 10% holds only while repair keeps to the cells' own slew limit of 1.5 ns. With a design limit of 0.75 ns, placement added a quarter of the cell area in buffers and the utilization rose to 47.4%.
 
 Macro row
 ---------
 
 ``flow/macros.tcl`` places the macros and fixes them. From west to east:
 
-===== ================================ ============ ======= ==========================================
-label instance                         x (um)       orient  port use
-===== ================================ ============ ======= ==========================================
-REO0  u_reorder/u_bank0_lo/u_macro     40.48        R0      written from the south, read to the north
-REO1  u_reorder/u_bank0_hi/u_macro     782.92       R0      written from the south, read to the north
-REO2  u_reorder/u_bank1_lo/u_macro     1525.36      R0      written from the south, read to the north
-REO3  u_reorder/u_bank1_hi/u_macro     2267.80      R0      written from the south, read to the north
-EGR0  u_decap/u_egress/u_ram_lo/u_macro 3010.24     MX      written from the north, read to the south
-EGR1  u_decap/u_egress/u_ram_hi/u_macro 3752.68     MX      written from the north, read to the south
-ING0  u_encap/u_ram_lo/u_macro         4495.12      MX      written from the north, read to the south
-ING1  u_encap/u_ram_hi/u_macro         5237.56      MX      written from the north, read to the south
-===== ================================ ============ ======= ==========================================
+===== ================================= ======= ====== =========================================
+label instance                          x (um)  orient port use
+===== ================================= ======= ====== =========================================
+REO0  u_reorder/u_bank0_lo/u_macro      40.48   R0     written from the south, read to the north
+REO1  u_reorder/u_bank0_hi/u_macro      782.92  R0     written from the south, read to the north
+REO2  u_reorder/u_bank1_lo/u_macro      1525.36 R0     written from the south, read to the north
+REO3  u_reorder/u_bank1_hi/u_macro      2267.80 R0     written from the south, read to the north
+EGR0  u_decap/u_egress/u_ram_lo/u_macro 3010.24 MX     written from the north, read to the south
+EGR1  u_decap/u_egress/u_ram_hi/u_macro 3752.68 MX     written from the north, read to the south
+ING0  u_encap/u_ram_lo/u_macro          4495.12 MX     written from the north, read to the south
+ING1  u_encap/u_ram_hi/u_macro          5237.56 MX     written from the north, read to the south
+===== ================================= ======= ====== =========================================
 
 The row needs 8 x 683.10 = 5464.80 um of macros, seven channels of 45 to 60 um and two end gaps of 25 to 40 um, so a core from 5829.80 to 5964.80 um wide. The 5940.44 um core leaves 475.64 um. The channels take what end gaps of 30 um leave, on the 0.46 um site grid, which gives channels of 59.34 um and end gaps of 30.36 um (west) and 29.90 um (east). If the outline left less than 365 um or more than 500 um beside the macros, the floorplan stops with FLW-0901, because the row and the 46% outline then conflict. The table is never sized up to fill area.
 
@@ -58,18 +58,18 @@ The macros block met1 to met4 over their whole area, so every net between the ba
 ============ ========== ====== ======== ==========================================================
 channel      width (um) nets   tracks   main traffic
 ============ ========== ====== ======== ==========================================================
-west gap     30.36      61     91       control registers between the bands, REO0 side pins
-REO0-REO1    59.34      53     177      control registers between the bands, reorder manager
-REO1-REO2    59.34      89     177      reorder manager, write side (south) to read side (north)
-REO2-REO3    59.34      107    178      reorder manager, write side (south) to read side (north)
-REO3-EGR0    59.34      17     177      side pins of REO3 and EGR0
-EGR0-EGR1    59.34      68     177      egress read side (south) up to the transmit lanes
-EGR1-ING0    59.34      17     178      side pins of EGR1 and ING0
-ING0-ING1    59.34      31     178      encapsulator write side (north) to transmit side (south)
-east gap     29.90      7      89       ING1 side pins
+west gap     30.36      58     91       control registers between the bands, REO0 side pins
+REO0-REO1    59.34      71     177      reorder manager, control registers between the bands
+REO1-REO2    59.34      389    177      reorder manager, write side (south) to read side (north)
+REO2-REO3    59.34      139    178      reorder manager, write side (south) to read side (north)
+REO3-EGR0    59.34      87     177      decapsulator, egress read side (south) to the north band
+EGR0-EGR1    59.34      69     177      decapsulator, egress read side up to the transmit lanes
+EGR1-ING0    59.34      16     178      side pins of EGR1 and ING0
+ING0-ING1    59.34      145    178      encapsulator, write side (north) to transmit side (south)
+east gap     29.90      11     89       ING1 side pins
 ============ ========== ====== ======== ==========================================================
 
-The row carries 450 nets on 1422 tracks. The fullest channel is the one between REO2 and REO3, at 60% of its tracks, and the west end gap is the fullest in proportion, at 67%. The channel between EGR1 and ING0 was expected to be the fullest, but it carries little more than the side pins of its two macros, because the transmit lanes sit over EGR and the encapsulator's write side over ING, so the egress read data cross between EGR0 and EGR1 instead. A global route of the placed design (met1 to met4, 20% of each layer held back) ended with no overflow. The channels are therefore kept at the width that the outline gives, and no channel is widened.
+The row carries 985 nets on 1422 tracks, but not evenly. The channel between REO1 and REO2 takes 389 nets of the reorder manager against 177 tracks, and the channel between ING0 and ING1 is at 81%, so the check fails on both. A global route of this placement (met1 to met4, 20% of each layer held back) ended with 1,037 overflows across the channels. The channel between EGR1 and ING0 was expected to be the fullest, but it carries little more than the side pins of its two macros, because the transmit lanes sit over EGR and the encapsulator's write side over ING. The channels are already at 59.34 um of their 60 um, so the reorder manager's crossing between its write side and its read side has to narrow, or its logic keep to one band, before the design can route. With the RTL of commit 4fdfd14, whose reorder manager sat in the south band, the same flow counted 107 nets in the fullest channel and routed globally with no overflow.
 
 The placed design is shown below, the reorder manager in blue, the decapsulator and hunter in red, the encapsulator in green, the receive lanes in orange, the transmit lanes in violet, the control registers in brown and the buffers and taps in grey. The SRAMs are dark, and the soft blockages over the channels yellow.
 

@@ -67,4 +67,3 @@ set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set ::env(DIE_AREA) [format "%.2f %.2f %.2f %.2f" 0 0 \
   [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
-unset -nocomplain ::env(CORE_UTILIZATION)

@@ -27,7 +27,7 @@ reason = "scan flops replace the flops at the floorplan and are stitched into el
 # the SRAM pins' 0.04 ns limit lies below any cell's reach at the slow corner
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
-reason = "the kit's 0.04 ns slew limit on the SRAM address and mask pins is met by no cell at the slow corner, so these pins are held to the design's 0.75 ns"
+reason = "the kit's 0.04 ns slew limit on the SRAM address and mask pins is met by no cell at the slow corner, so these pins are held to the design's 1.5 ns and driven by a strong buffer beside each side pin"
 
 # resets
 [[crossing]]
