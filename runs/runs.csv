@@ -3,3 +3,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 02-placement-4fdfd14,4fdfd14,place,-3.09,-259.26,0.28,368,0,513884,53815
 03-slew-limit,4fdfd14,place,-2.64,-118.65,0.31,0,0,434534,46936
 04-placement-333494e,333494e,place,-1.38,-42.72,0.33,1037,0,450929,48041
+05-placement-787ecad,787ecad,place,-3.26,-75.50,0.41,,0,,

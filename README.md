@@ -4,7 +4,7 @@ Headcorn-FCIP is the FCIP tunnel framing engine of one 2GFC port of a SAN extens
 
 ![placed layout](doc/fcip_placed.png)
 
-The picture is the placed database of run 04 (commit 333494e): the macro row in the middle, the reorder manager and the TCP receive side south of the reorder banks, the hunter and decapsulator north of them, and the encapsulator around the ingress macros at the east end.
+The picture is the placed database of run 05 (commit 787ecad): the macro row in the middle, the reorder manager (blue) around the four reorder banks at the west end, the hunter and decapsulator (red) north of the reorder and egress banks, the transmit lanes (purple) at their north pins, the receive lanes (orange) over the ingress macros, the encapsulator (green) around the ingress macros at the east end, and the control registers (brown) at the west end.
 
 **Status: not signed off.** The block has been taken through placement only. Clock trees, routing, GDS and the full sign-off run are the next stage of work, and the placed core_clk timing misses the 5% target (see below and `signoff/pending`).
 
@@ -12,15 +12,16 @@ The picture is the placed database of run 04 (commit 333494e): the macro row in 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk period | 13.333 ns at ss_100C_1v60 with OCV | placed WNS -1.38 ns, TNS -42.7 ns (ideal clocks) | run 04, 333494e |
-| placed timing target of this stage | WNS no worse than -0.67 ns | not met | run 04, 333494e |
+| core_clk period | 13.333 ns at ss_100C_1v60 with OCV | placed WNS -3.26 ns, TNS -75.5 ns (ideal clocks) | run 05, 787ecad |
+| placed timing target of this stage | WNS no worse than -0.67 ns | not met, best -1.38 ns in run 04 | runs 04 and 05 |
 | tx_frame_cycles | at most 272 | 272 | bench workload, sign-off command |
 | rx_frame_cycles | at most 272 | 272 | bench workload, sign-off command |
 | sustained decapsulation | set by the FC port, about 767 cycles a frame | 766 cycles a frame | bench workload |
 | in-order latency to the egress buffer | 7 core_clk cycles | every byte at edge 6, all 64 offset cases | `tests/latency` |
-| cells | 37,000 planned, 74,000 locked (size check 1.5x) | 41,876 synthesized, 8-entry table | run 04 |
-| utilization | 46% | 46.09% placed | run 03 |
-| global route overflow | 0 | 0 | run 03 |
+| cells | 37,000 planned, 74,000 locked (size check 1.5x) | 43,261 synthesized, 8-entry table | run 05, 787ecad |
+| utilization | 46% | 46.41% placed | run 05, 787ecad |
+| channel load | 80% of tracks | four channels over, 241 nets on 179 tracks at worst | run 05, 787ecad |
+| global route overflow | 0 | 0 in run 03, 1,037 in run 04 | runs 03 and 04 |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 100% and 100%, 29 of 30 and 18 of 20 | sign-off command |
 | FC receive window, FC transmit skew, TCP and AXI4-Lite budgets, skew and insertion, IR drop, DRC, LVS | per the limits | not measured yet | |
 
@@ -62,4 +63,6 @@ The test command is `make ci`. It runs the lint, the unit testbenches, the laten
 
 ## Open items
 
-Items that are not met stand in `signoff/pending` with their figures. The design is flat, so flat timing across a hierarchy does not apply.
+Items that are not met stand in `signoff/pending` with their figures. The landing checks run every item and report a listed miss as open rather than passed. The design is flat, so flat timing across a hierarchy does not apply.
+
+The next work is the reorder manager's placement and stage 1: the unit spreads over all four reorder banks in both bands, which lengthens its table buses and overloads the channels between the banks. Clock trees, routing, GDS and the full sign-off run follow.
