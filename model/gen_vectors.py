@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import itertools
 import pathlib
 import random
 import sys
@@ -515,7 +516,115 @@ def reorder():
     run.rx_segment(seq + hole + 8200, data[hole + 8200:])
     seq += len(data)
     run.rx_check()
+
+    table_rounds(run)
+    window_edges(run)
     return run
+
+
+def fill_holes(run, base, origin, data):
+    while run.decap.entries:
+        delivery = run.decap.delivery
+        first = min(entry.start for entry in run.decap.entries)
+        run.rx_segment(base + delivery - origin, data[delivery - origin:first - origin])
+    delivery = run.decap.delivery
+    run.rx_segment(base + delivery - origin, data[delivery - origin:])
+
+
+def table_layout(run, base, hole_bits):
+    ranges = []
+    start = 12
+    for k in range(REORDER_ENTRIES):
+        end = start + run.random.randint(3, 20)
+        if k == REORDER_ENTRIES - 1:
+            ranges.append((start, end))
+            break
+        bit = hole_bits[k]
+        # a hole of 2**bit after an end whose bit is 0 differs from the end in that bit alone
+        while (base + end) >> bit & 1:
+            end += 1
+        ranges.append((start, end))
+        start = end + (1 << bit)
+    return ranges
+
+
+def table_round(run, base, hole_bits, order, lost, full_growth, pad):
+    run.rx_sync(base)
+    for _ in range(pad):
+        run.rx_empty(base)
+    origin = run.decap.delivery
+    ranges = table_layout(run, base, hole_bits)
+    span = ranges[-1][1] + 64
+    frames = []
+    while sum(len(frame) + HEADER_BYTES for frame in frames) < span + 300:
+        frames.append(run.frame(run.random.randint(3, 20)))
+    data = run.stream(frames)
+
+    # fill the table
+    for k in order:
+        start, end = ranges[k]
+        if k in lost:
+            run.rx_loss(base + start, end - start)
+        else:
+            run.rx_segment(base + start, data[start:end])
+
+    # overlaps from below and from inside, back to back
+    for k in reversed(range(REORDER_ENTRIES)):
+        start, end = ranges[k]
+        run.rx_data(base + start - 1, data[start - 1:start + 1])
+        run.rx_data(base + end - 1, data[end - 1:end + 1])
+
+    # growth at every held entry of the full table
+    for k in range(REORDER_ENTRIES):
+        if k in lost:
+            continue
+        end = ranges[k][1]
+        limit = ranges[k + 1][0] if k + 1 < REORDER_ENTRIES else end + 16
+        grow = limit - end if k in full_growth else max(1, (limit - end) // 2)
+        run.rx_segment(base + end, data[end:end + grow])
+
+    # data behind a lost entry needs an entry of its own, so the full table skips its first hole
+    if 4 in lost:
+        end = ranges[4][1]
+        run.rx_data(base + end, data[end:end + 1])
+
+    fill_holes(run, base, origin, data)
+    run.rx_check()
+
+
+# each compare exists once per input slot, and an empty transfer moves every later word to the other slot
+def table_rounds(run):
+    for pad in (0, 1):
+        table_round(run, 0x8000_7E41, [0, 1, 2, 3, 4, 5, 6], range(8), set(), {0, 2, 4, 6}, pad)
+        table_round(run, 0x5555_0016, [1, 2, 3, 4, 5, 6, 7], reversed(range(8)), {4}, {1, 3, 5, 7}, pad)
+        table_round(run, 0xAAAA_2AA9, [2, 3, 4, 5, 6, 7, 0], [3, 6, 0, 7, 2, 5, 1, 4], {1, 4, 6}, {0, 3, 5}, pad)
+        table_round(run, 0xFFFF_D55C, [3, 4, 5, 6, 7, 0, 1], [7, 0, 6, 1, 5, 2, 4, 3], {0, 3, 5, 7}, {1, 2, 4, 6}, pad)
+        table_round(run, 0x0F0F_3337, [4, 5, 6, 0, 1, 2, 3], range(8), {7}, {3, 4, 5, 6}, pad)
+
+
+# words ending around read + 8,192, with and without a hole at delivery
+def window_edges(run):
+    base = 0xFFFF_F0E3
+    for beyond, hole, pad in itertools.product((-1, 0, 1, 2, 3, 6, 7), (False, True), (0, 1)):
+        run.rx_sync(base)
+        for _ in range(pad):
+            run.rx_empty(base)
+        origin = run.decap.delivery
+        tail = run.stream([run.frame(9), run.frame(12)])
+        end = 8192 + beyond
+        if hole:
+            run.rx_segment(base + 24, run.junk(16))
+        run.rx_data(base + end - 8, run.junk(8))
+
+        # bytes at the old delivery pointer follow, because a missed skip would otherwise heal at the hole timeout
+        run.rx_data(base, run.junk(8))
+        while run.decap.entries:
+            delivery = run.decap.delivery
+            first = min(entry.start for entry in run.decap.entries)
+            run.rx_loss(base + delivery - origin, first - delivery)
+        run.rx_segment(base + run.decap.delivery - origin, tail)
+        base = (base + 8192 + len(tail) + 8) & 0xFFFF_FFFF
+        run.rx_check()
 
 
 def timeout():
