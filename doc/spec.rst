@@ -64,7 +64,7 @@ The reorder buffer of 8 KB (1,024 rows of 8 bytes) holds each stream byte at the
 * ``R``, the read pointer, the first byte not yet passed to the hunter, with R never beyond D,
 * the table, of REORDER_ENTRIES entries, each an out-of-order range [S, E) beyond D of held data or of declared loss, kept disjoint.
 
-The table size is a parameter from 8 to 32 that moves the cell count most and the throughput not at all. The first synthesis counted 43,146 logic cells at 16 entries against the planned 37,000, and a smaller table removes about 290 cells an entry, so the block is built with 8 entries, the nearest setting (run 02 counted 39,004 logic cells there). The entries are kept sorted by start.
+The table size is a parameter from 8 to 32 that moves the cell count most and the throughput not at all. The first synthesis counted 43,146 logic cells at 16 entries against the planned 37,000, and a synthesis of the unit alone gave about 290 cells an entry, so the block is built with 8 entries, the nearest setting (run 02 counted 39,004 logic cells there). The entries are kept sorted by start.
 
 The window runs from R to R + 8,192. Delivery is said to wait at a hole when R equals D and the table is not empty, so that the first table entry starts beyond D.
 
