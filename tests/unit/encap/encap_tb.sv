@@ -376,7 +376,7 @@ module encap_tb;
     end
   end
 
-  // scenario helpers
+  // scenario tasks
   task automatic wait_input_done();
     wait (stream0.size() == 0 && stream1.size() == 0);
     repeat (4) @(posedge clk);
