@@ -41,7 +41,7 @@ func        0           0         free
 shift       1           1         held at 1
 =========== =========== ========= ============================================
 
-In shift mode the chip holds every reset input inactive, and the reset bypass in ``fcip_reset_sync`` holds every synchronised reset inactive too. The flow runs with ``scan_en`` free (the environment variable ``FCIP_FLOW`` is set in ``flow/config.mk``), so that placement and hold repair also see the scan paths from each flop to the next one's scan input.
+In shift mode the chip holds every reset input inactive, and the reset bypass in ``fcip_reset_sync`` holds every synchronised reset inactive too. The flow runs with ``scan_en`` free (the environment variable ``FCIP_FLOW`` is set in the flow settings), so that placement and hold repair also see the scan paths from each flop to the next one's scan input.
 
 On-chip variation
 -----------------

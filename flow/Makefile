@@ -14,18 +14,25 @@ SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 ORFS = $(MAKE) --no-print-directory -C $(FCIP_ROOT) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FCIP_ROOT)/flow/config.mk WORK_HOME=$(WORK) FCIP_VIEWS=$(VIEWS) \
   NUM_CORES=$(NUM_CORES) $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
-PIN_CORES = taskset -c 0-$(shell expr $(NUM_CORES) - 1)
+CPUS ?= 0-$(shell expr $(NUM_CORES) - 1)
+PIN_CORES = taskset -c $(CPUS)
 
 RTL = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard $(FCIP_ROOT)/rtl/*.sv)))
 SDC = $(wildcard $(FCIP_ROOT)/constraints/*.sdc)
-SYNTH_INPUTS = $(RTL) $(SDC) $(FCIP_ROOT)/flow/config.mk
-FLOORPLAN_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,floorplan.tcl scan_replace.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl)
-PLACE_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,scan_stitch.tcl side_pins.tcl padding.tcl global_connect.tcl)
+SYNTH_INPUTS = $(RTL) $(SDC) $(addprefix $(FCIP_ROOT)/flow/,config.mk synth.mk)
+FLOORPLAN_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,floorplan.mk floorplan.tcl scan_replace.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl)
+PLACE_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,place.mk scan_stitch.tcl side_pins.tcl padding.tcl global_connect.tcl)
+CTS_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,cts.mk padding.tcl post_cts.tcl)
+ROUTE_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,route.mk padding.tcl global_route.tcl antennas.tcl)
 
-.PHONY: synth floorplan place ci views clean
+.PHONY: synth floorplan place cts grt route finish ci views clean
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.gds
 
 # stage stamps hold the hash of their inputs and change only when that hash does
 $(STAMPS)/%.sha: FORCE
@@ -35,8 +42,10 @@ $(STAMPS)/%.sha: FORCE
 	@rm -f $@.new
 
 INPUTS_synth = $(SYNTH_INPUTS)
-INPUTS_floorplan = $(FLOORPLAN_INPUTS) $(FCIP_ROOT)/flow/config.mk
-INPUTS_place = $(PLACE_INPUTS) $(FCIP_ROOT)/flow/config.mk
+INPUTS_floorplan = $(FLOORPLAN_INPUTS)
+INPUTS_place = $(PLACE_INPUTS)
+INPUTS_cts = $(CTS_INPUTS)
+INPUTS_route = $(ROUTE_INPUTS)
 
 # sram views with antenna gate area and without the 0.04 ns pin slew limit
 $(VIEWS)/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
@@ -58,6 +67,19 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(PIN_CORES) $(ORFS) do-place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(PIN_CORES) $(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(PIN_CORES) $(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(PIN_CORES) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(PIN_CORES) $(ORFS) do-finish
+	$(PIN_CORES) $(ORFS) do-gds
 
 PLACED = $(RESULTS)/3_place.odb
 OPENROAD = $(PIN_CORES) env DATABASE=$(PLACED) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \

@@ -65,6 +65,9 @@ module fcip_reorder #(
   logic [31:0] slot_seq [2];
   logic        slot_lost [2];
   logic [14:0] slot_start [2];
+  logic [1:0][13:0] slot_length;
+  logic [1:0][14:0] slot_end_sum;
+  logic [1:0][14:0] slot_end_carry;
   logic        write_slot;
   logic        read_slot;
   logic [2:0]  start_count;
@@ -122,8 +125,23 @@ module fcip_reorder #(
     end
   end
 
-  // the input register is loaded straight from the pins, and the table has its own copy of the
-  // start bits, so the table compares start from lightly loaded registers
+  // word length, from the highest kept lane or from the declared loss
+  logic [3:0]  rx_count;
+  logic [13:0] rx_length;
+
+  always_comb begin
+    rx_count = 4'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (tcp_rx_keep[lane]) begin
+        rx_count = 4'(lane + 1);
+      end
+    end
+    rx_length = tcp_rx_lost ? tcp_rx_data[13:0] : {10'd0, rx_count};
+  end
+
+  // the input register also holds the length and minus the word end in carry-save form,
+  // ~start + ~length + 2 with the constant in the free low carry bits, so that the table and
+  // window compares start from registers and add only three operands
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
       if (accept & (write_slot == 1'(i))) begin
@@ -132,6 +150,9 @@ module fcip_reorder #(
         slot_seq[i] <= tcp_rx_seq;
         slot_lost[i] <= tcp_rx_lost;
         slot_start[i] <= tcp_rx_seq[14:0];
+        slot_length[i] <= rx_length;
+        slot_end_sum[i] <= tcp_rx_seq[14:0] ^ {1'b0, rx_length};
+        slot_end_carry[i] <= {~tcp_rx_seq[13:0] & ~rx_length, 1'b1};
       end
     end
   end
@@ -177,8 +198,6 @@ module fcip_reorder #(
   logic        word_sync;
   logic        word_loss;
   logic        word_data;
-  logic [3:0]  slot_count [2];
-  logic [1:0][13:0] slot_length;
   logic [13:0] word_length;
   logic [31:0] slot_end [2];
   logic [31:0] word_end;
@@ -187,19 +206,6 @@ module fcip_reorder #(
   assign word_sync = input_valid & input_lost & (loss_length == 16'd0);
   assign word_loss = input_valid & input_lost & (loss_length != 16'd0) & (loss_length <= MAX_LOSS);
   assign word_data = input_valid & !input_lost & (input_keep != 8'd0);
-
-  // lane count and word length of each slot
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      slot_count[i] = 4'd0;
-      for (int lane = 0; lane < 8; lane++) begin
-        if (slot_keep[i][lane]) begin
-          slot_count[i] = 4'(lane + 1);
-        end
-      end
-      slot_length[i] = slot_lost[i] ? slot_data[i][13:0] : {10'd0, slot_count[i]};
-    end
-  end
 
   // the table and window compares take the length as a third operand, so this adder stays off their paths
   always_comb begin
@@ -287,6 +293,8 @@ module fcip_reorder #(
   logic               head_lost;
   logic [14:0]        head_start;
   logic [14:0]        head_end;
+  logic [14:0]        clearance_sum;
+  logic [13:0]        clearance_carry;
   logic signed [14:0] head_clearance;
   logic signed [14:0] head_lead;
   logic               head_at_delivery;
@@ -305,7 +313,8 @@ module fcip_reorder #(
     .grow_here(grow_here),
     .new_entry(op_new_entry),
     .word_start(slot_start_low),
-    .word_length(slot_length),
+    .end_sum(slot_end_sum),
+    .end_carry(slot_end_carry),
     .head(head),
     .full(table_full),
     .overlap(slot_overlap),
@@ -330,7 +339,11 @@ module fcip_reorder #(
 
   // every held position lies within 8,192 bytes of R, so these 15-bit differences keep their sign for
   // a word that starts less than 16 KB beyond R
-  assign head_clearance = head_start - word_end[14:0];
+  assign clearance_sum = head_start ^ slot_end_sum[read_slot] ^ slot_end_carry[read_slot];
+  assign clearance_carry = (head_start[13:0] & slot_end_sum[read_slot][13:0])
+                         | (head_start[13:0] & slot_end_carry[read_slot][13:0])
+                         | (slot_end_sum[read_slot][13:0] & slot_end_carry[read_slot][13:0]);
+  assign head_clearance = clearance_sum + {clearance_carry, 1'b1};
   assign head_lead = input_seq[14:0] - head_start;
 
   // word decision

@@ -11,7 +11,8 @@ module fcip_reorder_table #(
   input  logic [ENTRIES-1:0]      grow_here,
   input  logic [31:0]             new_entry,
   input  logic [1:0][14:0]        word_start,
-  input  logic [1:0][13:0]        word_length,
+  input  logic [1:0][14:0]        end_sum,
+  input  logic [1:0][14:0]        end_carry,
   output logic [31:0]             head,
   output logic                    full,
   output logic [1:0]              overlap,
@@ -31,8 +32,6 @@ module fcip_reorder_table #(
   logic [5:0]  upper_inserted_facts [ENTRIES];
 
   // new entry against both slot words
-  logic [1:0][14:0]   end_sum;
-  logic [1:0][14:0]   end_carry;
   logic [14:0]        new_sum [2];
   logic [14:0]        new_carry [2];
   logic signed [14:0] new_start_distance [2];
@@ -41,15 +40,6 @@ module fcip_reorder_table #(
   logic [1:0]         new_end_equal;
   logic [1:0]         new_start_before;
   logic [5:0]         new_facts;
-
-  // minus the word end in carry-save form, ~start + ~length + 2, with the constant in the free low
-  // carry bits, so that the entries load the start register once per slot and add only three operands
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      end_sum[s] = word_start[s] ^ {1'b0, word_length[s]};
-      end_carry[s] = {~word_start[s][13:0] & ~word_length[s], 1'b1};
-    end
-  end
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin

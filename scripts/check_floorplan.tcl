@@ -6,9 +6,10 @@ set failures {}
 proc fail {text} { lappend ::failures $text }
 
 # settings of the flow
-set config [read [open flow/config.mk]]
+set config ""
+foreach file [lsort [glob flow/*.mk]] { append config [read [open $file]] }
 foreach {name value} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4 FCIP_UTILIZATION 46 FCIP_ASPECT 6} {
-  if {![regexp -line "^export $name = (\\S+)\$" $config -> set] || $set ne $value} { fail "flow/config.mk sets no $name = $value" }
+  if {![regexp -line "^export $name = (\\S+)\$" $config -> set] || $set ne $value} { fail "the flow's settings hold no $name = $value" }
 }
 
 set views [file join [file dirname $database] .. .. .. .. views]
