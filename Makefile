@@ -1,6 +1,6 @@
 NUM_CORES ?= 8
 
-.PHONY: ci lint unit latency bench check model synth floorplan place image early clean
+.PHONY: ci lint unit latency bench check signoff reset-x model synth floorplan place cts grt route finish image early clean
 
 # landing checks, as CI runs them
 ci:
@@ -25,6 +25,14 @@ bench:
 check:
 	signoff run signoff/fcip.toml --only lock,design,bench,coverage,mutants --out build/signoff/check
 
+# from a clean checkout to GDS, then the sign-off command and the project's own checks
+signoff:
+	sh tests/signoff.sh
+
+# four-state simulation of the RTL from reset
+reset-x:
+	sh tests/reset_x/run.sh --rtl
+
 # murphi models of the reorder rules, outside CI
 model:
 	sh model/run.sh
@@ -32,7 +40,7 @@ model:
 vectors:
 	python3 model/gen_vectors.py
 
-synth floorplan place image early:
+synth floorplan place cts grt route finish image early:
 	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES)
 
 clean:

@@ -4,6 +4,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # timed again after the tree with the port budgets at the new clock arrival
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FCIP_ROOT)/flow/padding.tcl
+export PRE_CTS_TCL = $(FCIP_ROOT)/flow/clock_trunk.tcl
 export POST_CTS_TCL = $(FCIP_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

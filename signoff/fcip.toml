@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/sky130hd/fcip/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/fcip/base/3_place.odb"
+odb = "build/flow/results/sky130hd/fcip/base/6_final.odb"
 gds = "build/flow/results/sky130hd/fcip/base/6_final.gds"
 
 [[mode]]

@@ -31,6 +31,7 @@ function_side() {
   step unit_encap sh tests/unit/encap/run.sh
   step unit_infra sh tests/unit/infra/run.sh
   step latency sh tests/latency/run.sh
+  step reset_x_rtl sh tests/reset_x/run.sh --rtl
   step signoff_function signoff run signoff/fcip.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 }
 
@@ -39,6 +40,10 @@ flow_side() {
   step flow_check make -C flow check-flow NUM_CORES="$flow_cores"
   step floorplan_check make -C flow check-floorplan NUM_CORES="$flow_cores"
   step signoff_early make -C flow early NUM_CORES="$flow_cores"
+  step placed_netlist env DATABASE=build/flow/results/sky130hd/fcip/base/3_place.odb NETLIST=build/fcip_placed.v \
+    openroad -exit -no_splash scripts/write_netlist.tcl
+  step scan_shift sh tests/scan/run.sh build/fcip_placed.v
+  step reset_x_placed sh tests/reset_x/run.sh build/fcip_placed.v
 }
 
 function_side &

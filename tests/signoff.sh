@@ -1,0 +1,49 @@
+#!/bin/sh
+# the whole sign-off: the flow to GDS, the sign-off command in both modes at every corner, and the
+# project's own checks on the signed-off layout and parasitics
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/signoff_logs
+rm -rf "$logs"
+mkdir -p "$logs"
+cores=${FLOW_CORES:-8}
+results=build/flow/results/sky130hd/fcip/base
+out=build/signoff/full
+
+step() {
+  name=$1
+  shift
+  start=$(date +%s)
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "pass  $name  $(($(date +%s) - start)) s" >> "$logs/results"
+  else
+    echo "FAIL  $name  $(($(date +%s) - start)) s  see $logs/$name.log" >> "$logs/results"
+    tail -15 "$logs/$name.log" | sed "s/^/  $name: /" >> "$logs/failures"
+  fi
+}
+
+# layout
+step flow make -C flow finish NUM_CORES="$cores"
+
+# the sign-off command, whose verdict is the last line of its log
+step signoff signoff run signoff/fcip.toml --out "$out"
+
+# own checks on the signed-off parasitics and the final netlist
+step clocks env DATABASE=$results/6_final.odb SPEF=$out/parasitics/ss_100C_1v60.spef \
+  openroad -threads "$cores" -exit -no_splash scripts/check_clocks.tcl
+step netlist env DATABASE=$results/6_final.odb NETLIST=build/fcip_final.v \
+  openroad -exit -no_splash scripts/write_netlist.tcl
+step scan_shift sh tests/scan/run.sh build/fcip_final.v
+step reset_x sh tests/reset_x/run.sh build/fcip_final.v
+step latency sh tests/latency/run.sh
+
+cat "$logs/results"
+if [ -f "$logs/failures" ]; then
+  cat "$logs/failures"
+fi
+tail -1 "$logs/signoff.log"
+passed=$(grep -c '^pass' "$logs/results")
+failed=$(grep -c '^FAIL' "$logs/results")
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
