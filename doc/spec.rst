@@ -103,7 +103,7 @@ edge   stage
 6      egress buffer write with byte masks
 ====== ===================================================================================================
 
-An in-order word is forwarded from the write stage to the read stage in the cycle in which it is written to the buffer. That is the one bypass of the pipeline. The table is read in stage 1 and written in stage 2, and a word in stage 1 sees the stage-2 result through a forwarding multiplexer, so the pipeline never stalls on the table. A word that must wait is held in the input register and a skid register behind it while ``tcp_rx_ready`` falls, because ready is a register output.
+An in-order word is forwarded from the write stage to the read stage in the cycle in which it is written to the buffer. That is the one bypass of the pipeline. The table is read in stage 1 and written in stage 2, and a word in stage 1 sees the stage-2 result through a forwarding multiplexer, so the pipeline never stalls on the table. A word that must wait is held in the input register and a skid register behind it while ``tcp_rx_ready`` falls, because ready is a register output. Besides the word, the input register holds its length and minus its end (modulo 2^15) in carry-save form, formed from the pins by a few gates, so that the table compare, the window check and the head clearance in stage 1 start from registers and add only three operands.
 
 The buffer is interleaved by row, even rows in one pair of macros and odd rows in the other, and each word is written with byte masks. A word that starts at any byte of a row therefore needs at most one write to each macro, and the one-cycle stall that the interface allows at a misaligned discontinuity never occurs. The input and skid registers form a two-entry queue. A waiting transfer keeps its register, the next transfer is still accepted into the other, and ``tcp_rx_ready`` then falls. It stays low for eight cycles after a core reset is released.
 

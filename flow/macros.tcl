@@ -43,9 +43,11 @@ set gap [expr {($span - 7 * $channel) / 2}]
 if {$gap < 25.0 || $gap > 40.0} { utl::error FLW 903 [format "end gaps of %.2f um are outside 25 to 40 um" $gap] }
 utl::report [format "macro row: channels %.2f um, end gaps %.2f um" $channel $gap]
 
-# top edges 0.8 um above a multiple of 6.9 um from the die origin route cleanly
+# top edges 0.5 um above a multiple of 6.9 um from the die origin, the global routing grid, so that
+# the macro's met1 and met2 obstruction, which ends 0.62 um below its top, stays out of the grid row
+# above it; at 0.8 um it reached 0.18 um into that row and took all of the row's vertical tracks
 set middle [expr {($core_lly + $core_ury + $height) / 2}]
-set top [expr {round(($middle - 0.8) / 6.9) * 6.9 + 0.8}]
+set top [expr {round(($middle - 0.5) / 6.9) * 6.9 + 0.5}]
 set bottom [expr {$top - $height}]
 
 set x [expr {$core_llx + round($gap / 0.46) * 0.46}]
