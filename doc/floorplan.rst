@@ -3,7 +3,7 @@ Floorplan
 
 The block is a 6:1 strip between the FC port block on its north edge and the TCP offload engine on its south edge. The eight SRAMs stand in one row across the middle of the strip, and the logic fills a band north and a band south of the row. Every 64-bit word crosses the strip once, through an SRAM, which is written from the side its data comes from and read on the side its data goes to.
 
-The floorplan is built by the flow's hooks in ``flow/`` from the synthesized netlist, and finds every object by query. The figures below are those of the RTL at commit 333494e.
+The floorplan is built by the flow's hooks in ``flow/`` from the synthesized netlist, and finds every object by query. The figures below are those of run 07, the RTL and flow at commit 7bb6c8f.
 
 Outline
 -------
@@ -14,17 +14,18 @@ Outline
 quantity                                         value          source
 ================================================ ============== ============================================
 macros M, 8 x 683.10 x 416.54 um                 2.2763 mm2     SRAM LEF
-synthesized standard cells                       0.2981 mm2     synthesized netlist, 41,876 cells
-scan flops in place of 5,439 flops               +0.0341 mm2    each flop's scan equivalent
+synthesized standard cells                       0.3108 mm2     synthesized netlist, 44,317 cells
+scan flops in place of 5,491 flops               +0.0344 mm2    each flop's scan equivalent
 port buffers, repair and clock tree              +10%           allowance
-placed standard cells P                          0.3654 mm2
+placed standard cells P                          0.3797 mm2
 taps t, one 0.46 um site every 28 um of row      1.64%          of the rows beside the macros
-core A = (M (1 - t) + P) / (0.46 - t)            5.871 mm2
-core height, rounded up to 364 rows of 2.72 um   990.08 um      sqrt(A / 6)
-core width, 6 x height on the 0.46 um site grid  5940.44 um
+core A = (M (1 - t) + P) / (0.46 - t)                           before rounding
+core height, rounded up to 365 rows of 2.72 um   992.80 um      sqrt(A / 6)
+core width, 6 x height on the 0.46 um site grid  5957.00 um
+core area                                        5.9141 mm2
 ================================================ ============== ============================================
 
-The die adds 10.12 um (22 sites) on the west and east and 10.88 um (4 rows) on the north and south, for 5960.68 by 1011.84 um. The placed utilization is measured by ``scripts/check_floorplan.tcl`` and must lie within 46% plus or minus 2 points. The placed design came out at 46.37%. The allowance of 10% holds only while repair keeps to the cells' own slew limit of 1.5 ns. With a design limit of 0.75 ns, placement added a quarter of the cell area in buffers and the utilization rose to 47.4%.
+The die adds 10.12 um (22 sites) on the west and east and 10.88 um (4 rows) on the north and south, for 5977.24 by 1014.56 um. The placed utilization is measured by ``scripts/check_floorplan.tcl`` and must lie within 46% plus or minus 2 points. The placed design came out at 45.86%. The allowance of 10% holds only while repair keeps to the cells' own slew limit of 1.5 ns. With a design limit of 0.75 ns, placement added a quarter of the cell area in buffers and the utilization rose to 47.4% (run 03).
 
 Macro row
 ---------
@@ -34,19 +35,19 @@ Macro row
 ===== ================================= ======= ====== =========================================
 label instance                          x (um)  orient port use
 ===== ================================= ======= ====== =========================================
-REO0  u_reorder/u_bank0_lo/u_macro      40.48   R0     written from the south, read to the north
-REO1  u_reorder/u_bank0_hi/u_macro      782.92  R0     written from the south, read to the north
-REO2  u_reorder/u_bank1_lo/u_macro      1525.36 R0     written from the south, read to the north
-REO3  u_reorder/u_bank1_hi/u_macro      2267.80 R0     written from the south, read to the north
-EGR0  u_decap/u_egress/u_ram_lo/u_macro 3010.24 MX     written from the north, read to the south
-EGR1  u_decap/u_egress/u_ram_hi/u_macro 3752.68 MX     written from the north, read to the south
-ING0  u_encap/u_ram_lo/u_macro          4495.12 MX     written from the north, read to the south
-ING1  u_encap/u_ram_hi/u_macro          5237.56 MX     written from the north, read to the south
+REO0  u_reorder/u_bank0_lo/u_macro      46.92   R0     written from the south, read to the north
+REO1  u_reorder/u_bank0_hi/u_macro      789.82  R0     written from the south, read to the north
+REO2  u_reorder/u_bank1_lo/u_macro      1532.72 R0     written from the south, read to the north
+REO3  u_reorder/u_bank1_hi/u_macro      2275.62 R0     written from the south, read to the north
+EGR0  u_decap/u_egress/u_ram_lo/u_macro 3018.52 MX     written from the north, read to the south
+EGR1  u_decap/u_egress/u_ram_hi/u_macro 3761.42 MX     written from the north, read to the south
+ING0  u_encap/u_ram_lo/u_macro          4504.32 MX     written from the north, read to the south
+ING1  u_encap/u_ram_hi/u_macro          5247.22 MX     written from the north, read to the south
 ===== ================================= ======= ====== =========================================
 
-The row needs 8 x 683.10 = 5464.80 um of macros, seven channels of 45 to 60 um and two end gaps of 25 to 40 um, so a core from 5829.80 to 5964.80 um wide. The 5940.44 um core leaves 475.64 um. The channels take what end gaps of 30 um leave, on the 0.46 um site grid, which gives channels of 59.34 um and end gaps of 30.36 um (west) and 29.90 um (east). If the outline left less than 365 um or more than 500 um beside the macros, the floorplan stops with FLW-0901, because the row and the 46% outline then conflict. The table is never sized up to fill area.
+The row needs 8 x 683.10 = 5464.80 um of macros, seven channels of 45 to 60 um and two end gaps of 25 to 40 um, so a core from 5829.80 to 5964.80 um wide. The 5957.00 um core leaves 492.20 um. The channels take what end gaps of 30 um leave, up to 60 um, on the 0.46 um site grid, which gives channels of 59.80 um and end gaps of 36.80 um. If the outline left less than 365 um or more than 500 um beside the macros, the floorplan stops with FLW-0901, because the row and the 46% outline then conflict. The table is never sized up to fill area.
 
-All macros share one bottom edge at y = 294.96 um, so the top edge lies at 711.50 um, 0.8 um above a multiple of 6.9 um from the die origin, the grid on which SRAM tops were seen to route cleanly. The row stands in the middle of the core, with a south band of 284.08 um and a north band of 289.46 um.
+All macros share one bottom edge at y = 301.56 um, so the top edge lies at 718.10 um, 0.5 um above a multiple of 6.9 um from the die origin. 6.9 um is the global routing grid. The SRAM's met1 and met2 obstruction ends 0.62 um below its top edge, so it stays inside the grid row below the edge. With the edge 0.8 um above the grid line (run 06) the obstruction reached 0.18 um into the row above, which then had no vertical track across all eight macros, and global routing could not converge.
 
 Soft placement blockages cover the seven channels and the two end gaps over the height of the row. Global placement keeps logic out of them, and the legalizer and repair may still use their sites. These sites are reserved for the drivers of the SRAM side pins (``addr0[2:8]``, ``clk0``, ``csb0`` and ``web0`` on one side, ``addr1[2:6]`` and ``csb1`` on the other) and for buffers on the nets that pass through. After repair, ``flow/side_pins.tcl`` inserts a ``sky130_fd_sc_hd__buf_8`` 6 um beside each of the 120 side pins other than the clocks, and detailed placement legalizes it into those sites, so every side pin is driven from within 12 um. Rows are cut 2 um clear of the macros, and every row beside them is at least 14 um long, so it keeps its taps.
 
@@ -58,18 +59,23 @@ The macros block met1 to met4 over their whole area, so every net between the ba
 ============ ========== ====== ======== ==========================================================
 channel      width (um) nets   tracks   main traffic
 ============ ========== ====== ======== ==========================================================
-west gap     30.36      58     91       control registers between the bands, REO0 side pins
-REO0-REO1    59.34      71     177      reorder manager, control registers between the bands
-REO1-REO2    59.34      389    177      reorder manager, write side (south) to read side (north)
-REO2-REO3    59.34      139    178      reorder manager, write side (south) to read side (north)
-REO3-EGR0    59.34      87     177      decapsulator, egress read side (south) to the north band
-EGR0-EGR1    59.34      69     177      decapsulator, egress read side up to the transmit lanes
-EGR1-ING0    59.34      16     178      side pins of EGR1 and ING0
-ING0-ING1    59.34      145    178      encapsulator, write side (north) to transmit side (south)
-east gap     29.90      11     89       ING1 side pins
+west gap     36.80      83     110      control registers between the bands, REO0 side pins
+REO0-REO1    59.80      28     179      side pins of REO0 and REO1
+REO1-REO2    59.80      105    178      reorder manager, write side (south) to read side (north)
+REO2-REO3    59.80      97     178      reorder manager, write side (south) to read side (north)
+REO3-EGR0    59.80      18     179      side pins of REO3 and EGR0
+EGR0-EGR1    59.80      66     179      decapsulator, egress read side up to the transmit lanes
+EGR1-ING0    59.80      20     178      side pins of EGR1 and ING0
+ING0-ING1    59.80      41     179      encapsulator, write side (north) to transmit side (south)
+east gap     36.80      7      110      ING1 side pins
 ============ ========== ====== ======== ==========================================================
 
-The row carries 985 nets on 1422 tracks, but not evenly. The channel between REO1 and REO2 takes 389 nets of the reorder manager against 177 tracks, and the channel between ING0 and ING1 is at 81%, so the check fails on both. A global route of this placement (met1 to met4, 20% of each layer held back) ended with 1,037 overflows across the channels. The channel between EGR1 and ING0 was expected to be the fullest, but it carries little more than the side pins of its two macros, because the transmit lanes sit over EGR and the encapsulator's write side over ING. The channels are already at 59.34 um of their 60 um, so the reorder manager's crossing between its write side and its read side has to narrow, or its logic keep to one band, before the design can route. With the RTL of commit 4fdfd14, whose reorder manager sat in the south band, the same flow counted 107 nets in the fullest channel and routed globally with no overflow.
+The row carries 465 nets on 1470 tracks, and the fullest opening is the west gap at 75%. The reorder manager's stage-1 logic and table sit in the south band under REO1 and REO2, beside the TCP receive pins, and only its forwarding rows and read addresses cross to the read side. In run 05 the table was spread over both bands and the channels between the reorder banks carried up to 241 nets.
+
+Placement
+---------
+
+Global placement runs timing-driven without routability inflation (``GPL_ROUTABILITY_DRIVEN = 0``) at a target density of 0.30. With inflation the placer spread the table over both bands (run 05). At a density of 0.60 it packed the reorder and decapsulator logic so tightly that global routing did not converge (run 06). At 0.30 the logic spreads along the bands and global routing converged with no overflow (run 07).
 
 The placed design is shown below, the reorder manager in blue, the decapsulator and hunter in red, the encapsulator in green, the receive lanes in orange, the transmit lanes in violet, the control registers in brown and the buffers and taps in grey. The SRAMs are dark, and the soft blockages over the channels yellow.
 
@@ -134,15 +140,15 @@ chain        domain                       scan_in, scan_out bit
 10           fc_txclk                     10
 ============ ============================ ======================
 
-Clock plan
-----------
+Clock trees
+-----------
 
-The core_clk pin is at the middle of the south edge. The farthest sinks lie about 3 mm east and west of it and 1 mm north, some 3.7 mm of tree path. Insertion must stay within 3.5 ns and skew within 0.6 ns, which the stock tree builder does not reach over such a span, so the trunk is to be built by a script of the flow before the tree builder runs. The plan for it is as follows.
+The core_clk pin is at the middle of the south edge. The farthest sinks lie about 3 mm east and west of it and 1 mm north, some 3.7 mm of tree path. Insertion must stay within 3.5 ns and skew within 0.6 ns, which the stock tree builder does not reach over such a span: on the placement of run 05 it gave 4.4 to 7.8 ns of latency. ``flow/clock_trunk.tcl`` therefore builds the trunk before the tree builder runs.
 
-* A trunk of clock buffers runs east and west from the pin along the middle of the south band, with a buffer at each channel mouth, so that each stage drives an equal length of wire.
-* From each channel mouth a branch rises through the channel to the middle of the north band. The SRAM clock pins (``clk0`` on the side next to that channel, ``clk1`` on the edge near the east corner) take their clock from the branch beside them.
-* Each trunk and branch buffer drives a tap net. The tree builder then builds the leaves of each tap net alone (``clock_tree_synthesis -clk_nets``), including the nets behind the clock gates.
-* ctl_clk is taken from the test clock mux at the west end, whose input comes from the trunk, so the control registers are balanced against the core registers through the mux.
-* The lane clocks fc_rxclk0, fc_rxclk1 and fc_txclk keep their own small trees beside their pins, with 1.5 ns of insertion.
+* The root is a ``sky130_fd_sc_hd__clkbuf_16`` at the pin. Three levels of a balanced binary tree of ``clkbuf_16`` follow along the south band, 20 um below the macro row, each level halving the span of the one above, and end in eight taps, one over each eighth of the strip (each macro column). A segment over 1.6 mm would get repeaters.
+* Every core_clk sink moves to the tap of its eighth, and the tree builder then builds the tree of each tap net alone (``clock_tree_synthesis -clk_nets``), SRAM clock pins included.
+* Beside each tap a second ``clkbuf_16`` on the same input drives the clock gates and the ctl_clk divider and multiplexer of its eighth without a tree. Their branches have a gate or the divider and a tree of their own below them, and would otherwise arrive a tree's depth after the registers beside them. The nets behind the gates and the ctl_clk multiplexer get their own trees.
+* The lane clocks fc_rxclk0, fc_rxclk1 and fc_txclk get small trees beside their pins.
 
-After the tree the flow reads the constraints again, so that the port budgets count from the clock arrival on the built tree, and then repairs timing.
+The tree builder finds no net whose name holds an escaped bracket, so the script renames the gated clock nets (``g_queue_0__entry_clk`` for ``g_queue[0].entry_clk``). After the tree the flow reads the constraints again, so that the port budgets count from the clock arrival on the built tree, and then repairs timing.
+

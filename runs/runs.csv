@@ -4,3 +4,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 03-slew-limit,4fdfd14,place,-2.64,-118.65,0.31,0,0,434534,46936
 04-placement-333494e,333494e,place,-1.38,-42.72,0.33,1037,0,450929,48041
 05-placement-787ecad,787ecad,place,-3.26,-75.50,0.41,,0,,
+06-placement-273296a,273296a,place,+1.05,0.00,,5053,,,44317

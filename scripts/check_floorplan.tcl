@@ -49,7 +49,7 @@ foreach {label wrapper orient} $row {
   lappend edges [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]
   lappend bottoms [$box yMin]
   set top [expr {[$box yMax] / $dbu}]
-  if {abs(fmod($top - 0.8 + 0.001, 6.9)) > 0.002} { fail [format "%s top edge %.3f um is not 0.8 um above a multiple of 6.9 um" $label $top] }
+  if {abs(fmod($top - 0.5 + 0.001, 6.9)) > 0.002} { fail [format "%s top edge %.3f um is not 0.5 um above a multiple of 6.9 um" $label $top] }
 }
 lappend edges [expr {[$core xMax] / $dbu}]
 if {[llength [lsort -unique $bottoms]] != 1} { fail "the macros do not stand in one row" }
