@@ -1,6 +1,6 @@
 NUM_CORES ?= 8
 
-.PHONY: ci lint unit latency bench check signoff reset-x model synth floorplan place cts grt route finish image early clean
+.PHONY: ci lint unit latency bench check signoff reset-x model synth floorplan place cts grt route finish image image-final early clean
 
 # landing checks, as CI runs them
 ci:
@@ -40,7 +40,7 @@ model:
 vectors:
 	python3 model/gen_vectors.py
 
-synth floorplan place cts grt route finish image early:
+synth floorplan place cts grt route finish image image-final early:
 	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES)
 
 clean:

@@ -19,11 +19,11 @@ set_clock_uncertainty -setup 0.565 [get_clocks {fc_rxclk0 fc_rxclk1 fc_txclk fc_
 
 set_clock_uncertainty -hold 0.050 [all_clocks]
 
-# functional mode holds test_mode low, so ctl_clk is the divided clock
-set_case_analysis 0 [get_ports test_mode]
-# the flow leaves scan_en free, so that placement and repair see the shift paths too
+# the flow leaves scan_en and test_mode free, so that placement and repair see the shift paths and
+# buffer the test_mode net, which repair skips under case analysis
 if {![info exists ::env(FCIP_FLOW)]} {
-  # functional mode holds scan_en low
+  # functional mode holds test_mode low, so ctl_clk is the divided clock, and scan_en low
+  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
 

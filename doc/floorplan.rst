@@ -145,7 +145,7 @@ Clock trees
 
 The core_clk pin is at the middle of the south edge. The farthest sinks lie about 3 mm east and west of it and 1 mm north, some 3.7 mm of tree path. Insertion must stay within 3.5 ns and skew within 0.6 ns, which the stock tree builder does not reach over such a span: on the placement of run 05 it gave 4.4 to 7.8 ns of latency. ``flow/clock_trunk.tcl`` therefore builds the trunk before the tree builder runs.
 
-* The root is a ``sky130_fd_sc_hd__clkbuf_16`` at the pin. Three levels of a balanced binary tree of ``clkbuf_16`` follow along the south band, 20 um below the macro row, each level halving the span of the one above, and end in eight taps, one over each eighth of the strip (each macro column). A segment over 1.6 mm would get repeaters.
+* The root is a ``sky130_fd_sc_hd__clkbuf_16`` at the pin. Three levels of a balanced binary tree of ``clkbuf_16`` follow along the south band, 20 um below the macro row, each level halving the span of the one above, and end in eight taps, one over each eighth of the strip (each macro column). A segment over 600 um gets repeaters, since one of 1.5 mm took 1.9 ns at the slow corner on the extracted parasitics of run 07.
 * Every core_clk sink moves to the tap of its eighth, and the tree builder then builds the tree of each tap net alone (``clock_tree_synthesis -clk_nets``), SRAM clock pins included.
 * Beside each tap a second ``clkbuf_16`` on the same input drives the clock gates and the ctl_clk divider and multiplexer of its eighth without a tree. Their branches have a gate or the divider and a tree of their own below them, and would otherwise arrive a tree's depth after the registers beside them. The nets behind the gates and the ctl_clk multiplexer get their own trees.
 * The lane clocks fc_rxclk0, fc_rxclk1 and fc_txclk get small trees beside their pins.

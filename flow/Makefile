@@ -85,7 +85,7 @@ PLACED = $(RESULTS)/3_place.odb
 OPENROAD = $(PIN_CORES) env DATABASE=$(PLACED) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
   openroad -exit -no_splash -threads $(NUM_CORES)
 
-.PHONY: check-flow check-floorplan early timing image
+.PHONY: check-flow check-floorplan early timing image image-final
 check-flow: place
 	cd $(FCIP_ROOT) && $(OPENROAD) scripts/check_flow.tcl
 
@@ -105,6 +105,12 @@ image: $(WORK)/fcip_place.png
 $(WORK)/fcip_place.png: $(PLACED)
 	echo 'read_db $(PLACED); write_def $(WORK)/fcip_place.def' | openroad -exit -no_splash
 	klayout -zz -r $(FCIP_ROOT)/scripts/layout_image.py -rd def=$(WORK)/fcip_place.def \
+	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef" -rd out=$@
+
+# picture of the routed units, from the flow's final DEF
+image-final: $(WORK)/fcip_final.png
+$(WORK)/fcip_final.png: $(RESULTS)/6_final.gds
+	klayout -zz -r $(FCIP_ROOT)/scripts/layout_image.py -rd def=$(RESULTS)/6_final.def \
 	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef" -rd out=$@
 
 clean:

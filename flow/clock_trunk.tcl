@@ -36,7 +36,7 @@ set centre [expr {[$core xMin] + $core_width / 2}]
 
 # the flow sources this file inside a procedure, so the procedures below share their settings globally
 set ::trunk_settings [dict create block $block master $trunk_master site $site_width origin [$core xMin] \
-  segment [expr {round(1600.0 * $dbu)}]]
+  segment [expr {round(600.0 * $dbu)}]]
 
 proc trunk_buffer {name x y input} {
   set block [dict get $::trunk_settings block]
@@ -50,7 +50,7 @@ proc trunk_buffer {name x y input} {
   return $output
 }
 
-# a segment longer than 1.6 mm gets repeaters
+# a segment longer than 600 um gets repeaters, because a 1.5 mm segment took 1.9 ns at the slow corner
 proc trunk_segment {name from_x to_x y input} {
   set steps [expr {max(1, int(ceil(abs($to_x - $from_x) / double([dict get $::trunk_settings segment]))))}]
   set net $input

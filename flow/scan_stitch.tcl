@@ -93,3 +93,36 @@ foreach {first count clocks} $domains {
     utl::report "scan: chain $bit has [llength $order] flops"
   }
 }
+
+# every scan port meets its chain through a buffer beside the pin, which the tie cells and the
+# stitching above may have left out
+set port_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[\d+\]$} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set others [$net getITerms]
+  if {[llength $others] == 1} {
+    set master [[[lindex $others 0] getInst] getMaster]
+    if {[string match sky130_fd_sc_hd__buf* [$master getName]]} continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_master ${name}_port_buffer]
+  set side [odb::dbNet_create $block ${name}_port]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  $bterm disconnect
+  $bterm connect $side
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $side
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $side
+  }
+  incr buffered
+}
+global_connect
+utl::report "scan: $buffered scan ports buffered"

@@ -40,6 +40,26 @@ module fcip_encap (
   logic [9:0] head_length;
   logic [63:0] head_stamp;
 
+  // the control registers lie at the far end of the strip, so their settings and the timestamp
+  // are registered here before they fan out into the frame and record logic
+  logic        config_enable;
+  logic        config_timestamp_enable;
+  logic [63:0] timestamp_sample;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_enable <= 1'b0;
+      config_timestamp_enable <= 1'b0;
+    end else begin
+      config_enable <= cfg_enable;
+      config_timestamp_enable <= cfg_timestamp_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    timestamp_sample <= timestamp;
+  end
+
   logic wr_en_lo;
   logic wr_en_hi;
   logic [8:0] wr_row;
@@ -78,9 +98,9 @@ module fcip_encap (
     .pair_flush(pair_flush),
     .pair_dlm(pair_dlm),
     .pair_word(pair_word),
-    .cfg_enable(cfg_enable),
-    .cfg_timestamp_enable(cfg_timestamp_enable),
-    .timestamp(timestamp),
+    .cfg_enable(config_enable),
+    .cfg_timestamp_enable(config_timestamp_enable),
+    .timestamp(timestamp_sample),
     .read_row(read_row),
     .records_full(records_full),
     .record_push(record_push),

@@ -13,7 +13,7 @@ definition = open(globals()["def"]).read()
 scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
 die = [float(value) / scale for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", definition).groups()]
 
-# one colour for each unit, grey for repair and tree buffers, taps and ties
+# one colour for each unit, grey for repair and tree buffers, taps and ties; fill cells are left out
 units = [
     ("u_reorder", "#1f77b4"), ("u_decap", "#d62728"), ("u_encap", "#2ca02c"), ("u_rx_lane", "#ff7f0e"),
     ("u_tx_lane", "#9467bd"), ("u_regs", "#8c564b"), ("u_clk_rst", "#e377c2"), ("other", "#b0b0b0"),
@@ -26,7 +26,7 @@ layers = {name: picture.layer(index, 0) for index, (name, colour) in enumerate(u
 
 components = definition.split("COMPONENTS", 1)[1].split("END COMPONENTS", 1)[0]
 for name, master, x, y in re.findall(r"-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(\S+)\s+(\S+)\s*\)", components):
-    if master not in sizes:
+    if master not in sizes or re.match(r"sky130_fd_sc_hd__(fill|decap)_", master):
         continue
     width, height = sizes[master]
     x, y = float(x) / scale, float(y) / scale

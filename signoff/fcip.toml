@@ -24,6 +24,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops at the floorplan and are stitched into eleven chains after global placement"
 
+# axi4-lite port conventions
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the block answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is one aligned 32-bit word, so bits 1 and 0 of the byte address are ignored"
+
 # the SRAM pins' 0.04 ns limit lies below any cell's reach at the slow corner
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
@@ -37,10 +48,9 @@ modes = ["func"]
 reason = "asynchronous reset inputs, each synchronised on assertion and release in every domain that it clears"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n", "fc_rx0_rst_n", "fc_rx1_rst_n", "fc_tx_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds every synchronised reset inactive while the chains shift"
+scheme = "reset"
+from = ["u_rx_lane0/lane_ready", "u_rx_lane1/lane_ready"]
+reason = "a flag that the lane's reset clears and the lane clock then sets, taken into core_clk by a two-flop synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -51,8 +61,10 @@ reason = "a lane fifo's reset, taken from one side's synchronised reset to the o
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx_lane0/u_fifo/wr_gray", "u_rx_lane0/u_fifo/rd_gray", "u_rx_lane1/u_fifo/wr_gray", "u_rx_lane1/u_fifo/rd_gray",
-        "u_tx_lane/u_fifo/wr_gray", "u_tx_lane/u_fifo/rd_gray"]
-reason = "Gray-coded fifo pointers"
+        "u_tx_lane/u_fifo/wr_gray", "u_tx_lane/u_fifo/rd_gray",
+        "u_rx_lane0/u_fifo/rd_binary[3]", "u_rx_lane0/u_fifo/wr_binary[3]", "u_rx_lane1/u_fifo/rd_binary[3]",
+        "u_rx_lane1/u_fifo/wr_binary[3]", "u_tx_lane/u_fifo/rd_binary[3]", "u_tx_lane/u_fifo/wr_binary[3]"]
+reason = "Gray-coded fifo pointers; synthesis merges each pointer's top Gray bit with the equal top bit of its binary count, so that register carries the binary name"
 
 [[crossing]]
 scheme = "qualified"
