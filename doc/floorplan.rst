@@ -150,5 +150,5 @@ The core_clk pin is at the middle of the south edge. The farthest sinks lie abou
 * Beside each tap a second ``clkbuf_16`` on the same input drives the clock gates and the ctl_clk divider and multiplexer of its eighth without a tree. Their branches have a gate or the divider and a tree of their own below them, and would otherwise arrive a tree's depth after the registers beside them. The nets behind the gates and the ctl_clk multiplexer get their own trees.
 * The lane clocks fc_rxclk0, fc_rxclk1 and fc_txclk get small trees beside their pins.
 
-The tree builder finds no net whose name holds an escaped bracket, so the script renames the gated clock nets (``g_queue_0__entry_clk`` for ``g_queue[0].entry_clk``). After the tree the flow reads the constraints again, so that the port budgets count from the clock arrival on the built tree, and then repairs timing.
+The tree builder finds no net whose name holds an escaped bracket, and names its buffers after their net, so a hierarchy separator in the net name gives buffer names that parasitics readers fail to match. The script therefore renames the gated clock nets (``u_decap_u_egress_g_queue_0__entry_clk`` for ``u_decap/u_egress/g_queue[0].entry_clk``). After the tree the flow reads the constraints again, so that the port budgets count from the clock arrival on the built tree, and then repairs timing.
 

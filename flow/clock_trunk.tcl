@@ -120,10 +120,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the tree builder finds no net whose name holds an escaped bracket, so those are renamed
+# the tree builder finds no net whose name holds an escaped bracket, and names its buffers after the
+# net, where a hierarchy separator makes a flat instance name that parasitics readers do not match,
+# so both are replaced
 foreach net $tree_nets {
   set name [$net getName]
-  if {[string first "\\\[" $name] >= 0} { $net rename [string map {"\\\[" _ "\\\]" _ . _} $name] }
+  set flat [string map {"\\[" _ "\\]" _ . _ / _} $name]
+  if {$flat ne $name} { $net rename $flat }
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [lmap net $tree_nets {$net getName}]]]
 utl::report "clock trunk: tree builder on [llength $tree_nets] nets"
