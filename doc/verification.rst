@@ -55,3 +55,13 @@ In-order latency
 ----------------
 
 ``tests/latency/`` instantiates the block, sends in-order streams for all 64 combinations of sequence number and frame offset modulo 8, and records for every frame byte the edge at which it is written into the egress buffer. Every byte must be stored by edge 6 after its ``tcp_rx`` handshake. All 64 cases stored every byte at edge 6. The test fails with the limit given one edge lower, which was run once to show that the check can fail.
+
+Scan shift
+----------
+
+The sign-off command does not trace scan chains, so ``tests/scan/run.sh NETLIST`` shifts them in a gate-level simulation (Icarus Verilog, the kit's cell models with a unit delay, the SRAM model of ``tb/``). It first counts each chain's scan flops by following the scan inputs through the netlist and fails if a scan flop lies on no chain. With ``test_mode`` and ``scan_en`` high, each clock domain is shifted at 20 MHz while the other clocks are stopped: a fill of zeros, a single one whose delay must equal the counted length, and a random pattern that must come out bit for bit with no unknown value. On the placed netlist of run 07 the eleven chains measured 623 to 624 flops (chains 0 to 7), 180, 180 and 60, equal to the stitch report. ``tests/scan/bad_input.sh`` breaks a chain in two ways (a scan enable tied low, a scan input tied low) and the test fails on both. With zero cell delay, flops behind a clock gate or the ctl_clk multiplexer took their neighbour's new value in the same cycle, so the models run with a unit delay.
+
+Four-state reset
+----------------
+
+``tests/reset_x/run.sh`` simulates the block in Icarus Verilog without initial values, so every flop starts unknown, holds all five resets for 200 ns with every clock running and the inputs idle, and then samples the outputs after every edge of core_clk and fc_txclk up to 4.2 us. No control output (``ctl_phase``, the forwarded clocks and delimiters, ``tcp_tx_valid``, ``tcp_tx_keep``, ``tcp_rx_ready``, every AXI4-Lite ready, valid and response) and no idle data output may be unknown. ``axi_rdata`` is left out because it is defined only while ``axi_rvalid`` is high, and ``scan_out`` because it shows data registers without a reset in functional mode. The test also requires outputs to be unknown before the reset, so that it can fail. It runs on the RTL (``--rtl``, elaborated by Yosys into one module, whose multiplexers pass unknowns as gates do) and on a netlist. ``tests/reset_x/bad_input.sh`` ties the reset pin of the flop behind ``axi_bvalid`` inactive, and the test then fails.

@@ -5,3 +5,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 04-placement-333494e,333494e,place,-1.38,-42.72,0.33,1037,0,450929,48041
 05-placement-787ecad,787ecad,place,-3.26,-75.50,0.41,,0,,
 06-placement-273296a,273296a,place,+1.05,0.00,,5053,,,44317
+07-first-pass-7bb6c8f,7bb6c8f,signoff,-1.41,-412.0,-1.21,0,0,,44317

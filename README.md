@@ -2,28 +2,36 @@
 
 Headcorn-FCIP is the FCIP tunnel framing engine of one 2GFC port of a SAN extension router chip. It encapsulates Fibre Channel frames from the FC port into a byte stream for the TCP offload engine, and decapsulates the stream that the engine returns, reordered by sequence number and resynchronised on its headers, into frames for the FC port. It is one flat block, the top module `fcip`, in sky130hd at 75 MHz, with eight 512 x 32 SRAMs in one row across a 6:1 strip.
 
-![placed layout](doc/fcip_placed.png)
+![routed layout](doc/fcip_routed.png)
 
-The picture is the placed database of run 05 (commit 787ecad): the macro row in the middle, the reorder manager (blue) around the four reorder banks at the west end, the hunter and decapsulator (red) north of the reorder and egress banks, the transmit lanes (purple) at their north pins, the receive lanes (orange) over the ingress macros, the encapsulator (green) around the ingress macros at the east end, and the control registers (brown) at the west end.
+The picture is the routed database of run 07 (commit 7bb6c8f), without fill cells: the macro row in the middle, the reorder manager (blue) in the south band under the reorder banks with its read side along their north edge, the hunter and decapsulator (red) north of the reorder and egress banks, the transmit lanes (purple) at their north pins, the receive lanes (orange) over the ingress macros, the encapsulator (green) under and over the ingress macros, the control registers (brown) at the west end, and buffers and taps in grey.
 
-**Status: not signed off.** The block has been taken through placement only. Clock trees, routing, GDS and the full sign-off run are the next stage of work, and the placed core_clk timing misses the 5% target (see below and `signoff/pending`).
+**Status: not signed off.** The block has been taken once from RTL to GDS and through the whole sign-off run (run 07). The sign-off command's verdict was SIGNOFF FAIL: setup, hold, clock skew and insertion, slew, the RTL-to-netlist register comparison and the items below miss their targets, and each miss stands in `signoff/pending`. Commits after run 07 address several of them and have not yet been through a full run.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk period | 13.333 ns at ss_100C_1v60 with OCV | placed WNS -3.26 ns, TNS -75.5 ns (ideal clocks) | run 05, 787ecad |
-| placed timing target of this stage | WNS no worse than -0.67 ns | not met, best -1.38 ns in run 04 | runs 04 and 05 |
+| core_clk period | 13.333 ns at ss_100C_1v60 with OCV, all corners | setup WNS -1.41 ns, 882 endpoints (819 from one control bit, registered since) | run 07, 7bb6c8f, sign-off command |
+| placed timing target | core_clk WNS no worse than -0.67 ns | +1.05 ns at density 0.60 (did not route), -1.21 ns at density 0.30 | runs 06 and 07 |
+| hold, all modes and corners | 0 | func -1.21 ns (2 to 22 endpoints), shift -1.26 ns (64 to 72 endpoints) | run 07, sign-off command |
+| core_clk insertion and skew | 3.5 ns, 0.6 ns at ss | 7.09 ns, 3.39 ns | run 07, `scripts/check_clocks.tcl` |
+| lane insertion | 1.5 ns | 1.12, 1.20, 0.99 ns | run 07, `scripts/check_clocks.tcl` |
+| receive data-to-clock spread | 0.6 ns a lane | 0.12 ns and 0.14 ns | run 07, `scripts/check_clocks.tcl` |
+| utilization | 46% plus or minus 2 points | 45.86% placed, 46.93% routed | run 07 |
+| channel load | 80% of tracks | 59% in the fullest channel, 75% in the west end gap | run 07, `scripts/check_floorplan.tcl` |
+| global route overflow | 0 | 0 | run 07 |
+| detailed route violations, antennas | 0 | 0 and 0 | run 07, sign-off routing and antenna checks |
+| static IR drop | 3% of the supply | passed | run 07, sign-off command |
 | tx_frame_cycles | at most 272 | 272 | bench workload, sign-off command |
 | rx_frame_cycles | at most 272 | 272 | bench workload, sign-off command |
 | sustained decapsulation | set by the FC port, about 767 cycles a frame | 766 cycles a frame | bench workload |
 | in-order latency to the egress buffer | 7 core_clk cycles | every byte at edge 6, all 64 offset cases | `tests/latency` |
-| cells | 37,000 planned, 74,000 locked (size check 1.5x) | 43,261 synthesized, 8-entry table | run 05, 787ecad |
-| utilization | 46% | 46.41% placed | run 05, 787ecad |
-| channel load | 80% of tracks | four channels over, 241 nets on 179 tracks at worst | run 05, 787ecad |
-| global route overflow | 0 | 0 in run 03, 1,037 in run 04 | runs 03 and 04 |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 100% and 100%, 29 of 30 and 18 of 20 | sign-off command |
-| FC receive window, FC transmit skew, TCP and AXI4-Lite budgets, skew and insertion, IR drop, DRC, LVS | per the limits | not measured yet | |
+| cells | 37,000 planned, 74,000 locked (size check 1.5x) | 44,317 synthesized, 8-entry table | run 07, 7bb6c8f |
+| bench, coverage, mutants | every run passes, 90% lines and branches | 11 of 11 runs, 100% and 100%, mutants passed | sign-off command |
+| scan chains | eleven chains shift | every chain shifts on the placed netlist | `tests/scan` |
+| reset, four-state | no control output unknown after reset | 18 outputs defined, RTL and placed netlist | `tests/reset_x` |
+| DRC, LVS | no marker, clean | see `runs/07-first-pass-7bb6c8f.rst` | run 07, sign-off command |
 
 ## Repository
 
@@ -32,37 +40,40 @@ The picture is the placed database of run 05 (commit 787ecad): the macro row in 
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level testbench, vectors generated from the reference model, simulation models of the kit cells that the RTL instantiates |
 | `model/` | reference model and vector generator, Murphi models of the reorder rules |
-| `tests/` | lint, unit testbenches, the in-order latency test, the landing checks |
+| `tests/` | lint, unit testbenches, the in-order latency test, scan shift and four-state reset simulations, the landing checks and the sign-off run |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
-| `flow/` | OpenROAD-flow-scripts settings and hooks: synthesis, floorplan, pins, power grid, scan, placement |
-| `scripts/` | the flow and floorplan checks, timing reports, the layout picture |
+| `flow/` | OpenROAD-flow-scripts settings by stage and hooks: synthesis, floorplan, pins, power grid, scan, placement, clock trunk, routing |
+| `scripts/` | the flow, floorplan and clock checks, timing reports, the netlist for simulation, the layout picture |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, floorplan, constraints, verification, models, design review |
 | `runs/` | run table and a record of each run that decided something |
 
 ## Tools
 
-The project needs these tools as installed on the build machine: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with read_slang), Verilator 5, Python 3, and rumur for the Murphi models (outside CI). The PDK is sky130A with sky130_fd_sc_hd and the sky130 SRAM macros, read in place from `$PDK_ROOT`.
+The project needs these tools as installed on the build machine: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with read_slang), KLayout, Verilator 5, Icarus Verilog, Python 3, and rumur for the Murphi models (outside CI). The PDK is sky130A with sky130_fd_sc_hd and the sky130 SRAM macros, read in place from `$PDK_ROOT`.
 
 ## Use
 
 ```
 make ci          # the landing checks, as CI runs them (about 20 minutes)
+make signoff     # the flow to GDS, the sign-off command and the project's own checks (about 2 hours)
 make bench       # top-level testbench on the RTL
 make unit        # unit testbenches
 make latency     # in-order latency test
+make reset-x     # four-state reset simulation of the RTL
 make check       # bench, coverage and mutants through the sign-off command
 make model       # Murphi models of the reorder rules (rumur, outside CI)
 make place       # synthesis, floorplan and placement in build/flow
+make finish      # the flow to GDS in build/flow
 make early       # sign-off's early checks on the placed database
 ```
 
 `build/` holds every result and may be a link to a cache folder. Each flow stage reruns when the content of its inputs changes.
 
-The test command is `make ci`. It runs the lint, the unit testbenches, the latency test and `signoff run signoff/fcip.toml --only lock,design,bench,coverage,mutants` beside the flow through placement, the flow and floorplan checks and `signoff run --early` on the placed database, and it ends with a count of passed and failed steps.
+The test command is `make ci`. It runs the lint, the unit testbenches, the latency test, the four-state reset simulation of the RTL and `signoff run signoff/fcip.toml --only lock,design,bench,coverage,mutants` beside the flow through placement, the flow and floorplan checks, `signoff run --early` on the placed database and the scan shift and four-state simulations of the placed netlist, and it ends with a count of passed and failed steps.
 
 ## Open items
 
-Items that are not met stand in `signoff/pending` with their figures. The landing checks run every item and report a listed miss as open rather than passed. The design is flat, so flat timing across a hierarchy does not apply.
+Items that are not met stand in `signoff/pending` with their figures. The landing checks run every item and report a listed miss as open rather than passed. The design is one flat level, so flat timing across a hierarchy does not apply.
 
-The next work is the reorder manager's placement and stage 1: the unit spreads over all four reorder banks in both bands, which lengthens its table buses and overloads the channels between the banks. Clock trees, routing, GDS and the full sign-off run follow.
+The clock tree is the main open item. The trunk of `flow/clock_trunk.tcl` alone took 3.9 ns at the slow corner in run 07, and the local trees below its taps vary by up to 2 ns, so insertion, skew, the port registers' clock spread and the late ctl_clk (which causes the hold misses on `axi_rdata` and in shift mode) all follow from it. The checks that `signoff` makes are not repeated by the project's scripts; the scripts cover the clock targets, the receive capture spread, utilization, the scan chains, four-state reset and the in-order latency.
