@@ -109,18 +109,22 @@ foreach bterm [$block getBTerms] {
   }
   set name [string map {[ _ ] _} [$bterm getName]]
   set buffer [odb::dbInst_create $block $port_master ${name}_port_buffer]
-  set side [odb::dbNet_create $block ${name}_port]
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$pin xMin] [$pin yMin]
   $buffer setPlacementStatus PLACED
-  $bterm disconnect
-  $bterm connect $side
+
+  # the port keeps its net, whose name a netlist writer ties to the port, and the chain moves to a new one
+  set chain_net [odb::dbNet_create $block ${name}_chain]
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $side
-    [$buffer findITerm X] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $side
+    [$buffer findITerm X] connect $chain_net
+  } else {
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm X] connect $net
   }
   incr buffered
 }
