@@ -65,3 +65,8 @@ Four-state reset
 ----------------
 
 ``tests/reset_x/run.sh`` simulates the block in Icarus Verilog without initial values, so every flop starts unknown, holds all five resets for 200 ns with every clock running and the inputs idle, and then samples the outputs after every edge of core_clk and fc_txclk up to 4.2 us. No control output (``ctl_phase``, the forwarded clocks and delimiters, ``tcp_tx_valid``, ``tcp_tx_keep``, ``tcp_rx_ready``, every AXI4-Lite ready, valid and response) and no idle data output may be unknown. ``axi_rdata`` is left out because it is defined only while ``axi_rvalid`` is high, and ``scan_out`` because it shows data registers without a reset in functional mode. The test also requires outputs to be unknown before the reset, so that it can fail. It runs on the RTL (``--rtl``, elaborated by Yosys into one module, whose multiplexers pass unknowns as gates do) and on a netlist. ``tests/reset_x/bad_input.sh`` ties the reset pin of the flop behind ``axi_bvalid`` inactive, and the test then fails.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 46c7ab1, whose RTL was taken to GDS and signed off in run 08 with the results in the README. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, written in its commit, and runs the bench, coverage and mutants again.
