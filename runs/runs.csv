@@ -7,3 +7,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 06-placement-273296a,273296a,place,+1.05,0.00,,5053,,,44317
 07-first-pass-7bb6c8f,7bb6c8f,signoff,-1.41,-412.0,-1.21,0,0,,44317
 08-signoff-904748c,904748c,signoff,-0.07,-0.08,-0.78,0,0,436623,44375
+09-make-signoff-220aaea,220aaea,signoff,-0.07,-0.08,-0.78,0,0,436623,44375

@@ -6,7 +6,7 @@ Headcorn-FCIP is the FCIP tunnel framing engine of one 2GFC port of a SAN extens
 
 The picture is the routed database of run 08 (commit 904748c), without fill cells: the macro row in the middle, the reorder manager (blue) in the south band under the reorder banks with its read side along their north edge, the hunter and decapsulator (red) north of the reorder and egress banks, the transmit lanes (purple) at their north pins, the receive lanes (orange) over the ingress macros, the encapsulator (green) under and over the ingress macros, the control registers (brown) at the west end, and buffers and taps in grey.
 
-**Status: not signed off.** Run 08 took the block from RTL to GDS and through the whole sign-off run. DRC, LVS, equivalence, the RTL comparison, crossings, IR drop and the bench passed among 25 of the command's groups; structure, slack, clocks and electrical failed, so the verdict was SIGNOFF FAIL. Each failed item now stands in `signoff/pending` with its figure. The RTL is frozen at commit 46c7ab1 (see below).
+**Status: not signed off.** Run 08 took the block from RTL to GDS and through the whole sign-off run. DRC, LVS, equivalence, the RTL comparison, crossings, IR drop and the bench passed among 25 of the command's groups; structure, slack, clocks and electrical failed, so the verdict was SIGNOFF FAIL. Each failed item now stands in `signoff/pending` with its figure, and a run of those four groups with the list in place showed every miss as open. `make signoff` from a clean checkout of the same flow (run 09) rebuilt the design and gave the same figures. The RTL is frozen at commit 46c7ab1 (see below).
 
 ## Targets and results
 
