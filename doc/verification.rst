@@ -70,3 +70,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 46c7ab1, whose RTL was taken to GDS and signed off in run 08 with the results in the README. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, written in its commit, and runs the bench, coverage and mutants again.
+
+Clock and layout check
+----------------------
+
+``scripts/check_clocks.tcl`` holds a routed database and the sign-off's slow-corner parasitics (``DATABASE``, ``SPEF``) to the clock targets: core_clk insertion and skew over every register and SRAM clock pin, lane insertion, clock-pin slew against the constraints' limits, the data-to-clock spread of each lane's 18 receive capture flops, and the routed utilization. It also fails if a loaded net lacks parasitics, if a clock's sinks still sit on its port net, or if a limit, a file or a set of pins is missing. ``tests/checks/bad_inputs.sh`` runs it on bad inputs: limits tightened by environment, a loosened limit, an unparsed limit, a database without a clock tree, a missing or truncated parasitics file and renamed capture flops. Each of them failed when it was run on a clock tree built for the test.
