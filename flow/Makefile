@@ -22,8 +22,8 @@ SDC = $(wildcard $(FCIP_ROOT)/constraints/*.sdc)
 SYNTH_INPUTS = $(RTL) $(SDC) $(addprefix $(FCIP_ROOT)/flow/,config.mk synth.mk)
 FLOORPLAN_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,floorplan.mk floorplan.tcl scan_replace.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl)
 PLACE_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,place.mk scan_stitch.tcl side_pins.tcl padding.tcl global_connect.tcl)
-CTS_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,cts.mk clock_trunk.tcl clock_balance.tcl padding.tcl post_cts.tcl)
-ROUTE_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,route.mk padding.tcl global_route.tcl antennas.tcl)
+CTS_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,cts.mk clock_trunk.tcl clock_balance.tcl padding.tcl post_cts.tcl timing_repair.tcl)
+ROUTE_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,route.mk padding.tcl global_route.tcl routing_layers.tcl antennas.tcl)
 
 .PHONY: synth floorplan place cts grt route finish ci views clean
 synth: $(RESULTS)/1_synth.odb
@@ -68,8 +68,16 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(PIN_CORES) $(ORFS) do-place
 
+# the clock tree, then a setup repair at the slow corner under sign-off's func constraints
+# (flow/timing_repair.tcl), whose result global routing reads as 4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	rm -f $@
 	$(PIN_CORES) $(ORFS) do-cts
+	rm -f $@
+	cd $(FCIP_ROOT) && $(PIN_CORES) env FCIP_ROOT=$(FCIP_ROOT) FCIP_VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	  PDK_ROOT=$(PDK_ROOT) REPAIR_INPUT=$(RESULTS)/4_1_cts.odb REPAIR_OUTPUT=$@ REPAIR_SETUP_MARGIN=0.3 \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/timing_repair.tcl > $(WORK)/logs/sky130hd/fcip/base/4_2_timing_repair.log 2>&1 \
+	  || (tail -20 $(WORK)/logs/sky130hd/fcip/base/4_2_timing_repair.log; exit 1)
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(PIN_CORES) $(ORFS) do-5_1_grt

@@ -3,14 +3,25 @@ repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 # slew and capacitance are repaired again after the diodes, which load the nets they protect, on
-# placement parasitics, since the timer refuses the global routes once the diodes have changed them;
-# the changed nets are routed again and the guides written anew
-global_route -start_incremental
+# global-route parasitics, which see the detours round the macros that placement parasitics miss (run
+# 15: a 470 um net routed 2,040 um long read 422 fF at sign-off). The diodes leave nets marked invalid
+# that estimate_parasitics -global_routing does not clear, and the repair then stopped with EST-0104
+# (runs 11 and 15); the placement estimate clears them first.
 estimate_parasitics -placement
+estimate_parasitics -global_routing
 repair_design_helper
+
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# the repaired nets take diodes where they need them; a repair after these few would cost another round
+if {[check_antennas]} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
 write_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators -max_count 10
 check_placement -verbose
 check_antennas

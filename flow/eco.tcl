@@ -79,7 +79,7 @@ foreach net [$block getNets] {
 }
 
 set_routing_layers -signal met1-met4 -clock met3-met4
-source $::env(FCIP_ROOT)/flow/global_route.tcl
+source $::env(FCIP_ROOT)/flow/routing_layers.tcl
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 global_route -start_incremental
 

@@ -1,10 +1,6 @@
 source $::env(FCIP_ROOT)/flow/padding.tcl
 
-# lower layers held back more, for pin access under the rails and the dense met1 of the cells
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.15
+source $::env(FCIP_ROOT)/flow/routing_layers.tcl
 
 # nets longer than 500 um take repeaters before routing, since a net across the macro row, routed
 # round the macros, took 42 antenna diodes at its far end and missed the slew limit on them at ss
@@ -18,3 +14,4 @@ detailed_placement
 # antenna diodes added after it and the difference between routing estimates and extraction
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
+
