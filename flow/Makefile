@@ -85,6 +85,35 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(PIN_CORES) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO on the routed database, from the sign-off's parasitics of its layout in ECO_PARASITICS: each
+# corner's session repairs what misses there (flow/eco.tcl), and if either changed a cell the whole
+# layout is routed again and replaces 5_route.odb, the routed database before it kept as
+# 5_route_before_eco.odb; make finish then takes it to GDS
+ECO_DIR = $(WORK)/eco
+ECO_PARASITICS ?= $(FCIP_ROOT)/build/signoff/extraction/parasitics
+ECO = cd $(FCIP_ROOT) && $(PIN_CORES) env FCIP_ROOT=$(FCIP_ROOT) FCIP_VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
+  PDK_ROOT=$(PDK_ROOT) ECO_REPORTS=$(ECO_DIR) ECO_WORK=$(ECO_DIR) ECO_PARASITICS=$(abspath $(ECO_PARASITICS))
+.PHONY: eco
+eco: $(RESULTS)/5_route.odb
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	test -f $(ECO_PARASITICS)/ss_100C_1v60.spef && test -f $(ECO_PARASITICS)/ff_n40C_1v95.spef
+	$(ECO) ECO_STEP=slow ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(ECO_DIR)/slow.odb \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl > $(ECO_DIR)/slow.log 2>&1 || (tail -20 $(ECO_DIR)/slow.log; exit 1)
+	$(ECO) ECO_STEP=fast ECO_INPUT=$(ECO_DIR)/slow.odb ECO_OUTPUT=$(ECO_DIR)/fast.odb \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl > $(ECO_DIR)/fast.log 2>&1 || (tail -20 $(ECO_DIR)/fast.log; exit 1)
+	grep -h 'eco: ' $(ECO_DIR)/slow.log $(ECO_DIR)/fast.log
+	if [ "$$(cat $(ECO_DIR)/changed_slow)" = 0 ] && [ "$$(cat $(ECO_DIR)/changed_fast)" = 0 ]; then \
+	  echo "eco: no miss on the routed layout, which stays as it is"; \
+	else \
+	  $(ECO) ECO_STEP=route ECO_INPUT=$(ECO_DIR)/fast.odb ECO_OUTPUT=$(ECO_DIR)/route.odb \
+	    openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl > $(ECO_DIR)/route.log 2>&1 || (tail -20 $(ECO_DIR)/route.log; exit 1); \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb; \
+	  cp $(ECO_DIR)/route.odb $(RESULTS)/5_route.odb; \
+	  touch $(ECO_DIR)/routed; \
+	  echo "eco: the routed layout of the ECO replaces 5_route.odb"; \
+	fi
+
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(PIN_CORES) $(ORFS) do-finish
 	$(PIN_CORES) $(ORFS) do-gds

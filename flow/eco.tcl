@@ -35,6 +35,19 @@ proc route {} {
 
 if {$step eq "route"} {
   source $::env(FCIP_ROOT)/flow/padding.tcl
+
+  # the router keeps the wire of every net that has one and routes only the others; after the edits of
+  # run 10 and run 16 the shorts between new and kept wires stayed through every iteration (3,425 and
+  # 2,099), also when the nets that the violations named lost their wires, so every signal net loses its
+  # wire and the whole layout is routed again from its global routes
+  set released 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  utl::report "eco: $released nets lose their wires and are routed again"
   route
 
   # each new diode costs another detailed route, so the repair stops after three rounds
@@ -185,25 +198,52 @@ proc release {} {
   utl::report "eco: [dict size $changed] cells new, moved or resized, $count nets to route again"
 }
 
-set repair {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
+# every move of the repair, with more passes than the default; on run 17's layout this reached +0.114 ns
+# of setup on the session's parasitics where pin swaps, cloning and buffer removal left out and the
+# default passes reached +0.068 ns (record of run 18)
+set repair {-verbose -max_passes 50}
+
+# a mode is repaired only where it misses: a setup or hold slack below zero, or a pin over its slew or
+# capacitance limit; the margins then apply to the repair
+proc misses {} {
+  expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
+        || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}
+}
 
 # func mode: slew, capacitance and setup at the slow corner, hold at both
 load_mode func
-if {$step eq "slow"} {
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 {*}$repair
+if {[misses]} {
+  if {$step eq "slow"} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.1 {*}$repair
+  }
+  repair_timing -hold -hold_margin 0.02 {*}$repair
+  legalize
+  release
+  load_mode func
 }
-repair_timing -hold -hold_margin 0.02 {*}$repair
-legalize
-release
-load_mode func
 
 # shift mode: hold at both corners, with more margin at the slow one, whose delay cells also serve the fast
 load_mode shift
-repair_timing -hold -hold_margin [dict get {slow 0.1 fast 0.05} $step] {*}$repair
-legalize
-release
-load_mode shift
+if {[misses]} {
+  repair_timing -hold -hold_margin [dict get {slow 0.1 fast 0.05} $step] {*}$repair
+  legalize
+  release
+  load_mode shift
+}
+
+# the count of changed cells tells make whether the layout needs the route step
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
+  }
+}
+set file [open $::env(ECO_WORK)/changed_$step w]
+puts $file $changed
+close $file
+utl::report "eco: $step step changed $changed cells"
 
 # the incremental route of the fast step stopped on overflow (GRT-0116), which is left to the detailed
 # router

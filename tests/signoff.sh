@@ -30,6 +30,16 @@ step netlist env DATABASE=$results/6_final.odb NETLIST=build/fcip_final.v \
 
 # the hand-off views from the sign-off's own extraction, so that the whole run can compare them
 step extraction signoff run signoff/fcip.toml --only parasitics --out build/signoff/extraction
+
+# the ECO stage on the routed layout, from that extraction; when it changes the layout, the finish, the
+# netlist and the extraction run again
+step eco make -C flow eco NUM_CORES="$cores" ECO_PARASITICS="$PWD/build/signoff/extraction/parasitics"
+if [ -f build/flow/eco/routed ]; then
+  step flow_after_eco make -C flow finish NUM_CORES="$cores"
+  step netlist_after_eco env DATABASE=$results/6_final.odb NETLIST=build/fcip_final.v \
+    openroad -exit -no_splash scripts/write_netlist.tcl
+  step extraction_after_eco signoff run signoff/fcip.toml --only parasitics --out build/signoff/extraction
+fi
 step views make views SPEF_DIR=build/signoff/extraction/parasitics NUM_CORES="$cores"
 
 # the sign-off command, whose verdict is the last line of its log
