@@ -226,6 +226,10 @@ if {[misses]} {
 # shift mode: hold at both corners, with more margin at the slow one, whose delay cells also serve the fast
 load_mode shift
 if {[misses]} {
+  # the receive capture paths stay out, as in the flow's shift pass, because their shift-mode minimum
+  # input delay of 0 lies below the func window's; on run 17 this pass put hold buffers on both lanes'
+  # capture data
+  set_false_path -hold -from [get_ports {fc_rx0_data* fc_rx0_dlm* fc_rx1_data* fc_rx1_dlm*}]
   repair_timing -hold -hold_margin [dict get {slow 0.1 fast 0.05} $step] {*}$repair
   legalize
   release
