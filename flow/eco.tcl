@@ -36,10 +36,10 @@ proc route {} {
 if {$step eq "route"} {
   source $::env(FCIP_ROOT)/flow/padding.tcl
 
-  # the router keeps the wire of every net that has one and routes only the others; after the edits of
-  # run 10 and run 16 the shorts between new and kept wires stayed through every iteration (3,425 and
-  # 2,099), also when the nets that the violations named lost their wires, so every signal net loses its
-  # wire and the whole layout is routed again from its global routes
+  # routed round the wires that the other nets kept, the edits of runs 10 and 16 left violations that
+  # stopped falling (3,425 and 2,099), also when the nets that the violations named lost their wires;
+  # with every signal net's wire removed the route converged as the flow's own does (run 16), so the
+  # whole layout is routed again from its global routes
   set released 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
