@@ -1,6 +1,6 @@
 NUM_CORES ?= 8
 
-.PHONY: ci lint unit latency bench check signoff lanes reset-x model synth floorplan place cts grt route finish image image-final early views clean
+.PHONY: ci lint unit latency bench check signoff lanes reset-x model synth floorplan place cts grt route eco finish image image-final early views clean
 
 # landing checks, as CI runs them
 ci:
@@ -55,7 +55,7 @@ model:
 vectors:
 	python3 model/gen_vectors.py
 
-synth floorplan place cts grt route finish image image-final early:
+synth floorplan place cts grt route eco finish image image-final early:
 	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES)
 
 # hand-off views of the routed block into build/views, from ODB= and the sign-off parasitics in SPEF_DIR=

@@ -107,10 +107,11 @@ eco: $(RESULTS)/5_route.odb
 	  echo "eco: no miss on the routed layout, which stays as it is"; \
 	else \
 	  $(ECO) ECO_STEP=route ECO_INPUT=$(ECO_DIR)/fast.odb ECO_OUTPUT=$(ECO_DIR)/route.odb \
-	    openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl > $(ECO_DIR)/route.log 2>&1 || (tail -20 $(ECO_DIR)/route.log; exit 1); \
-	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb; \
-	  cp $(ECO_DIR)/route.odb $(RESULTS)/5_route.odb; \
-	  touch $(ECO_DIR)/routed; \
+	    openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl > $(ECO_DIR)/route.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/route.log; exit 1; }; \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb && \
+	  cp $(ECO_DIR)/route.odb $(RESULTS)/5_route.odb && \
+	  touch $(ECO_DIR)/routed && \
 	  echo "eco: the routed layout of the ECO replaces 5_route.odb"; \
 	fi
 
