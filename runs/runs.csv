@@ -14,3 +14,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 13-clock-trials,4b08f9c with changed clock scripts,cts,,,,,,,
 14-make-signoff-917fa7e,917fa7e,signoff,-0.41,-3.02,0.02,0,0,433722,44375
 15-make-signoff-2d3d5be,2d3d5be,signoff,-0.21,-0.88,0.02,0,0,431855,44375
+16-repair-trials,2d3d5be with trial scripts,grt and eco,,,,,,,
+17-make-signoff-ca395e4,ca395e4,signoff,-0.41,-1.56,-0.06,0,0,432600,44375
+18-eco-98baa41,98baa41 on run 17's flow stages,eco and signoff,0.05,0.00,0.02,0,0,433670,44375
