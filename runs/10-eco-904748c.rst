@@ -77,3 +77,8 @@ Not checked
 -----------
 
 The figures after the ECO come from a layout with shorts, so they show the effect of the edits and are not sign-off figures. The finish and GDS steps, sign-off itself, the tt_025C_1v80 capacitance of the SRAM output, the clock checks and the project's own checks were not run on the ECO layout. Antenna checks found no violation after the route, but on wiring with shorts. Shift-mode setup was timed only at the slow and fast corners.
+
+Later
+-----
+
+The ECO script became the ECO stage of ``make signoff`` (``make eco``) after run 16's trials. Its route step removes every signal net's wire and routes the whole layout from the global routes, which converged where routing round the kept wires had stopped at 3,425 violations here and at 2,099 in run 16. The incremental global route still ends with overflow on a dense edit (140 in run 18's fast session, with ``-allow_congestion``), and the detailed route resolved it, with no violation, in runs 16 and 18. DRT-1010 did not occur in those runs; the route step keeps the retry for it.

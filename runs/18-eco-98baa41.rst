@@ -48,7 +48,7 @@ utilization                         46.82%                         46.84%
 power                               101.69 mW                      101.66 mW
 =================================== ============================== ==============================
 
-The stage closed setup, hold, slew and capacitance, but its route of every net also routed the clock nets again: one leaf net now breaks the met3 antenna rule, which the antenna repair does not fix on clock nets, and 13 register clock pins below another leaf miss the 150 ps slew limit at tt by 9 ps. Both were met on run 17's flow route. The fix is to keep the clock nets' wires through the ECO route, since the stage changes no clock cell. Two trials of a diode by hand on the leaf net, in a session that read the routed layout back (``ECO_STEP=antenna``, not committed), placed the diode and routed the net again, but the route then read 479 spacing violations on the kept wire of ``core_clk_ctl_repeater_clk``, which carries the wide, double-spaced rule; a route round the kept clock wires therefore needs that checked first.
+The stage closed setup, hold, slew and capacitance, but its route of every net also routed the clock nets again: one leaf net now breaks the met3 antenna rule, which the antenna repair does not fix on clock nets, and 13 register clock pins below another leaf miss the 150 ps slew limit at tt by 9 ps. Both were met on run 17's flow route. The fix is to keep the clock nets' wires through the ECO route, since the stage changes no clock cell. Two trials of a diode by hand on the leaf net, in a session that read the routed layout back (an ``antenna`` step of the script, not committed), placed the diode and routed the net again, but the route then read 479 metal spacing violations on ``core_clk_ctl_repeater_clk``, a net with the wide, double-spaced rule, whose wire it had kept; in the second trial that net and the 31 others that the violations named were routed again, and the count came back to 479. A route that keeps the clock wires therefore needs that rule's reading after a database is read back checked first; it was not.
 
 The flow's own timing, one corner a session on the flow's extraction (``scripts/flow_timing.tcl``), against the sign-off command's (``scripts/timing_table.py``), in ns:
 

@@ -99,4 +99,4 @@ The test command is `make ci`. It runs the lint, the unit testbenches, the laten
 
 Items that are not met stand in `signoff/pending` with their figures. The landing checks run every item and report a listed miss as open rather than passed. The design is one flat level, so flat timing across a hierarchy does not apply.
 
-The flow repairs slew and capacitance after the antenna diodes on global-route parasitics and setup after the clock tree in a session of its own at ss under sign-off's func view (record of run 16). On run 17 this left setup at -0.41 ns and 24 slew misses, because placement and global-route parasitics misjudge the reorder paths by up to 0.85 ns. The ECO stage (`flow/eco.tcl`, `make eco`, run by `make signoff` after the first extraction) therefore times the routed layout one corner a session on the sign-off's extraction, repairs the modes that miss, and, when it changed a cell, routes every signal net again from the global routes, since routing round the kept wires left thousands of violations (runs 10 and 16). On run 17's layout it closed setup, hold, slew and capacitance (run 18), but its route also routed the clock nets again: one leaf net breaks the antenna rule, which the antenna repair does not fix on clock nets, and 13 clock pins miss the 150 ps slew limit at tt. The next step is to keep the clock nets' wires through the ECO route, after checking why a route of a layout read back from the database reported spacing violations on a kept wide-rule clock wire (record of run 18). The core_clk tree misses its insertion and skew targets after three recorded attempts (runs 12, 13 and 15; best run 15, 3.580 and 0.627 ns): the branches, balanced on the placement estimate, spread on extraction, and the spread moves with the routing around the trunk (run 17: 3.682 and 0.732 ns on the same tree). The checks that `signoff` makes are not repeated by the project's scripts; the scripts cover the clock targets, the receive capture spread, the per-lane skew report, utilization, the scan chains, four-state reset and the in-order latency, and each of them has a planted fault in `signoff/fcip.faults.toml`.
+The flow repairs slew and capacitance after the antenna diodes on global-route parasitics and setup after the clock tree in a session of its own at ss under sign-off's func view (record of run 16). On run 17 this left setup at -0.41 ns and 24 slew misses, because placement and global-route parasitics misjudge the reorder paths by up to 0.85 ns. The ECO stage (`flow/eco.tcl`, `make eco`, run by `make signoff` after the first extraction) therefore times the routed layout one corner a session on the sign-off's extraction, repairs the modes that miss, and, when it changed a cell, routes every signal net again from the global routes, since routing round the kept wires left thousands of violations (runs 10 and 16). On run 17's layout it closed setup, hold, slew and capacitance (run 18), but its route also routed the clock nets again: one leaf net breaks the antenna rule, which the antenna repair does not fix on clock nets, and 13 clock pins miss the 150 ps slew limit at tt. The next step is to keep the clock nets' wires through the ECO route, after checking why a route of a layout read back from the database reported spacing violations on a clock net with the wide rule (record of run 18). The core_clk tree misses its insertion and skew targets after three recorded attempts (runs 12, 13 and 15; best run 15, 3.580 and 0.627 ns): the branches, balanced on the placement estimate, spread on extraction, and the spread moves with the routing around the trunk (run 17: 3.682 and 0.732 ns on the same tree). The checks that `signoff` makes are not repeated by the project's scripts; the scripts cover the clock targets, the receive capture spread, the per-lane skew report, utilization, the scan chains, four-state reset and the in-order latency, and each of them has a planted fault in `signoff/fcip.faults.toml`.
