@@ -3,7 +3,7 @@ The ECO stage on run 17's layout
 
 Run 18 is ``make signoff`` of commit 98baa41 (8 threads, ``SIGNOFF_ARGS=--record``) in the folder of run 17, a clean checkout of ca395e4 taken through the flow. The flow stages' inputs had not changed, so their content stamps kept run 17's databases, and the run went on from there: extraction, the new ECO stage (``make -C flow eco``) on run 17's routed layout, the finish, netlist and extraction again, the views, the sign-off command and the project's checks. It is not a run from a clean checkout.
 
-Two earlier starts stopped and are part of the record. The first (commit d4f3473) repaired shift-mode hold at ff on the capture data of both FC receive lanes, which the flow's own shift pass leaves out; it was stopped, and 8aab08f leaves those paths out of the ECO's pass too. The second (8aab08f) routed the layout again, then stopped in the placement check on two cells inside a tie cell's padding (``[WARNING DPL-0011] Padding check failed (2)``), because the timing sessions had legalized their cells without the padding; the failed route did not stop make, whose recipe reported the layout as replaced while the copy failed (``cp: cannot stat ... route.odb``), so the finish step found nothing to do. 98baa41 reads the padding in the timing sessions, reports a cell still inside it by name and leaves it to DRC, and stops make on a failed route.
+Three earlier starts stopped and are part of the record. The first (commit d4f3473) repaired shift-mode hold at ff on the capture data of both FC receive lanes, which the flow's own shift pass leaves out; it was stopped, and 8aab08f leaves those paths out of the ECO's pass too. Stopping it by process name left its shell and its ECO route running, and they ran for about two minutes beside a second start in the same folder until both were stopped; nothing of either was kept. The third (8aab08f again, from the start) routed the layout again, then stopped in the placement check on two cells inside a tie cell's padding (``[WARNING DPL-0011] Padding check failed (2)``), because the timing sessions had legalized their cells without the padding; the failed route did not stop make, whose recipe reported the layout as replaced while the copy failed (``cp: cannot stat ... route.odb``), so the finish step found nothing to do. 98baa41 reads the padding in the timing sessions, reports a cell still inside it by name and leaves it to DRC, and stops make on a failed route.
 
 ECO stage
 ---------
