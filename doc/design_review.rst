@@ -183,3 +183,78 @@ The core_clk plan of the floorplan document (section Clock trees) was reviewed a
      - A gate's clock pin is 1.4 ns ahead of its registers, which takes that much from its enable path.
      - The enable paths are timed with the gate's own clock arrival by the flow and the sign-off command.
      - setup at ss in the sign-off of run 11
+
+Balance on extraction review
+----------------------------
+
+The revised core_clk plan of the floorplan document (sections Budget, Balance and ECO route, with run 24's measured budget) was reviewed against the specification alone by working these cases through it: the farthest register west and east, the bank 1 low SRAM clock pin, a gated branch of 75 registers, a control register in func and in shift mode, and an ECO edit beside the trunk. Rows K1 to K12 list what the review found. The bank 1 low clock pin timed without fault, since without its delay cells it lies at 3.064 ns, inside the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - K1
+     - high
+     - In shift mode the control registers take core_clk through the multiplexer. Their branches without delay cells arrive at 3.625 to 3.811 ns (run 24), past the 3.5 ns insertion, and up to 0.77 ns after the latest core_clk register.
+     - Open. The clock check judges core_clk insertion and skew in func mode, where the control registers are sinks of ctl_clk. Bringing them level in shift mode needs a faster feed to the multiplexer and its 2,669 um buffer net. Shift-mode hold at both corners is judged by the sign-off command. The figure is listed among the open items of the README.
+     - shift-mode clock report and hold in the sign-off of run 27
+   * - K2
+     - high
+     - In func mode the ctl_clk registers lie 2.64 to 2.73 ns after the core_clk registers, 1.27 ns of it in the divider feed's delay cells, and the plan gave no figure for the offset.
+     - The clock check reports the offset as a figure. Open otherwise. Taking the divider feed's delay cells out would bring the ctl_clk registers about 1.27 ns earlier in func mode, while the divider's register would then clock about 1.3 ns before its scan chain neighbours and its scan link would need hold delay. Not tried in this run.
+     - clock check of run 27
+   * - K3
+     - high
+     - The plan states only the 150 ps clock-pin limit at tt, while the ss figures show 0.40 to 0.48 ns of input slew at the west branch inverters and the egress queue feed.
+     - The sign-off command judges slew at every pin at ss, tt and ff against 1.5 ns and the register clock pins at tt against 150 ps. No change.
+     - slew and clock-pin slew in the sign-off of run 27
+   * - K4
+     - high
+     - A gate of 75 registers with a gate buffer, fed by a buffer on a riser input in an end column, would reach 3.65 to 4.2 ns with no delay cell to take out, and the window end would follow it past 3.5 ns.
+     - No such gate exists: the encap record gates (74 registers) are fed from the east halfway net, and the end-column gates (counters) have 16 registers without a gate buffer. The balance warns (FLW-0946) when a branch without delay cells lies past 3.40 ns.
+     - balance report of run 27
+   * - K5
+     - high
+     - The plan asked for 3.3 ns and 0.45 ns before the final route, while the window ends at 3.40 ns and spans 0.35 ns, which leaves 0.1 ns of insertion.
+     - The Budget section now states that the structure cannot reach 3.3 ns (latest fixed branch 3.38 ns) and that the reserve is 0.1 ns. Keeping the trunk wires through the ECO route leaves only rewired nets to move.
+     - balance report against the clock check of run 27
+   * - K6
+     - medium
+     - The plan named the constraints' derates without values or the definition of insertion and skew.
+     - The Balance section states them once: 5% late and early on cells and wires, twice on the SRAM, latest and earliest arrival at register and SRAM clock pins from the core_clk pin. The balance and the clock check read the same constraints.
+     - clock check of run 27
+   * - K7
+     - medium
+     - An edit next to a tap whose input is a trunk net changes that net's pins, and the plan did not say how such a net is routed or timed.
+     - Such a net has no wire left, so ``keep_trunk`` skips it and the router routes it with the wide rule in the same session. The balance times it on its old extraction.
+     - ECO route and clock check of run 27
+   * - K8
+     - medium
+     - Nothing was defined for a branch still outside after the last pass, and four taps and two macro feeds share a riser net whose load changes with an edit.
+     - The step lists the branches still outside after the last pass (FLW-0947). Edits on one riser net in one pass are measured again in the next.
+     - balance report of run 27
+   * - K9
+     - medium
+     - The balance moves branches at ss only, before the hold repair, and a path between an early and a late branch loses setup.
+     - The fast session repairs hold at ff after the balance, the slow session repairs setup below 0.3 ns, and the window spans 0.35 ns. The sign-off command judges both after the route.
+     - setup and hold in the sign-off of run 27
+   * - K10
+     - medium
+     - Two feed inputs on the west halfway net, in the change considered for the egress queue gates, load that net and slow every west branch.
+     - Measured in the trial of run 25: the halfway output came 0.062 ns later and the latest fixed branch moved by 0.01 ns. The change is not taken.
+     - flow trial of run 25
+   * - K11
+     - medium
+     - The plan covers the lane clocks in one sentence.
+     - The lane clocks' budgets and pass limits are those of the lane report (``make lanes``) and the integration document. No change.
+     - lane report of run 27
+   * - K12
+     - low
+     - The plan's tap counts did not add up to the 32 taps built.
+     - The Structure section states that all 32 taps are built, two of them without registers, and that the balance skips a branch without leaves.
+     - balance report of run 27

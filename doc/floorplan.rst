@@ -143,47 +143,186 @@ chain        domain                       scan_in, scan_out bit
 Clock trees
 -----------
 
-The core_clk pin is at the middle of the south edge. The farthest registers lie about 3 mm east and west of it and up to 1 mm north, some 3.5 mm of wire from the pin. Insertion must stay within 3.5 ns and skew within 0.6 ns at ss_100C_1v60 (the specification, clock targets). The stock tree builder gave 4.4 to 7.8 ns of latency over this span (run 05), and a trunk of ``clkbuf_16`` with a tree builder's tree below eight taps gave 7.28 ns and 3.34 ns (run 08). On the extracted parasitics of run 08 a ``clkbuf_16`` took 0.38 to 0.49 ns at ss to drive a 500 um trunk segment, and the tree builder's trees below the taps took 1.4 to 1.7 ns in four levels, so neither the cell nor the depth could be kept.
+The core_clk pin is at the middle of the south edge. The farthest registers lie about 3 mm east and west of it and up to 1 mm north, some 3.5 mm of wire from the pin. Insertion must stay within 3.5 ns and skew within 0.6 ns at ss_100C_1v60 on the sign-off's extraction (the specification, clock targets). The stock tree builder gave 4.4 to 7.8 ns of latency over this span (run 05), and a trunk of ``clkbuf_16`` with a tree builder's tree below eight taps gave 7.28 ns and 3.34 ns (run 08). On the extracted parasitics of run 08 a ``clkbuf_16`` took 0.38 to 0.49 ns at ss to drive a 500 um trunk segment, and the tree builder's trees below the taps took 1.4 to 1.7 ns in four levels, so neither the cell nor the depth could be kept. Run 24 measured 3.711 ns and 0.766 ns.
 
 Structure
 ~~~~~~~~~
 
-``flow/clock_trunk.tcl`` builds the core_clk network before the tree builder runs, and ``flow/clock_balance.tcl`` equalises it after.
+``flow/clock_trunk.tcl`` builds the core_clk network before the tree builder runs, ``flow/clock_balance.tcl`` equalises it on the placement estimate after, and the ECO stage balances it again on the sign-off's extraction (Balance).
 
-* The trunk is a balanced tree of ``clkinv_16``. The inverter drives a 743 um segment and two inverter inputs (about 0.24 pF) in 0.25 to 0.33 ns at ss, where a ``clkbuf_16`` takes 0.45 ns. Six inverters take every path from the pin to a tap: one at the pin, a pair in the centre channel (one for each half of the strip), one halfway out, a pair in the first branch channels (channels 1 and 5), a pair of risers in each second branch channel (channels 0, 2, 4 and 6, one up the channel to the north band and one to the south band), and at each band node four taps, one for each half of the two macro columns beside the channel. Every path has the same number of stages and the same length of horizontal trunk, and the even number of inversions gives the registers the true edge.
+* The trunk is a balanced tree of ``clkinv_16``. Six inverters take every path from the pin to a tap: one at the pin, a pair in the centre channel (one for each half of the strip), one halfway out, a pair in the first branch channels (channels 1 and 5), a pair of risers in each second branch channel (channels 0, 2, 4 and 6, one up the channel to the north band and one to the south band), and at each band node four taps, one for each half of the two macro columns beside the channel. Every path has the same number of stages and the same planned length of horizontal trunk, and the even number of inversions gives the registers the true edge. The 32 taps are all built. Taps 5ne and 7ne have no registers, and the balance skips a branch without leaves.
 * The trunk runs 20 um below the macro row, and the band nodes sit in the middle of each band. Its cells are fixed after legalisation and kept from repair once their supply pins are tied, and its nets carry a non-default rule of twice the width and spacing on met1 to met4. Every net the scripts make takes its driver's name with ``_clk``, since the sign-off timing left nets named exactly like an instance without parasitics (run 11).
 * Each tap drives one ``clkbuf_16`` for every cluster of up to 24 registers of its half column and band, found by halving the group along its longer side. A register is therefore two stages below the trunk.
 * Clock gates and macro clock pins take feeds of their own, so that each can be balanced alone. The macro pins take an inverter on the tap's input (the riser's output, five inversions) and a leaf buffer beside the pin, which keeps the long feed wire off the SRAM's clock pin (run 11 broke the antenna rule there). The leaf is placed at the pin, not at the macro's middle, from where the legaliser once moved it to the far edge of the macro (run 14). The gates add a stage and a buffer of their own, so their feeds branch off earlier: an inverter on the input of the first branch pair (three inversions) for columns 1, 2, 5 and 6, and a buffer on the riser's input (four inversions) elsewhere. Every register, gate and macro pin is thus an even number of inversions from the pin.
 * A gate with more than 24 registers drives a ``clkbuf_16`` at the middle of its registers, which drives their leaf buffers. Below a gate a leaf buffer takes at most 12 registers, because a gate's registers spread over several hundred um, and leaves of 24 such registers gave up to 0.2 ns of clock-pin slew at tt against the 150 ps limit (run 11). Below a gate buffer a leaf also spans at most 250 um, since leaves of 12 registers over 450 um still gave 168 ps (run 14). A gate that drives its leaves itself keeps them unbounded, because more leaves on the gate made it 0.3 ns slower (run 13).
-* The ctl_clk divider and the test multiplexer's core_clk input take a buffer beside the pin inverter, on the pin's own net, which drives an inverter in channel 1 and then an inverter beside each of them, about 3 mm in all. The buffer keeps the load on the pin's net small: an inverter there added 38 fF and slowed the root by 0.3 ns (run 13). Their branch adds the divider (0.9 ns from clock to output at ss) or the multiplexer and a tree of its own, so it must start ahead of the trunk for the balance step to bring the control registers level with the core_clk registers. Fed from a tap they arrived 3.5 ns late (run 11), and fed from the centre inverter's output, 1.5 mm away on one buffer, 1.2 ns late at ss (run 12), which the shift-mode hold repair then paid for on every AXI4-Lite input. The multiplexer drives the ctl_clk gates and one buffer, which drives the leaf buffers of the other control registers, so that a gated register is no more than one stage deeper than an ungated one. The divider's own register is a core_clk sink, so its feed is a branch of the core_clk group and is delayed to the core_clk target, while the multiplexer's feed is only ever delayed (run 14 had the divider on the multiplexer's feed, 1.3 ns ahead of the other core_clk registers).
+* The ctl_clk divider and the test multiplexer's core_clk input take a buffer beside the pin inverter, on the pin's own net, which drives an inverter in channel 1 and then an inverter beside each of them, about 3 mm in all. The buffer keeps the load on the pin's net small: an inverter there added 38 fF and slowed the root by 0.3 ns (run 13). Their branch adds the divider or the multiplexer and a tree of its own, so it must start ahead of the trunk for the balance to bring the control registers level with the core_clk registers. Fed from a tap they arrived 3.5 ns late (run 11), and fed from the centre inverter's output, 1.5 mm away on one buffer, 1.2 ns late at ss (run 12), which the shift-mode hold repair then paid for on every AXI4-Lite input. The multiplexer drives the ctl_clk gates and one buffer, which drives the leaf buffers of the other control registers, so that a gated register is no more than one stage deeper than an ungated one. The divider's own register is a core_clk sink, so its feed is a branch of the core_clk group (run 14 had the divider on the multiplexer's feed, 1.3 ns ahead of the other core_clk registers).
+* Delay cells (``clkbuf_16`` down to ``clkbuf_2``) sit at the head of a branch, between its trunk node and its first cell, and take the first cell's name with ``_delay_N``. A branch is one tap with its leaves, one macro feed, one clock gate with its registers, the divider's feed, or one ctl_clk leaf or gate below the multiplexer. The gate feeds themselves take no delay cells.
 * The tree builder runs only on the lane clocks.
 
 Budget
 ~~~~~~
 
-The table gives the stage delays at ss on the placement estimate of the trial on run 08's placement (clock nets estimated on met3), for the path to the north-west corner. The last column gives what the balance step then adds.
+The figures below are run 24's, measured at ss_100C_1v60 in func mode on its routed layout and the sign-off's extraction of it, with the trunk's routed lengths taken from the same layout. A cell delay runs from the arrival at its input to the arrival at its output, and a wire delay from the driver's output to the next stage's input.
 
-================================================ ========= ========================================
-stage                                            delay, ns  note
-================================================ ========= ========================================
-core_clk input (the chip's driver at the pin)    0.26       set by the constraints' driving cell
-pin inverter                                     0.28       270 um to the centre channel
-centre pair                                      0.25       743 um
-halfway inverter                                 0.30       743 um, two loads
-first branch pair                                0.33       743 um, two risers
-riser                                            0.35-0.41  580 um north, 135 um south, four taps
-tap                                              0.25-0.45  with the wire to up to 16 leaf buffers
-leaf buffer                                      0.40-0.50  up to 24 registers
-================================================ ========= ========================================
+The trunk's two halves were planned alike, but the routed west half is slower at every stage from the halfway inverter on. The west halfway net runs along the south edge of the die, about 225 um below the trunk row, and the west branch nets also carry the long feeds of the column 0 and column 3 gates to the north band.
 
-A register two stages below the trunk is thus reached in 2.6 to 3.0 ns. A gated register is reached in 3.0 to 3.2 ns (feed, gate, gate buffer, leaf), and sets the target. The balance step adds delay to every earlier branch, so the insertion is the target plus half the spread of the latest branch, about 3.3 ns, and the skew is twice the balance tolerance (0.08 ns) plus the largest spread within one branch (about 0.1 ns), about 0.3 ns. The margin on insertion is thus about 0.2 ns, which must cover the difference between the placement estimate and extraction. It did not: on the sign-off's extraction of run 12 the branches, balanced within 0.41 ns on the estimate, spread by 0.5 ns, and the insertion was 3.53 ns and the skew 0.64 ns (record of run 12). Run 15 balanced them within 0.23 ns on the estimate and measured 3.58 ns and 0.63 ns on extraction. The estimate takes each trunk segment as a straight wire with the same resistance and capacitance per um everywhere, while on extraction the east half of the trunk is 0.05 ns a stage faster and the routed west half runs round the channel's congestion, which puts the east branches 0.1 to 0.2 ns early and those of columns 2 and 3 about 0.1 ns late (record of run 13). A balance on global-route parasitics saw the same east error and misjudged one macro feed by 1 ns, so it was not kept.
+============================ ============== ============== ============== ============== ============ ============
+stage                        west cell, ns  west wire, ns  east cell, ns  east wire, ns  west, um     east, um
+============================ ============== ============== ============== ============== ============ ============
+core_clk input (pin to root) 0.299                         0.299
+pin inverter                 0.278          0.010          0.278          0.010          282          282
+centre pair                  0.217          0.032          0.211          0.027          793          856
+halfway inverter             0.340          0.086          0.274          0.057          1,263        883
+first branch pair            0.442-0.468    0.098-0.131    0.289-0.296    0.038-0.048    1,764-1,839  793-859
+riser, south                 0.231-0.279    0.003-0.004    0.190-0.199    0.004-0.007    165-177      178-184
+riser, north                 0.318-0.329    0.023-0.025    0.255-0.262    0.020-0.023    623-629      616
+riser output, ns             2.033-2.188                   1.673-1.760
+============================ ============== ============== ============== ============== ============ ============
+
+The west riser outputs lie 0.36 to 0.44 ns behind their mirror images in the east. About 0.1 ns of that is the halfway stage (0.07 ns in its cell on the longer net, 0.03 ns in the wire), 0.15 to 0.17 ns the first branch inverters, which see 0.40 ns of input slew against 0.28 ns and twice the wire, 0.06 to 0.08 ns their wires, and 0.04 to 0.08 ns the risers, whose input slew is again about twice the east one. Below the riser each branch then has its delay cells, its first cell and its leaves:
+
+======================= ============ =============== =============== =========== ================ ===============
+part                    delay cells  delay cells, ns first cell, ns  wire, ns    leaf buffer, ns  registers, ns
+======================= ============ =============== =============== =========== ================ ===============
+tap, west               1 to 3       0.33-0.75       0.13-0.37       0.00-0.17   0.24-0.56        3.227-3.525
+tap, east               1 to 3       0.43-0.87       0.12-0.34       0.00-0.05   0.26-0.45        2.945-3.141
+macro feed, west (8)    2 or 3       0.63-0.87       0.14-0.25       0.00-0.27   0.22-0.43        3.229-3.711
+macro feed, east (8)    2 to 4       0.66-1.10       0.13-0.27       0.00-0.04   0.21-0.29        2.955-3.142
+======================= ============ =============== =============== =========== ================ ===============
+
+The macro feeds of the eight SRAMs, each pin a branch of its own:
+
+============= ============== ============ =========== ================ =========== ========= ==============
+feed          delay cells    delay, ns    feed, ns    feed wire, ns    leaf, ns    pin, ns   without cells
+============= ============== ============ =========== ================ =========== ========= ==============
+macro_0s      2, 2, 2        0.727        0.248       0.036 (928 um)   0.271       3.318     2.591
+macro_0n      2, 2, 2        0.784        0.167       0.002            0.222       3.319     2.536
+macro_1s      16, 16, 2      0.869        0.173       0.003            0.221       3.302     2.433
+macro_1n      16, 4          0.653        0.172       0.016 (820 um)   0.244       3.229     2.576
+macro_2s      16, 2          0.647        0.224       0.268 (1,278 um) 0.428       3.711     3.064
+macro_2n      2, 2, 2        0.786        0.188       0.004            0.229       3.419     2.633
+macro_3s      16, 16, 4      0.874        0.137       0.003            0.215       3.374     2.500
+macro_3n      8, 4           0.634        0.207       0.043 (959 um)   0.278       3.374     2.740
+macro_4s      16, 16, 16, 4  1.096        0.126       0.003            0.214       3.142     2.047
+macro_4n      16, 2          0.659        0.270       0.036 (1,186 um) 0.285       3.032     2.374
+macro_5s      16, 16, 2      0.864        0.248       0.022 (831 um)   0.265       3.105     2.241
+macro_5n      16, 16, 2      0.905        0.175       0.003            0.222       3.087     2.181
+macro_6s      16, 16, 16, 4  1.090        0.127       0.003            0.213       3.109     2.019
+macro_6n      16, 2          0.660        0.251       0.020 (907 um)   0.264       2.955     2.296
+macro_7s      16, 16, 2      0.857        0.222       0.015 (843 um)   0.248       3.020     2.163
+macro_7n      16, 16, 2      0.907        0.168       0.003            0.220       3.058     2.151
+============= ============== ============ =========== ================ =========== ========= ==============
+
+A feed sits at its riser, so a pin on the far side of its macro is reached over 800 to 1,300 um of wire. On macro_2s that wire took 0.268 ns and slowed the leaf to 0.428 ns, and the pin (``u_reorder/u_bank1_lo/u_macro/clk0``) was the latest core_clk sink of run 24, although its branch could be 0.65 ns earlier without its delay cells.
+
+The gated branches take their feed from the trunk, a gate (``sdlclkp_4``), a gate buffer where the gate has more than 24 registers, and leaves. The egress queue, counter and encap record gates have no delay cells:
+
+============================ =============== ============== =========== =========== =========== ============ ==============
+gate                         feed, ns        delay cells    gate, ns    buffer, ns  leaf, ns    registers    without cells
+============================ =============== ============== =========== =========== =========== ============ ==============
+reorder table entry 2        1.263 to 1.668  2, 16: 0.549   0.390       0.446       0.36-0.43   3.480-3.556  3.007
+egress queue 7               1.828 to 2.453  none           0.525       none        0.352       3.366-3.370  3.370
+egress queue, all 16         1.828 to 2.453  none           0.48-0.53   none        0.32-0.38   3.305-3.374  3.374
+encap record 1               1.156 to 1.391  none           0.654       0.644       0.44-0.46   3.172-3.220  3.220
+encap record, all 16         1.156 to 1.391  none           0.58-0.67   0.62-0.67   0.42-0.50   3.037-3.236  3.236
+register counter 3           1.809 to 2.385  none           0.513       none        0.31-0.33   3.240-3.254  3.254
+register counter, all 8      1.809 to 2.385  none           0.49-0.51   none        0.30-0.33   3.211-3.254  3.254
+============================ =============== ============== =========== =========== =========== ============ ==============
+
+The feed column gives the arrival at the feed's input and output. The reorder table feed (``core_clk_gates_2s``) is an inverter on the west halfway net, the egress queue feed (``core_clk_gates_3s``) a ``clkbuf_16`` on the branch net of channel 1, whose cell alone takes 0.624 ns with 0.48 ns of input slew, the counter feed (``core_clk_gates_0n``) a ``clkbuf_16`` on the other west branch net, and the encap record feed (``core_clk_gates_6s``) an inverter on the east halfway net. On run 24's extraction before the ECO stage the egress queue registers lay at 3.282 to 3.379 ns.
+
+The control branch starts on the pin's net. The divider's register takes core_clk through its own feed, and the multiplexer passes either the divided clock (func mode) or core_clk (shift mode) to the ctl_clk tree:
+
+================================== ================= ================= ==================================
+part                               func mode, ns     shift mode, ns    note
+================================== ================= ================= ==================================
+stem buffer and repeater           0.299 to 1.485    0.299 to 1.485    1,798 and 1,868 um
+divider feed, 4 delay cells        1.574 to 2.841    1.574 to 2.841    16, 16, 16, 2
+divider feed inverter              2.957             2.957             at the divider's clock pin
+divider, clock to output           3.654                               ctl_clk's source path
+control feed inverter                                1.717
+multiplexer output                 4.323             2.362             0.669 ns from A0, 0.645 ns from A1
+ctl_clk buffer                     5.213             3.252             0.881 ns, 2,669 um
+leaves with delay cells            6.069-6.444       4.109-4.484       delay cells 0.50-0.76 ns
+config gate registers              5.586-5.616       3.625-3.656       no delay cells
+timestamp gate registers           5.755-5.771       3.795-3.811       no delay cells
+================================== ================= ================= ==================================
+
+In func mode the ctl_clk registers lie 2.64 to 2.73 ns after the core_clk registers (their earliest and latest), the divider's clock to output and the multiplexer accounting for 1.37 ns of it. In shift mode the control registers take core_clk at 3.625 to 4.484 ns, up to 0.77 ns after the latest core_clk register.
+
+The latest and the earliest core_clk sinks of run 24 take these paths:
+
+==================================== =============================== =============================== ===========
+part                                 latest, bank 1 low clk0, ns     earliest, transmit FIFO, ns     difference
+==================================== =============================== =============================== ===========
+pin, root inverter                   0.587                           0.587                           0
+centre pair                          0.217 + 0.032                   0.211 + 0.027                   +0.011
+halfway inverter                     0.340 + 0.086                   0.274 + 0.056                   +0.096
+first branch inverter                0.468 + 0.131                   0.296 + 0.048                   +0.255
+riser                                0.279 + 0.004                   0.262 + 0.022                   -0.001
+delay cells                          0.647 (16, 2)                   0.430 (2)                       +0.217
+feed inverter or tap                 0.224 + 0.268                   0.340 + 0.015                   +0.137
+leaf buffer                          0.428                           0.377                           +0.051
+total                                3.711                           2.945                           0.766
+==================================== =============================== =============================== ===========
+
+Of run 24's 0.766 ns of skew, 0.36 ns is the west half of the trunk, 0.22 ns the delay cells that the balance on the placement estimate put on the wrong branches, and 0.19 ns the long feed wire and slow leaf of macro_2s. Of its 3.711 ns of insertion, the trunk to the riser output takes 2.140 ns, the delay cells 0.647 ns, and the feed inverter, its 1,278 um wire and the leaf the remaining 0.924 ns.
+
+The balance can only delay a branch. A branch without delay cells is therefore as early as it can be, and the latest such branch sets the lowest insertion that the structure reaches:
+
+===================================== =================== ===================================
+branch                                registers, ns       cause
+===================================== =================== ===================================
+egress queue gates                    3.305-3.374         feed a buffer on a west branch net
+register counter gates                3.211-3.254         feed a buffer on a west branch net
+encap record gates                    3.037-3.236         gate and gate buffer, 1.3 ns
+taps, macro feeds, reorder gates      3.17 at most        with their delay cells removed
+===================================== =================== ===================================
+
+The balanced tree therefore cannot reach 3.3 ns on this structure. Its latest branch without delay cells, the egress queue gates, lies at 3.37 to 3.38 ns on run 24's extraction before and after the ECO stage, so the lowest insertion is about 3.38 ns, 0.12 ns under the requirement. A skew of 0.45 ns is in reach, because every other branch can be delayed and no branch spreads by more than 0.25 ns within itself. Two changes were considered to bring 3.3 ns within reach:
+
+* The feeds of the centre columns 3 and 4 taken one stage earlier, as an inverter on the halfway inverter's output beside it. Their input would arrive at about 1.2 ns instead of 1.83 ns, so the egress queue registers would move about 0.7 ns earlier and take delay cells like any other branch. This was built in the trial of run 25 from run 24's placement. The queue gates then took five delay cells each, and the two feed inputs loaded the west halfway net next to its driver, whose output came 0.062 ns later (1.238 ns against 1.176 ns) and the first branch inputs 0.053 ns later. The reorder table gates 6 and 7, without delay cells, then lay at 3.36 to 3.37 ns, so the latest fixed branch moved by 0.01 ns. The change is not taken.
+* The west halfway net routed along the trunk row. Routed like the east half, it would save about 0.07 ns on the halfway inverter and 0.03 ns on its wire, and its lower output slew would speed the first branch inverters, about 0.1 ns on every west branch in all. This needs the trunk's wires drawn by the flow before global routing, which is not done.
+
+The trunk wires are instead kept as the flow's router laid them through the ECO stage (ECO route below), so that the trunk which the balance measures is the trunk that sign-off times. The balance window therefore ends at 3.40 ns, 0.02 ns past the latest fixed branch, and leaves 0.1 ns of insertion for the route and extraction after the step, not the 0.2 ns that a balanced tree at 3.3 ns would leave.
 
 Balance
 ~~~~~~~
 
-After the tree builder, the balance step measures the earliest and latest clock arrival at the leaves of each branch at ss on estimated parasitics, with test_mode held at 1 so that the control registers are reached through the test multiplexer as in shift mode. The branches fall in three groups. The core_clk group holds each tap with its leaf buffers, each clock gate with its registers and each macro feed, and its target is the latest middle of its branches. The ctl_clk group holds the leaf buffers and gates below the multiplexer's buffer, balanced the same way to their own latest middle. The ctl_clk feed as a whole is a clock of its own in func mode, so it is delayed towards the core_clk target but never waited for. Each group's target is taken again in every round from the branch that was latest at the start, because the ctl_clk branches move with their feed's delay.
+Insertion and skew are taken as the clock check takes them: the latest and the earliest arrival at a register or SRAM clock pin at ss on the sign-off's extraction, with the constraints' derates of 5% late and early on cells and wires and twice that on the SRAM, measured from the rising edge at the core_clk pin. Gates and the divider's register are not sinks.
 
-A branch more than 0.3 ns short of its target gets ``clkbuf_16`` cells at its input, one for each 0.35 ns. A branch just short of it gets one of those cells a size smaller (down to ``clkbuf_2``), or a first ``clkbuf_16`` if it has none and lies more than 0.15 ns short. A branch past it gets one a size larger, or loses its last cell where that brings it nearer the target. Every middle is measured before any change in a round, because a branch measured after a neighbour's new cells joined its net, before the next estimate, reads early and chases its own target. The step repeats until every middle lies within 0.08 ns of its target or no single change brings it nearer, and stops after 20 rounds. A whole cell is worth 0.2 to 0.35 ns at ss, so a branch that needs less than 0.15 ns and has no cell to resize keeps its shortfall. Its report in the flow log gives each branch's spread and cells, so a branch left outside shows in the clock check.
+The flow's balance step runs after the tree builder on the placement estimate. It measures the earliest and latest clock arrival at the leaves of each branch at ss, with test_mode held at 1 so that the control registers are reached through the test multiplexer as in shift mode, and adds ``clkbuf_16`` cells at the head of every branch short of its group's latest middle, resized down to ``clkbuf_2`` to fill the steps between whole cells. The estimate takes each trunk segment as a straight wire with the same resistance and capacitance per um everywhere, so on extraction the east branches lie early and the west branches late (above). The flow's step therefore gives every branch its delay cells on the estimate, and the ECO stage corrects them on extraction.
+
+The ECO stage's slow session balances the branches on the sign-off's extraction, before its timing repair (``flow/eco_clock.tcl``, called from ``flow/eco.tcl``). Every branch is measured at ss with core_clk alone and the constraints' derates: each tap's registers, each gate's registers, each macro feed, the divider's feed, and the ctl_clk branches below the test multiplexer with test_mode held at 1. The divided clock is left out, because the timer lost its source paths after the edits and crashed. The branches fall in two groups with a window each.
+
+============== ===================================================== =========
+group          window ends at                                        span
+============== ===================================================== =========
+core_clk       3.40 ns, or the latest branch without delay cells     0.35 ns
+               where that is later
+ctl_clk        the latest ctl_clk branch without delay cells         0.35 ns
+============== ===================================================== =========
+
+The ctl_clk branches without delay cells (the two gates on the multiplexer) lie at 3.6 to 3.9 ns in shift mode, past the core_clk window, because their feed runs about 3 mm from the pin and through the multiplexer and a 2,669 um buffer net. They are balanced among themselves. In func mode they are sinks of ctl_clk, whose offset from the core_clk registers the clock check reports as a figure.
+
+The core_clk window ends 0.1 ns under the requirement, which is left for the route and extraction after the step. It spans 0.35 ns rather than the 0.45 ns that the skew target allows, because setup paths between branches pay for their distance. With 0.45 ns the reorder path from ``op_insert`` to ``hole_waiting``, launched at 3.40 ns and captured at 3.00 ns, kept 0.02 ns of setup, while with 0.25 ns branches that lie between two cell steps were put on either side of the window in turn (trials of run 25).
+
+A branch outside its window is corrected at its head only, by one edit a pass:
+
+* one of its delay cells is resized among ``clkbuf_16``, ``clkbuf_8``, ``clkbuf_4`` and ``clkbuf_2``, which keeps its wires;
+* its last delay cell is removed;
+* a delay cell is added next to its first cell.
+
+The edit chosen is the one that leaves the branch least outside its window, a late miss counting double because the insertion has less room than the skew, and of those the one nearest the window's middle. A resize is tried on the timer. A removed cell takes its measured delay with it, and an added cell is expected to take what the branch's last cell takes at that size. Cells are never added or removed on trial, because the timer misread a branch that had been rewired and put back by 0.07 ns. Every edit of a pass is chosen before any is made, the new cells are then legalized around the others, the nets they rewired lose their wires and are estimated from their global routes, and the branches are measured again, for at most four passes. A rewired clock net keeps its extraction in that estimate, since its new pin lies beside the old one, and the global-route estimate of a long clock net ran 0.1 to 0.3 ns slow. A branch never takes the inverse of its last edit, because a branch between two cell steps otherwise gains and loses a cell in turn. The step writes every branch before and after, with its register range and delay cells, and every edit with its expected range, to ``build/flow/eco/clock_balance.rpt``. It warns (FLW-0946) when a core_clk branch without delay cells lies past 3.40 ns, and lists the branches still outside their window after the last pass (FLW-0947). The clock check then judges the result on the extraction after the ECO route.
+
+The ECO stage's later setup move, which delays a capture register's clock through ``clkbuf_1`` stages (Timing repair), is capped at the latest core_clk register as the balance leaves it, so that it cannot raise the insertion.
+
+ECO route
+~~~~~~~~~
+
+When the ECO stage has changed a cell, every signal net but the clock nets loses its wire and the layout is routed again from its global routes, as the flow's own route does. The clock nets keep their wires, encoded again as fixed, and the trunk nets keep theirs through ``flow/trunk_wires.tcl``. The detailed router reads a wire back from the database without its non-default rule, so the 0.6 um trunk wires read as 0.3 um wires whose jogs and pin stubs drew spacing markers that no iteration cleared (1,157 markers on run 24's routed layout, 907 of them at met3 jogs). ``keep_trunk`` marks each trunk wire fixed, so the router neither checks nor rewrites it, and lays a patch of its true outline over each wide segment, so that other nets keep their spacing to the real shapes. ``restore_trunk`` puts the wire back unchanged after the route. On run 24's layout, with 21 nets released, the route ended with no violation and the trunk's DEF routing unchanged byte for byte. A trunk net whose pins the balance changed has no wire left and is routed again with the wide rule, in the same session, which reads it right.
+
+A route of only the released nets round every other wire was tried on the ECO stage's edits of run 24's layout. It ended with no violation in seven iterations, but the released nets took detours: a reorder net that the setup repair had rebuffered reached 0.75 ns of slew, and the worst setup slack, +0.10 ns in the ECO session, was -0.31 ns at sign-off (trials of run 25). The data nets are therefore routed again in full.
 
 Lane clocks
 ~~~~~~~~~~~
@@ -197,6 +336,6 @@ Timing repair
 
 After the tree the flow reads the constraints again, so that the port budgets count from the clock arrival on the built tree, and repairs setup and hold in func mode at ss and ff. It then clears the timer, reads the shift constraints alone and repairs hold again, because in shift mode the control registers take core_clk through the test multiplexer and the AXI4-Lite inputs count from core_clk's mean arrival, and reads the func constraints again for the later stages. A session of its own (``flow/timing_repair.tcl``) then repairs setup once more at ss under the func constraints as sign-off reads them, test_mode and scan_en held low, with a margin of 0.3 ns. The flow's sessions load both corners and leave test_mode and scan_en free, and there the worst reorder path read -1.93 ns where sign-off read -0.21 ns (run 15), so their repair spent its moves on paths that sign-off meets; the margin covers the 0.31 ns by which run 15's worst reorder path fell from placement parasitics to sign-off's extraction (record of run 16). The shift pass leaves the FC receive capture paths alone, because their shift-mode minimum input delay of 0 lies 2.5 ns below the func window's; on run 12 it put 0.5 ns of hold delay on 17 of lane 1's 18 bits and spread the lane's capture by 1.1 ns, while their shift hold was met by 0.09 ns at ff without it. Before global routing, nets longer than 500 um take repeaters, since a net across the macro row, routed round the macros, took 42 antenna diodes at its far end and missed the slew limit on them (run 12). After global routing the repair keeps a margin of 20% under the slew and capacitance limits, and after antenna repair slew and capacitance are repaired again on global-route parasitics, because the diodes load the nets they protect and only the global routes show the detours round the macro row (run 15: a net of 470 um between its pins routed 2,039 um long). A placement estimate comes first, because the diodes leave nets that the global-route estimate does not clear, and on them the repair stopped with EST-0104 (runs 11 and 15).
 
-After the first extraction ``make signoff`` runs the ECO stage (``flow/eco.tcl``, ``make eco``) on the routed layout. It times the layout one corner a session, ss and ff, in both modes, on the sign-off's extraction, with the nets that an edit rewired on their global routes, and repairs only a mode that misses: slew, capacitance and setup at ss, with a setup margin of 0.1 ns, and hold at both corners, the receive capture paths left out of the shift pass as above. New cells are legalized around the others with the tie-cell padding. When a cell changed, every signal net but the clock nets loses its wire and the layout is routed again from its global routes, with up to three rounds of antenna repair without a ratio margin, because routing round the kept wires left violations that stopped falling (runs 10 and 16); the finish and the extraction then run again. The clock nets keep their wires, encoded again as fixed so that the router leaves them as the flow routed them, and a kept wire that the antenna repair takes is put back before the next route: on run 17's layout, the stage's route of every clock net opened one antenna and one clock slew item (record of run 18), and kept but not fixed, 141 clock nets were rerouted and the same antenna item came back (record of run 19). The trunk nets with the wide rule are the exception and are routed again, because read back in a new session their wires drew spacing markers from the router that it could not clear (records of runs 16, 18 and 19). In run 20 this route kept all 759 clock nets as the flow routed them and closed both clock items, and one reorder setup endpoint ended at -0.061 ns, which the ECO's session had read at +0.114 ns (record of run 20).
+After the first extraction ``make signoff`` runs the ECO stage (``flow/eco.tcl``, ``make eco``) on the routed layout. Its slow session first balances the clock branches (Balance). It times the layout one corner a session, ss and ff, in both modes, on the sign-off's extraction, with the data nets that an edit rewired on their global routes, and repairs only a mode that misses: slew, capacitance and setup at ss, with a setup margin of 0.1 ns, and hold at both corners, the receive capture paths left out of the shift pass as above. The slow session also repairs setup below the route allowance of 0.3 ns when nothing misses, since the balance can leave the worst path just above zero, where the route after the stage took it below (trial of run 25). New cells are legalized around the others with the tie-cell padding. When a cell changed, every signal net but the clock nets loses its wire and the layout is routed again from its global routes, with up to three rounds of antenna repair without a ratio margin, because routing round the kept wires left violations that stopped falling (runs 10 and 16); the finish and the extraction then run again. The clock nets keep their wires, encoded again as fixed so that the router leaves them as the flow routed them, and a kept wire that the antenna repair takes is put back before the next route: on run 17's layout, the stage's route of every clock net opened one antenna and one clock slew item (record of run 18), and kept but not fixed, 141 clock nets were rerouted and the same antenna item came back (record of run 19). In run 20 this route kept all 759 clock nets as the flow routed them and closed both clock items, and one reorder setup endpoint ended at -0.061 ns, which the ECO's session had read at +0.114 ns (record of run 20). Until run 24 the trunk nets with the wide rule were routed again too, because read back in a new session their wires drew spacing markers that the router could not clear (records of runs 16, 18 and 19). They now keep their wires through ``keep_trunk`` (ECO route).
 
-The setup repair has no move on the registers themselves. On run 20's layout it stopped at about +0.10 ns on the reorder path from ``op_insert`` to ``hole_waiting``, and the route and extraction after the stage took 0.15 to 0.19 ns from that path (runs 18, 20 and 21). Endpoints left below 0.3 ns after the repair therefore get two more moves in the slow session. The register that launches the path is sized up where the endpoint gains and the worst slack does not fall. The register that captures it takes its clock later through ``clkbuf_1`` stages at its clock pin (0.16 ns each at ss), at most three, while its own setup paths and the hold of its other pins keep 0.5 ns of room and its clock arrives no later than the latest register of its clock, so that the core_clk insertion does not grow. Registers on port paths keep the tree's arrival, which the port budgets count from, and the hold passes that follow repair what the later clocks take at ff. The clock leaf nets that an edit rewired are routed again with the signal nets. In run 22 the step sized up two launch registers and gave six capture registers one stage each, and the endpoint ended at +0.117 ns on the sign-off's extraction (record of run 22); run 24, from a clean checkout, repeated it and ended in SIGNOFF PASS.
+The setup repair has no move on the registers themselves. On run 20's layout it stopped at about +0.10 ns on the reorder path from ``op_insert`` to ``hole_waiting``, and the route and extraction after the stage took 0.15 to 0.19 ns from that path (runs 18, 20 and 21). Endpoints left below 0.3 ns after the repair therefore get two more moves in the slow session. The register that launches the path is sized up where the endpoint gains and the worst slack does not fall. The register that captures it takes its clock later through ``clkbuf_1`` stages at its clock pin (0.16 ns each at ss), at most three, while its own setup paths and the hold of its other pins keep 0.5 ns of room and its clock arrives no later than the latest register of its clock as the balance left it, so that the core_clk insertion does not grow. Registers on port paths keep the tree's arrival, which the port budgets count from, and the hold passes that follow repair what the later clocks take at ff. The clock leaf nets that an edit rewired are routed again with the signal nets. In run 22 the step sized up two launch registers and gave six capture registers one stage each, and the endpoint ended at +0.117 ns on the sign-off's extraction (record of run 22); run 24, from a clean checkout, repeated it and ended in SIGNOFF PASS.

@@ -16,8 +16,10 @@ set block [ord::get_db_block]
 source $::env(FCIP_ROOT)/flow/padding.tcl
 
 # routing: the router, antenna repair, fill and supplies
+source $::env(FCIP_ROOT)/flow/trunk_wires.tcl
 proc route {} {
   set drc $::env(ECO_REPORTS)/5_eco_drc.rpt
+  keep_trunk $::block
 
   # the router stops on an untouched net whose pin it finds no access to (DRT-1231) or whose wire it
   # reads as diagonal (DRT-1010), so such a net loses its wire and the route starts again
@@ -35,6 +37,7 @@ proc route {} {
     }
     utl::report "eco: route attempt $attempt stopped, [llength [lsort -unique $names]] nets lose their wires"
   }
+  restore_trunk $::block
 }
 
 # Each named net's wire encoded again with every path FIXED, shapes unchanged, so that the detailed
@@ -154,23 +157,20 @@ proc restore_wires {} {
 }
 
 if {$step eq "route"} {
-  # routed round the wires that the other nets kept, the edits of runs 10 and 16 left violations that
-  # stopped falling (3,425 and 2,099), also when the nets that the violations named lost their wires;
-  # with every signal net's wire removed the route converged as the flow's own does (run 16), so the
-  # layout is routed again from its global routes.
-  # The clock nets keep their wires, fixed, because routed again their leaves took other paths: one
-  # leaf net over its antenna ratio and 13 register clock pins at 159 ps against 150 ps at tt (run 18).
-  # Kept but not fixed, the router still rerouted 141 of them and the same leaf net broke the same rule
-  # (run 19). The exception is the trunk nets with the wide rule: read back from the database in a new
-  # session, their wires drew about 470 metal spacing markers at their jogs from the router (runs 16
-  # and 18), which it could not clear, while the same wires written and read again within one session
-  # drew none (the antenna rounds of run 18); they are routed again first, in this session.
+  # Every signal net but the clock nets loses its wire and the layout is routed again from its global
+  # routes. Routed round the wires that the other nets kept, the nets that the edits released took
+  # detours: on run 24's layout such a route ended with no violation, but a reorder net that the setup
+  # repair had rebuffered reached 0.75 ns of slew, and the worst setup slack, +0.10 ns in the session,
+  # was -0.31 ns at sign-off (trial of run 25). The clock nets keep their wires, encoded again as fixed, since kept but
+  # not fixed the router still rerouted 141 of them (record of run 19). The trunk's wide-rule wires are
+  # held by keep_trunk, so that the trunk that the balance measured is the trunk that is signed off;
+  # until run 24 they were routed again here, which moved the core_clk insertion from 3.680 to 3.711 ns.
   set released 0
   set kept {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
-      lappend kept [$net getName]
+    if {[$net getSigType] eq "CLOCK"} {
+      if {[$net getNonDefaultRule] eq "NULL"} { lappend kept [$net getName] }
       continue
     }
     odb::dbWire_destroy [$net getWire]
@@ -252,12 +252,17 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 global_route -start_incremental
 
 # sign-off's parasitics, less the nets that lost their wires to an edit, which keep the estimate from
-# their global route
+# their global route. A clock net keeps its extraction, since the clock edits put a new pin beside the
+# old one, and the estimate of a long clock net ran 0.1 to 0.3 ns slow (on the wide-rule trunk, whose
+# width it does not take, and on the ctl_clk buffer's net), so that the balance chased it (trials of
+# run 25).
 proc read_parasitics {} {
   set source $::env(ECO_PARASITICS)/$::corner.spef
   set rewired {}
   foreach net [$::block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL"} { dict set rewired [string map {\\ {}} [$net getName]] 1 }
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getSigType] ne "CLOCK"} {
+      dict set rewired [string map {\\ {}} [$net getName]] 1
+    }
   }
   set spef $source
   if {[dict size $rewired]} {
@@ -486,15 +491,85 @@ proc close_endpoints {limit room} {
 }
 
 # a mode is repaired only where it misses: a setup or hold slack below zero, or a pin over its slew or
-# capacitance limit; the margins then apply to the repair
+# capacitance limit; the margins then apply to the repair. The slow step also repairs setup below the
+# route allowance, which the route and extraction after it took from the worst path before (run 24).
 proc misses {} {
   expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
         || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}
 }
 
+# clock branches at the slow corner, before the timing repair that their arrivals move
+# The window leaves 0.1 ns of insertion for the route and extraction after this step. It spans 0.35 ns,
+# less than the 0.45 ns that the skew target would allow, because setup paths between branches pay for
+# their distance: with 0.45 ns the reorder path from op_insert to hole_waiting, launched at 3.40 ns and
+# captured at 3.00 ns, kept 0.02 ns, while 0.25 ns left branches that one delay cell more or less put
+# on either side of it (trials of run 25).
+set clock_insertion_target 3.40
+set clock_skew_target 0.35
+set clock_window_margin 0.02
+if {$step eq "slow"} {
+  source $::env(FCIP_ROOT)/flow/eco_clock.tcl
+  proc load_clocks {} {
+    sta::clear_sta
+    estimate_parasitics -global_routing
+    read_parasitics
+    cd $::env(FCIP_ROOT)
+    clock_constraints
+  }
+  load_clocks
+  set branches [clock_branches]
+  set balance_report $::env(ECO_REPORTS)/clock_balance.rpt
+  file delete $balance_report
+  report_branches $branches before $balance_report
+  set windows {}
+  foreach group {core control} {
+    dict set windows $group [group_window $branches $group $clock_insertion_target $clock_skew_target]
+    utl::report [format "clock balance: %s window %.3f to %.3f ns" $group {*}[dict get $windows $group]]
+  }
+
+  # The divider's register is no sink of the clock check, and every ns that its clock gains ahead of
+  # the other registers comes off the ctl_clk registers' offset from core_clk in func mode, so its feed
+  # loses its delay cells. The flow's balance gave it 1.27 ns of them (run 24), which put the ctl_clk
+  # registers 2.6 ns behind the core_clk registers. Its scan link then takes hold delay from the
+  # repair below.
+  dict set windows divider {0 0}
+  if {[lindex [dict get $windows core] 1] > $clock_insertion_target} {
+    utl::warn FLW 946 "clock balance: a core_clk branch without delay cells lies past the insertion target"
+  }
+
+  # each pass is measured again after its cells are legalized and their nets estimated; the edits and
+  # the resize trials leave nets whose parasitics the estimator holds invalid, which stop the repair
+  # below (EST-0104) until a placement estimate clears them
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set changes 0
+    foreach group {core control divider} {
+      lassign [dict get $windows $group] early late
+      incr changes [balance_group $branches $group [expr {$late - $clock_window_margin}] [expr {$early + $clock_window_margin}] $balance_report]
+    }
+    utl::report "clock balance: pass $pass, $changes changes"
+    if {!$changes} break
+    legalize
+    release
+    estimate_parasitics -placement
+    load_clocks
+    set branches [clock_branches]
+  }
+  report_branches $branches after $balance_report
+  foreach group {core control} {
+    lassign [dict get $windows $group] early late
+    set outside [outside_window $branches $group $late $early]
+    if {[llength $outside]} {
+      utl::warn FLW 947 "clock balance: [llength $outside] $group branches outside their window after the last pass: $outside"
+    }
+  }
+
+  # the resize trials of the last pass leave nets marked invalid too
+  estimate_parasitics -placement
+}
+
 # func mode: slew, capacitance and setup at the slow corner, hold at both
 load_mode func
-if {[misses]} {
+if {[misses] || ($step eq "slow" && [worst_setup] < $route_allowance)} {
   if {$step eq "slow"} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.1 {*}$repair

@@ -133,8 +133,29 @@ foreach clock {core_clk fc_rxclk0 fc_rxclk1 fc_txclk} {
   set insertion [expr {$clock eq "core_clk" ? $core_insertion : $lane_insertion}]
   judge "$clock insertion" [format "%.3f ns" [expr {$latest * 1e9}]] [format "%.3f ns" $insertion] [expr {$latest * 1e9 <= $insertion}] $last
   if {$clock eq "core_clk"} {
+    set core_span [list $earliest $latest]
     set skew [expr {($latest - $earliest) * 1e9}]
     judge "$clock skew" [format "%.3f ns" $skew] [format "%.3f ns" $core_skew] [expr {$skew <= $core_skew}] "from $first"
+  }
+}
+
+# func mode: how far the divided clock's registers lie behind the core_clk registers, a figure without
+# a limit, which the hold repair on core_clk to ctl_clk paths pays for
+if {$mode eq "func" && [info exists core_span]} {
+  set arrivals {}
+  foreach pin [sinks ctl_clk] {
+    if {[catch {clock_arrival $pin ctl_clk} time]} { stop "ctl_clk arrivals" $time }
+    if {$time ne ""} { lappend arrivals $time }
+  }
+  if {![llength $arrivals]} {
+    judge "ctl_clk offset from core_clk" - - 0 "the divided clock reaches none of its sinks"
+  } else {
+    set arrivals [lsort -real $arrivals]
+    lassign $core_span core_early core_late
+    puts [format "%-34s %-16s %-26s %s" "ctl_clk offset from core_clk" \
+      [format "%.3f ns" [expr {([lindex $arrivals 0] - $core_late) * 1e9}]] "figure" \
+      [format "ctl_clk sinks %.3f to %.3f ns, core_clk sinks %.3f to %.3f ns" [expr {[lindex $arrivals 0] * 1e9}] \
+        [expr {[lindex $arrivals end] * 1e9}] [expr {$core_early * 1e9}] [expr {$core_late * 1e9}]]]
   }
 }
 
