@@ -206,8 +206,8 @@ The revised core_clk plan of the floorplan document (sections Budget, Balance an
    * - K2
      - high
      - In func mode the ctl_clk registers lie 2.64 to 2.73 ns after the core_clk registers, 1.27 ns of it in the divider feed's delay cells, and the plan gave no figure for the offset.
-     - The clock check reports the offset as a figure. Open otherwise. Taking the divider feed's delay cells out would bring the ctl_clk registers about 1.27 ns earlier in func mode, while the divider's register would then clock about 1.3 ns before its scan chain neighbours and its scan link would need hold delay. Not tried in this run.
-     - clock check of run 27
+     - The clock check reports the offset as a figure. Open otherwise. With the divider feed's delay cells taken out by the balance, the ctl_clk registers came 1.3 ns earlier, but the worst func setup slack after the ECO stage's repair fell from +0.103 to +0.028 ns (trials of run 25), so the feed keeps them.
+     - clock check and hold cells of runs 24 and 27
    * - K3
      - high
      - The plan states only the 150 ps clock-pin limit at tt, while the ss figures show 0.40 to 0.48 ns of input slew at the west branch inverters and the egress queue feed.
@@ -221,7 +221,7 @@ The revised core_clk plan of the floorplan document (sections Budget, Balance an
    * - K5
      - high
      - The plan asked for 3.3 ns and 0.45 ns before the final route, while the window ends at 3.40 ns and spans 0.35 ns, which leaves 0.1 ns of insertion.
-     - The Budget section now states that the structure cannot reach 3.3 ns (latest fixed branch 3.38 ns) and that the reserve is 0.1 ns. Keeping the trunk wires through the ECO route leaves only rewired nets to move.
+     - The Budget section now states that the structure cannot reach 3.3 ns and that the window ends at the latest branch that the balance may not make earlier, about 3.46 ns on run 24's layout, which leaves 0.04 ns. The route after the step keeps every clock wire but the delay cells' short nets.
      - balance report against the clock check of run 27
    * - K6
      - medium
@@ -231,7 +231,7 @@ The revised core_clk plan of the floorplan document (sections Budget, Balance an
    * - K7
      - medium
      - An edit next to a tap whose input is a trunk net changes that net's pins, and the plan did not say how such a net is routed or timed.
-     - Such a net has no wire left, so ``keep_trunk`` skips it and the router routes it with the wide rule in the same session. The balance times it on its old extraction.
+     - Rerouted so, a riser net went from 0.110 to 0.400 pF and its branch from 3.46 to 3.93 ns (trials of run 25). The balance now never changes a delay cell whose input is a trunk net and never adds one there, so no trunk net changes its pins.
      - ECO route and clock check of run 27
    * - K8
      - medium

@@ -284,7 +284,7 @@ The balanced tree therefore cannot reach 3.3 ns on this structure. Its latest br
 * The feeds of the centre columns 3 and 4 taken one stage earlier, as an inverter on the halfway inverter's output beside it. Their input would arrive at about 1.2 ns instead of 1.83 ns, so the egress queue registers would move about 0.7 ns earlier and take delay cells like any other branch. This was built in the trial of run 25 from run 24's placement. The queue gates then took five delay cells each, and the two feed inputs loaded the west halfway net next to its driver, whose output came 0.062 ns later (1.238 ns against 1.176 ns) and the first branch inputs 0.053 ns later. The reorder table gates 6 and 7, without delay cells, then lay at 3.36 to 3.37 ns, so the latest fixed branch moved by 0.01 ns. The change is not taken.
 * The west halfway net routed along the trunk row. Routed like the east half, it would save about 0.07 ns on the halfway inverter and 0.03 ns on its wire, and its lower output slew would speed the first branch inverters, about 0.1 ns on every west branch in all. This needs the trunk's wires drawn by the flow before global routing, which is not done.
 
-The trunk wires are instead kept as the flow's router laid them through the ECO stage (ECO route below), so that the trunk which the balance measures is the trunk that sign-off times. The balance window therefore ends at 3.40 ns, 0.02 ns past the latest fixed branch, and leaves 0.1 ns of insertion for the route and extraction after the step, not the 0.2 ns that a balanced tree at 3.3 ns would leave.
+The trunk wires are instead kept as the flow's router laid them through the ECO stage (ECO route below), so that the trunk which the balance measures is the trunk that sign-off times. For the same reason the balance leaves every delay cell whose input is a trunk net as it is (Balance), and taps 3ne and 2sw, whose only delay cell is such a cell, then lie at 3.46 ns on run 24's extraction. The balance window therefore ends at about 3.46 ns on run 24's layout, which leaves 0.04 ns of insertion for the route and extraction after the step, not the 0.2 ns that a balanced tree at 3.3 ns would leave. The reserve is small because the route after the step changes no clock wire but the short nets of the delay cells that the balance changed.
 
 Balance
 ~~~~~~~
@@ -298,16 +298,18 @@ The ECO stage's slow session balances the branches on the sign-off's extraction,
 ============== ===================================================== =========
 group          window ends at                                        span
 ============== ===================================================== =========
-core_clk       3.40 ns, or the latest branch without delay cells     0.35 ns
-               where that is later
-ctl_clk        the latest ctl_clk branch without delay cells         0.35 ns
+core_clk       3.40 ns, or the latest branch without a delay cell    0.35 ns
+               that the balance may take out, where that is later
+ctl_clk        the latest ctl_clk branch without such a cell         0.35 ns
 ============== ===================================================== =========
+
+The divider's feed stays in the core_clk group. Its register is no sink of the clock check, and the 1.27 ns of delay cells that the flow's balance gave its feed (run 24) put the ctl_clk registers 2.6 ns behind the core_clk registers in func mode. Taken out by the balance, they brought the ctl_clk registers 1.3 ns earlier, but the worst func setup slack before the ECO stage's repair fell from +0.011 to -0.323 ns and after it reached only +0.028 ns, against +0.103 ns with the feed balanced (trials of run 25), so the feed keeps them.
 
 The ctl_clk branches without delay cells (the two gates on the multiplexer) lie at 3.6 to 3.9 ns in shift mode, past the core_clk window, because their feed runs about 3 mm from the pin and through the multiplexer and a 2,669 um buffer net. They are balanced among themselves. In func mode they are sinks of ctl_clk, whose offset from the core_clk registers the clock check reports as a figure.
 
-The core_clk window ends 0.1 ns under the requirement, which is left for the route and extraction after the step. It spans 0.35 ns rather than the 0.45 ns that the skew target allows, because setup paths between branches pay for their distance. With 0.45 ns the reorder path from ``op_insert`` to ``hole_waiting``, launched at 3.40 ns and captured at 3.00 ns, kept 0.02 ns of setup, while with 0.25 ns branches that lie between two cell steps were put on either side of the window in turn (trials of run 25).
+The core_clk window ends at least 0.1 ns under the requirement where the branches allow it. It spans 0.35 ns rather than the 0.45 ns that the skew target allows, because setup paths between branches pay for their distance. With 0.45 ns the reorder path from ``op_insert`` to ``hole_waiting``, launched at 3.40 ns and captured at 3.00 ns, kept 0.02 ns of setup, while with 0.25 ns branches that lie between two cell steps were put on either side of the window in turn (trials of run 25).
 
-A branch outside its window is corrected at its head only, by one edit a pass:
+A branch outside its window is corrected at its head only, by one edit a pass. A delay cell whose input is a trunk net with the wide rule is never changed, and no cell is added on such a net, because that gives the trunk net a new pin and a route of its own: rerouted so, a riser net went from 0.110 to 0.400 pF and its branch from 3.46 to 3.93 ns, and the data paths beside it lost 0.4 ns of setup (trials of run 25). The edits are:
 
 * one of its delay cells is resized among ``clkbuf_16``, ``clkbuf_8``, ``clkbuf_4`` and ``clkbuf_2``, which keeps its wires;
 * its last delay cell is removed;
@@ -336,6 +338,6 @@ Timing repair
 
 After the tree the flow reads the constraints again, so that the port budgets count from the clock arrival on the built tree, and repairs setup and hold in func mode at ss and ff. It then clears the timer, reads the shift constraints alone and repairs hold again, because in shift mode the control registers take core_clk through the test multiplexer and the AXI4-Lite inputs count from core_clk's mean arrival, and reads the func constraints again for the later stages. A session of its own (``flow/timing_repair.tcl``) then repairs setup once more at ss under the func constraints as sign-off reads them, test_mode and scan_en held low, with a margin of 0.3 ns. The flow's sessions load both corners and leave test_mode and scan_en free, and there the worst reorder path read -1.93 ns where sign-off read -0.21 ns (run 15), so their repair spent its moves on paths that sign-off meets; the margin covers the 0.31 ns by which run 15's worst reorder path fell from placement parasitics to sign-off's extraction (record of run 16). The shift pass leaves the FC receive capture paths alone, because their shift-mode minimum input delay of 0 lies 2.5 ns below the func window's; on run 12 it put 0.5 ns of hold delay on 17 of lane 1's 18 bits and spread the lane's capture by 1.1 ns, while their shift hold was met by 0.09 ns at ff without it. Before global routing, nets longer than 500 um take repeaters, since a net across the macro row, routed round the macros, took 42 antenna diodes at its far end and missed the slew limit on them (run 12). After global routing the repair keeps a margin of 20% under the slew and capacitance limits, and after antenna repair slew and capacitance are repaired again on global-route parasitics, because the diodes load the nets they protect and only the global routes show the detours round the macro row (run 15: a net of 470 um between its pins routed 2,039 um long). A placement estimate comes first, because the diodes leave nets that the global-route estimate does not clear, and on them the repair stopped with EST-0104 (runs 11 and 15).
 
-After the first extraction ``make signoff`` runs the ECO stage (``flow/eco.tcl``, ``make eco``) on the routed layout. Its slow session first balances the clock branches (Balance). It times the layout one corner a session, ss and ff, in both modes, on the sign-off's extraction, with the data nets that an edit rewired on their global routes, and repairs only a mode that misses: slew, capacitance and setup at ss, with a setup margin of 0.1 ns, and hold at both corners, the receive capture paths left out of the shift pass as above. The slow session also repairs setup below the route allowance of 0.3 ns when nothing misses, since the balance can leave the worst path just above zero, where the route after the stage took it below (trial of run 25). New cells are legalized around the others with the tie-cell padding. When a cell changed, every signal net but the clock nets loses its wire and the layout is routed again from its global routes, with up to three rounds of antenna repair without a ratio margin, because routing round the kept wires left violations that stopped falling (runs 10 and 16); the finish and the extraction then run again. The clock nets keep their wires, encoded again as fixed so that the router leaves them as the flow routed them, and a kept wire that the antenna repair takes is put back before the next route: on run 17's layout, the stage's route of every clock net opened one antenna and one clock slew item (record of run 18), and kept but not fixed, 141 clock nets were rerouted and the same antenna item came back (record of run 19). In run 20 this route kept all 759 clock nets as the flow routed them and closed both clock items, and one reorder setup endpoint ended at -0.061 ns, which the ECO's session had read at +0.114 ns (record of run 20). Until run 24 the trunk nets with the wide rule were routed again too, because read back in a new session their wires drew spacing markers that the router could not clear (records of runs 16, 18 and 19). They now keep their wires through ``keep_trunk`` (ECO route).
+After the first extraction ``make signoff`` runs the ECO stage (``flow/eco.tcl``, ``make eco``) on the routed layout. Its slow session first balances the clock branches (Balance). It times the layout one corner a session, ss and ff, in both modes, on the sign-off's extraction, with the data nets that an edit rewired on their global routes, and repairs only a mode that misses: slew, capacitance and setup at ss, with a setup margin of 0.2 ns, and hold at both corners, the receive capture paths left out of the shift pass as above. The slow session also repairs setup below the route allowance of 0.3 ns when nothing misses, since the balance can leave the worst path just above zero, where the route after the stage took it below (trial of run 25). After the balance, a margin of 0.1 ns left the worst path at +0.066 ns in the session and 0.2 ns left it at +0.193 ns (trials of run 25). New cells are legalized around the others with the tie-cell padding. When a cell changed, every signal net but the clock nets loses its wire and the layout is routed again from its global routes, with up to three rounds of antenna repair without a ratio margin, because routing round the kept wires left violations that stopped falling (runs 10 and 16); the finish and the extraction then run again. The clock nets keep their wires, encoded again as fixed so that the router leaves them as the flow routed them, and a kept wire that the antenna repair takes is put back before the next route: on run 17's layout, the stage's route of every clock net opened one antenna and one clock slew item (record of run 18), and kept but not fixed, 141 clock nets were rerouted and the same antenna item came back (record of run 19). In run 20 this route kept all 759 clock nets as the flow routed them and closed both clock items, and one reorder setup endpoint ended at -0.061 ns, which the ECO's session had read at +0.114 ns (record of run 20). Until run 24 the trunk nets with the wide rule were routed again too, because read back in a new session their wires drew spacing markers that the router could not clear (records of runs 16, 18 and 19). They now keep their wires through ``keep_trunk`` (ECO route).
 
 The setup repair has no move on the registers themselves. On run 20's layout it stopped at about +0.10 ns on the reorder path from ``op_insert`` to ``hole_waiting``, and the route and extraction after the stage took 0.15 to 0.19 ns from that path (runs 18, 20 and 21). Endpoints left below 0.3 ns after the repair therefore get two more moves in the slow session. The register that launches the path is sized up where the endpoint gains and the worst slack does not fall. The register that captures it takes its clock later through ``clkbuf_1`` stages at its clock pin (0.16 ns each at ss), at most three, while its own setup paths and the hold of its other pins keep 0.5 ns of room and its clock arrives no later than the latest register of its clock as the balance left it, so that the core_clk insertion does not grow. Registers on port paths keep the tree's arrival, which the port budgets count from, and the hold passes that follow repair what the later clocks take at ff. The clock leaf nets that an edit rewired are routed again with the signal nets. In run 22 the step sized up two launch registers and gave six capture registers one stage each, and the endpoint ended at +0.117 ns on the sign-off's extraction (record of run 22); run 24, from a clean checkout, repeated it and ended in SIGNOFF PASS.

@@ -527,14 +527,8 @@ if {$step eq "slow"} {
     utl::report [format "clock balance: %s window %.3f to %.3f ns" $group {*}[dict get $windows $group]]
   }
 
-  # The divider's register is no sink of the clock check, and every ns that its clock gains ahead of
-  # the other registers comes off the ctl_clk registers' offset from core_clk in func mode, so its feed
-  # loses its delay cells. The flow's balance gave it 1.27 ns of them (run 24), which put the ctl_clk
-  # registers 2.6 ns behind the core_clk registers. Its scan link then takes hold delay from the
-  # repair below.
-  dict set windows divider {0 0}
   if {[lindex [dict get $windows core] 1] > $clock_insertion_target} {
-    utl::warn FLW 946 "clock balance: a core_clk branch without delay cells lies past the insertion target"
+    utl::warn FLW 946 "clock balance: a core_clk branch that the balance cannot make earlier lies past the insertion target"
   }
 
   # each pass is measured again after its cells are legalized and their nets estimated; the edits and
@@ -542,7 +536,7 @@ if {$step eq "slow"} {
   # below (EST-0104) until a placement estimate clears them
   for {set pass 1} {$pass <= 4} {incr pass} {
     set changes 0
-    foreach group {core control divider} {
+    foreach group {core control} {
       lassign [dict get $windows $group] early late
       incr changes [balance_group $branches $group [expr {$late - $clock_window_margin}] [expr {$early + $clock_window_margin}] $balance_report]
     }
@@ -572,7 +566,10 @@ load_mode func
 if {[misses] || ($step eq "slow" && [worst_setup] < $route_allowance)} {
   if {$step eq "slow"} {
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.1 {*}$repair
+
+    # with the branches balanced, a margin of 0.1 ns left the worst path at +0.066 ns and 0.2 ns at
+    # +0.193 ns (trials of run 25)
+    repair_timing -setup -setup_margin 0.2 {*}$repair
     close_endpoints $route_allowance $skew_room
   }
   repair_timing -hold -hold_margin 0.02 {*}$repair

@@ -48,6 +48,17 @@ proc head_delays {inst input} {
   return $delays
 }
 
+# the delay cells that the balance may change: a cell whose input is a trunk net with the wide rule
+# stays, because taking it out or resizing it gives the trunk net a new pin and a route of its own,
+# which took a riser net from 0.110 to 0.400 pF and its branch 0.5 ns late (trials of run 25)
+proc editable_delays {inst input} {
+  set delays [head_delays $inst $input]
+  if {[llength $delays] && [[[[lindex $delays 0] findITerm A] getNet] getNonDefaultRule] ne "NULL"} {
+    set delays [lrange $delays 1 end]
+  }
+  return $delays
+}
+
 # the net ahead of a branch's delay cells
 proc head_net {inst input} {
   set delays [head_delays $inst $input]
@@ -64,12 +75,9 @@ proc clock_branches {} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[regexp {^core_clk_(tap_[0-9][ns][we]|macro_[0-9][ns])$} $name]} {
+    if {[regexp {^core_clk_(tap_[0-9][ns][we]|macro_[0-9][ns]|divider_feed)$} $name]} {
       set input [$inst findITerm A]
       set group core
-    } elseif {$name eq "core_clk_divider_feed"} {
-      set input [$inst findITerm A]
-      set group divider
     } elseif {[regexp {^ctl_clk_leaf_[0-9]+$} $name]} {
       set input [$inst findITerm A]
       set group control
@@ -218,9 +226,10 @@ proc balance_branch {name branch late_limit early_limit typical} {
   if {$miss <= 0} { return "" }
   set middle [expr {($late_limit + $early_limit) / 2}]
   set chain [head_delays [dict get $branch inst] [dict get $branch input]]
+  set editable [editable_delays [dict get $branch inst] [dict get $branch input]]
   set options {}
   set added $typical
-  foreach inst $chain {
+  foreach inst $editable {
     set master [$inst getMaster]
     set own [cell_delay $inst]
     foreach other $::clock_sizes {
@@ -233,13 +242,15 @@ proc balance_branch {name branch late_limit early_limit typical} {
     }
     if {$inst eq [lindex $chain end]} { dict set added $master $own }
   }
-  if {[llength $chain]} {
+  if {[llength $editable]} {
     set shift [cell_delay [lindex $chain end]]
     lappend options [list [expr {$early - $shift}] [expr {$late - $shift}] remove]
   }
-  foreach master $::clock_sizes {
-    set shift [dict get $added $master]
-    lappend options [list [expr {$early + $shift}] [expr {$late + $shift}] add $master]
+  if {[llength $chain] || [[[dict get $branch input] getNet] getNonDefaultRule] eq "NULL"} {
+    foreach master $::clock_sizes {
+      set shift [dict get $added $master]
+      lappend options [list [expr {$early + $shift}] [expr {$late + $shift}] add $master]
+    }
   }
   set best ""
   set best_score [list $miss [expr {abs(($early + $late) / 2 - $middle)}]]
@@ -334,12 +345,12 @@ proc clock_constraints {} {
   sta::worst_slack_cmd max
 }
 
-# each group's window ends at the insertion target, or later where a branch with no delay cell to take
-# out lies later, and spans the skew target
+# each group's window ends at the insertion target, or later where a branch with no delay cell that
+# the balance may take out lies later, and spans the skew target
 proc group_window {branches group late_target skew_target} {
   set late $late_target
   dict for {name branch} $branches {
-    if {[dict get $branch group] ne $group || [llength [head_delays [dict get $branch inst] [dict get $branch input]]]} continue
+    if {[dict get $branch group] ne $group || [llength [editable_delays [dict get $branch inst] [dict get $branch input]]]} continue
     set late [expr {max($late, [lindex [branch_span [dict get $branch leaves]] 1])}]
   }
   list [expr {$late - $skew_target}] $late
