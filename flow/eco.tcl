@@ -567,9 +567,11 @@ if {[misses] || ($step eq "slow" && [worst_setup] < $route_allowance)} {
   if {$step eq "slow"} {
     repair_design -slew_margin 10 -cap_margin 10
 
-    # with the branches balanced, a margin of 0.1 ns left the worst path at +0.066 ns and 0.2 ns at
-    # +0.193 ns (trials of run 25)
-    repair_timing -setup -setup_margin 0.2 {*}$repair
+    # With the branches balanced, the path from op_insert to hole_waiting ended at +0.07 ns in the
+    # session with a margin of 0.1 ns, and at +0.18 ns with 0.2 ns and -0.0001 ns at sign-off (run 26).
+    # With 0.3 ns it ended at +0.33 ns (trials of run 25), and the route allowance below then has only
+    # event_skip left to move.
+    repair_timing -setup -setup_margin 0.3 {*}$repair
     close_endpoints $route_allowance $skew_room
   }
   repair_timing -hold -hold_margin 0.02 {*}$repair

@@ -77,7 +77,8 @@ while {[llength $frontier]} {
           lappend frontier [list [$output getNet] [expr {$level + 1}] $here $below]
         }
       }
-    } else {
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+      # register and SRAM clock pins only: an antenna diode on a clock net is no leaf
       lappend registers [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
     }
   }
