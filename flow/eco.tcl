@@ -371,6 +371,13 @@ set repair {-verbose -max_passes 50}
 # and its hold keep a room of 0.5 ns and its clock arrives no later than the clock's latest register.
 set route_allowance 0.3
 set skew_room 0.5
+
+# A core_clk capture register may take its clock up to 3.48 ns, past the latest register as the
+# balance left it, its stage judged there at the 0.16 ns measured on run 20's layout. With the
+# latest register as the bound, the capture register of the worst path (3.314 ns against 3.463 ns)
+# could take no stage, and that path, +0.18 ns in the session, missed by 0.0001 ns at sign-off (run
+# 26). The 0.02 ns left to 3.5 ns covers the route, which keeps every clock wire there.
+set capture_bound 3.48
 set skew_stages 0
 
 # the flip-flop of a path's start or end pin; a port has no library pin
@@ -446,14 +453,19 @@ proc delay_capture {end limit room} {
   # a register on a port path stays at the tree's arrival, which the port budgets count from
   if {[llength [find_timing_paths -from [all_inputs] -to [get_pins $name/*]]]
       || [llength [find_timing_paths -from $clock_pin -to [all_outputs]]]} { return 0 }
-  set latest [latest_arrival [get_full_name [get_property $clock_pin clocks]]]
+  set clock [get_full_name [get_property $clock_pin clocks]]
+  set latest [latest_arrival $clock]
+  set bound $latest
+  if {$clock eq "core_clk"} { set bound [expr {max($latest, $::capture_bound)}] }
   set location [[sta::sta_to_db_inst $cell] getLocation]
 
-  # each stage is judged before it is placed, at 0.2 ns (0.16 ns measured on run 20's layout)
+  # each stage is judged before it is placed, at 0.2 ns against the register's room and at the
+  # 0.16 ns measured on run 20's layout against the core_clk bound
   set stage 0.2
   set stages 0
   while {[get_property $end slack_max] < $limit && $stages < 3} {
-    if {[register_room $name] - $stage < $room || [get_property $clock_pin arrival_max_rise] + $stage > $latest} break
+    if {[register_room $name] - $stage < $room
+        || [get_property $clock_pin arrival_max_rise] + ($clock eq "core_clk" ? 0.16 : $stage) > $bound} break
     set source [get_nets -of_objects $clock_pin]
     set buffer clock_skew_$::skew_stages
     make_instance $buffer sky130_fd_sc_hd__clkbuf_1
@@ -567,11 +579,9 @@ if {[misses] || ($step eq "slow" && [worst_setup] < $route_allowance)} {
   if {$step eq "slow"} {
     repair_design -slew_margin 10 -cap_margin 10
 
-    # With the branches balanced, the path from op_insert to hole_waiting ended at +0.07 ns in the
-    # session with a margin of 0.1 ns, and at +0.18 ns with 0.2 ns and -0.0001 ns at sign-off (run 26).
-    # With 0.3 ns it ended at +0.33 ns (trials of run 25), and the route allowance below then has only
-    # event_skip left to move.
-    repair_timing -setup -setup_margin 0.3 {*}$repair
+    # with the branches balanced, a margin of 0.2 ns left the worst path at +0.18 ns and 0.3 ns at
+    # +0.11 ns (run 26)
+    repair_timing -setup -setup_margin 0.2 {*}$repair
     close_endpoints $route_allowance $skew_room
   }
   repair_timing -hold -hold_margin 0.02 {*}$repair
