@@ -338,6 +338,6 @@ Timing repair
 
 After the tree the flow reads the constraints again, so that the port budgets count from the clock arrival on the built tree, and repairs setup and hold in func mode at ss and ff. It then clears the timer, reads the shift constraints alone and repairs hold again, because in shift mode the control registers take core_clk through the test multiplexer and the AXI4-Lite inputs count from core_clk's mean arrival, and reads the func constraints again for the later stages. A session of its own (``flow/timing_repair.tcl``) then repairs setup once more at ss under the func constraints as sign-off reads them, test_mode and scan_en held low, with a margin of 0.3 ns. The flow's sessions load both corners and leave test_mode and scan_en free, and there the worst reorder path read -1.93 ns where sign-off read -0.21 ns (run 15), so their repair spent its moves on paths that sign-off meets; the margin covers the 0.31 ns by which run 15's worst reorder path fell from placement parasitics to sign-off's extraction (record of run 16). The shift pass leaves the FC receive capture paths alone, because their shift-mode minimum input delay of 0 lies 2.5 ns below the func window's; on run 12 it put 0.5 ns of hold delay on 17 of lane 1's 18 bits and spread the lane's capture by 1.1 ns, while their shift hold was met by 0.09 ns at ff without it. Before global routing, nets longer than 500 um take repeaters, since a net across the macro row, routed round the macros, took 42 antenna diodes at its far end and missed the slew limit on them (run 12). After global routing the repair keeps a margin of 20% under the slew and capacitance limits, and after antenna repair slew and capacitance are repaired again on global-route parasitics, because the diodes load the nets they protect and only the global routes show the detours round the macro row (run 15: a net of 470 um between its pins routed 2,039 um long). A placement estimate comes first, because the diodes leave nets that the global-route estimate does not clear, and on them the repair stopped with EST-0104 (runs 11 and 15).
 
-After the first extraction ``make signoff`` runs the ECO stage (``flow/eco.tcl``, ``make eco``) on the routed layout. Its slow session first balances the clock branches (Balance). It times the layout one corner a session, ss and ff, in both modes, on the sign-off's extraction, with the data nets that an edit rewired on their global routes, and repairs only a mode that misses: slew, capacitance and setup at ss, with a setup margin of 0.3 ns, and hold at both corners, the receive capture paths left out of the shift pass as above. The slow session also repairs setup below the route allowance of 0.3 ns when nothing misses, since the balance can leave the worst path just above zero, where the route after the stage took it below (trial of run 25). After the balance, the path from ``op_insert`` to ``hole_waiting`` ended at +0.07 ns in the session with a margin of 0.1 ns, at +0.18 ns with 0.2 ns, which was -0.0001 ns at sign-off (run 26), and at +0.33 ns with 0.3 ns (trials of run 25). New cells are legalized around the others with the tie-cell padding. When a cell changed, every signal net but the clock nets loses its wire and the layout is routed again from its global routes, with up to three rounds of antenna repair without a ratio margin, because routing round the kept wires left violations that stopped falling (runs 10 and 16); the finish and the extraction then run again. The clock nets keep their wires, encoded again as fixed so that the router leaves them as the flow routed them, and a kept wire that the antenna repair takes is put back before the next route: on run 17's layout, the stage's route of every clock net opened one antenna and one clock slew item (record of run 18), and kept but not fixed, 141 clock nets were rerouted and the same antenna item came back (record of run 19). In run 20 this route kept all 759 clock nets as the flow routed them and closed both clock items, and one reorder setup endpoint ended at -0.061 ns, which the ECO's session had read at +0.114 ns (record of run 20). Until run 24 the trunk nets with the wide rule were routed again too, because read back in a new session their wires drew spacing markers that the router could not clear (records of runs 16, 18 and 19). They now keep their wires through ``keep_trunk`` (ECO route).
+After the first extraction ``make signoff`` runs the ECO stage (``flow/eco.tcl``, ``make eco``) on the routed layout. Its slow session first balances the clock branches (Balance). It times the layout one corner a session, ss and ff, in both modes, on the sign-off's extraction, with the data nets that an edit rewired on their global routes, and repairs only a mode that misses: slew, capacitance and setup at ss, with a setup margin of 0.2 ns, and hold at both corners, the receive capture paths left out of the shift pass as above. The slow session also repairs setup below the route allowance of 0.3 ns when nothing misses, since the balance can leave the worst path just above zero, where the route after the stage took it below (trial of run 25). With the branches balanced, a margin of 0.2 ns left the worst path at +0.18 ns in the session and 0.3 ns left it at +0.11 ns (run 26), so the margin is 0.2 ns. New cells are legalized around the others with the tie-cell padding. When a cell changed, every signal net but the clock nets loses its wire and the layout is routed again from its global routes, with up to three rounds of antenna repair without a ratio margin, because routing round the kept wires left violations that stopped falling (runs 10 and 16); the finish and the extraction then run again. The clock nets keep their wires, encoded again as fixed so that the router leaves them as the flow routed them, and a kept wire that the antenna repair takes is put back before the next route: on run 17's layout, the stage's route of every clock net opened one antenna and one clock slew item (record of run 18), and kept but not fixed, 141 clock nets were rerouted and the same antenna item came back (record of run 19). In run 20 this route kept all 759 clock nets as the flow routed them and closed both clock items, and one reorder setup endpoint ended at -0.061 ns, which the ECO's session had read at +0.114 ns (record of run 20). Until run 24 the trunk nets with the wide rule were routed again too, because read back in a new session their wires drew spacing markers that the router could not clear (records of runs 16, 18 and 19). They now keep their wires through ``keep_trunk`` (ECO route).
 
-The setup repair has no move on the registers themselves. On run 20's layout it stopped at about +0.10 ns on the reorder path from ``op_insert`` to ``hole_waiting``, and the route and extraction after the stage took 0.15 to 0.19 ns from that path (runs 18, 20 and 21). Endpoints left below 0.3 ns after the repair therefore get two more moves in the slow session. The register that launches the path is sized up where the endpoint gains and the worst slack does not fall. The register that captures it takes its clock later through ``clkbuf_1`` stages at its clock pin (0.16 ns each at ss), at most three, while its own setup paths and the hold of its other pins keep 0.5 ns of room and its clock arrives no later than the latest register of its clock as the balance left it, so that the core_clk insertion does not grow. Registers on port paths keep the tree's arrival, which the port budgets count from, and the hold passes that follow repair what the later clocks take at ff. The clock leaf nets that an edit rewired are routed again with the signal nets. In run 22 the step sized up two launch registers and gave six capture registers one stage each, and the endpoint ended at +0.117 ns on the sign-off's extraction (record of run 22); run 24, from a clean checkout, repeated it and ended in SIGNOFF PASS.
+The setup repair has no move on the registers themselves. On run 20's layout it stopped at about +0.10 ns on the reorder path from ``op_insert`` to ``hole_waiting``, and the route and extraction after the stage took 0.15 to 0.19 ns from that path (runs 18, 20 and 21). Endpoints left below 0.3 ns after the repair therefore get two more moves in the slow session. The register that launches the path is sized up where the endpoint gains and the worst slack does not fall. The register that captures it takes its clock later through ``clkbuf_1`` stages at its clock pin (0.16 ns each at ss), at most three, while its own setup paths and the hold of its other pins keep 0.5 ns of room and its clock arrives no later than the latest register of its clock, or for core_clk no later than 3.48 ns, a stage judged there at its measured 0.16 ns. With the latest register as the bound, the balanced tree left the capture register of the worst path at 3.314 ns against a latest register of 3.463 ns, so it could take no stage, and the path, +0.18 ns in the session, missed by 0.0001 ns at sign-off (run 26). The 0.02 ns left to 3.5 ns covers the route, which keeps every clock wire there. Registers on port paths keep the tree's arrival, which the port budgets count from, and the hold passes that follow repair what the later clocks take at ff. The clock leaf nets that an edit rewired are routed again with the signal nets. In run 22 the step sized up two launch registers and gave six capture registers one stage each, and the endpoint ended at +0.117 ns on the sign-off's extraction (record of run 22); run 24, from a clean checkout, repeated it and ended in SIGNOFF PASS.

@@ -1,7 +1,7 @@
 Clock balance on extraction: trials
 ===================================
 
-Run 25 is a set of trials of the ECO stage's new clock balance and of its route, on the input of run 24's ECO stage: the flow's routed database (``5_route_before_eco.odb``) and the sign-off's extraction of it at ss and ff. The sessions ran at 4 threads (slow and fast steps) and 4 or 8 threads (route), from uncommitted versions of ``flow/eco.tcl`` and ``flow/eco_clock.tcl``. Their results were finished, extracted by the sign-off command (``--only parasitics,slack,clocks``) and judged by ``scripts/check_clocks.tcl`` in a scratch copy of run 24's folder. One flow trial (below) ran from run 24's placement at 7 threads.
+Run 25 is a set of trials of the ECO stage's new clock balance and of its route, on the input of run 24's ECO stage: the flow's routed database (``5_route_before_eco.odb``) and the SPEF files at ss and ff that run 24's ECO stage had left in its work folder. Those files lack the about 380 nets that run 24's ECO sessions rewired, so in these trials those nets kept their global-route estimate in place of the sign-off's extraction. The clock branches are not among them, but the setup figures are: the slow session read -0.056 ns before its repair here, against -0.408 ns on a fresh extraction of the same layout (run 26), and the setup margins compared below were judged on this mixed view. The sessions ran at 4 threads (slow and fast steps) and 4 or 8 threads (route), from uncommitted versions of ``flow/eco.tcl`` and ``flow/eco_clock.tcl``. Their results were finished, extracted by the sign-off command (``--only parasitics,slack,clocks``) and judged by ``scripts/check_clocks.tcl`` in a scratch copy of run 24's folder. One flow trial (below) ran from run 24's placement at 7 threads.
 
 Measurement
 -----------
