@@ -3,7 +3,7 @@ Integration
 
 The block ``fcip`` is the FCIP tunnel framing engine of one 2GFC port. The chip has one for each FC port, and each sits in the channel between its FC port block, on its north edge, and the TCP offload engine, on its south edge. It is one flat hard block in sky130hd with a die of 5977.24 by 1014.56 um (6.064 mm2), eight SRAMs in one row across the middle, signals on met1 to met4 and its supply on met5 straps that continue the chip's straps. The AXI4-Lite port is on the west edge and the test pins are on the east edge. What is seen at the ports and registers is given in the interface document, and the layout in the floorplan document.
 
-Run 24 is ``make signoff`` from a clean checkout of commit a3ce44e: the flow to GDS with the core_clk network of the floorplan document (section Clock trees), the ECO stage on the routed layout, the whole sign-off command, which ended in SIGNOFF PASS, and the project's own checks, of which the core_clk insertion and skew check failed (listed under "Estimates, open items and unchecked work" below). The measured figures in this document come from run 24 unless they name another run.
+Run 27 is ``make signoff`` from a clean checkout, the release 1.3 build (the release document gives its commits): the flow to GDS with the core_clk network of the floorplan document (section Clock trees), the ECO stage on the routed layout with its clock balance on the sign-off's extraction, the whole sign-off command, which ended in SIGNOFF PASS, and the project's own checks, which all passed.
 
 Views
 -----
@@ -13,7 +13,7 @@ Views
 Pins
 ----
 
-``flow/pins.tcl`` places the pins in groups centred on the macros that their unit serves (the floorplan document, section Pins). The pin order file in ``views/`` is the reference. The positions below are pin centres in the block's frame, with the origin at the south-west corner of the die, taken from the pin order file that ``make views`` wrote from the routed database of run 24, and they are the same as in runs 08, 12, 15 and 20. They are derived from the macro positions and move only when the floorplan does.
+``flow/pins.tcl`` places the pins in groups centred on the macros that their unit serves (the floorplan document, section Pins). The pin order file in ``views/`` is the reference. The positions below are pin centres in the block's frame, with the origin at the south-west corner of the die, taken from the pin order file that ``make views`` wrote from the routed database of run 27, and they are the same as in runs 08, 12, 15, 20 and 24. They are derived from the macro positions and move only when the floorplan does.
 
 ====== ================================================== ====== ===========================
 edge   pins                                               layer  position (um)
@@ -52,21 +52,21 @@ Every crossing between fc_rxclk0, fc_rxclk1, fc_txclk and core_clk passes throug
 
 Each forwarded clock is driven from a clock inverter beside its lane's data pins. Its rising edge lies in the middle of each data bit, which is launched on the rising edge of fc_txclk. The constraints define fc_tx0_clk and fc_tx1_clk as generated clocks on the output ports.
 
-The port budgets below count from the mean clock arrival at the block's port registers, not from the clock pin. The chip must balance the clocks of the TCP offload engine and of the AXI4-Lite fabric against these arrivals. In run 24 they were as follows (func mode, mean over each clock's registers, from the sign-off timing).
+The port budgets below count from the mean clock arrival at the block's port registers, not from the clock pin. The chip must balance the clocks of the TCP offload engine and of the AXI4-Lite fabric against these arrivals. In run 27 they were as follows (func mode, mean over each clock's registers, from the sign-off timing).
 
 ============== ================ ================ ================
 clock          ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 ============== ================ ================ ================
-core_clk       3.08 ns          1.76 ns          1.19 ns
-ctl_clk        5.66 ns          3.08 ns          2.02 ns
-fc_rxclk0      1.05 ns          0.60 ns          0.40 ns
+core_clk       3.14 ns          1.79 ns          1.21 ns
+ctl_clk        5.41 ns          2.96 ns          1.95 ns
+fc_rxclk0      1.04 ns          0.59 ns          0.40 ns
 fc_rxclk1      1.13 ns          0.64 ns          0.43 ns
-fc_txclk       1.03 ns          0.58 ns          0.39 ns
+fc_txclk       1.03 ns          0.57 ns          0.39 ns
 ============== ================ ================ ================
 
-On average ctl_clk reaches the control registers 2.58 ns after core_clk reaches its registers at ss_100C_1v60 (2.60 ns in run 20, 2.31 ns in run 15), so a fabric that clocks its AXI4-Lite side from core_clk sees the block's AXI4-Lite timing shifted by that difference.
+On average ctl_clk reaches the control registers 2.27 ns after core_clk reaches its registers at ss_100C_1v60 (2.58 ns in run 24, 2.31 ns in run 15), so a fabric that clocks its AXI4-Lite side from core_clk sees the block's AXI4-Lite timing shifted by that difference.
 
-The core_clk network is a balanced trunk of six ``clkinv_16`` stages from the pin to 32 taps, a ``clkbuf_16`` leaf buffer for every cluster of up to 24 registers below each tap, feeds of their own for the clock gates, the SRAM clock pins and the ctl_clk divider, a feed for the test multiplexer that starts at the pin, and a balance step that adds delay cells to the early branches (the floorplan document, section Clock trees). In run 15, whose clock tree stage the flow of runs 17, 20 and 24 repeated, the taps drive 3,238 core_clk pins through 419 leaf buffers, and the balance step added 143 delay cells towards a target of 3.29 ns. The ECO stage of run 24 then gave six reorder registers a ``clkbuf_1`` each at their clock pins, to capture later on setup paths that the repair could not close (the floorplan document, section Timing repair); none arrives later than the latest register of the tree. The specification plans core_clk at 3.5 ns of insertion and 0.6 ns of skew. On the sign-off extraction of run 24 at ss_100C_1v60, ``scripts/check_clocks.tcl`` measured 3.711 ns of insertion at the latest sink, ``clk0`` of reorder bank 1 low (``u_reorder/u_bank1_lo/u_macro``), and 0.766 ns of skew, the earliest sink a register of the transmit lane's buffer. Both are over their targets (run 20: 3.680 and 0.738 ns; run 15: 3.580 and 0.627 ns; run 12: 3.534 and 0.641 ns; run 08: 7.28 and 3.34 ns). The lane clocks met their 1.5 ns insertion target at 1.117 ns (fc_rxclk0), 1.195 ns (fc_rxclk1) and 1.093 ns (fc_txclk).
+The core_clk network is a balanced trunk of six ``clkinv_16`` stages from the pin to 32 taps, a ``clkbuf_16`` leaf buffer for every cluster of up to 24 registers below each tap, feeds of their own for the clock gates, the SRAM clock pins and the ctl_clk divider, a feed for the test multiplexer that starts at the pin, and delay cells at the head of each branch (the floorplan document, section Clock trees). The flow's balance step sets them on the placement estimate, and the ECO stage sets them again on the sign-off's extraction, while the trunk keeps its routed wires. In run 27 the taps drive 3,238 core_clk pins through 419 leaf buffers, and the ECO stage's balance made 57 edits, which took the branches from 2.950 to 3.682 ns to 3.139 to 3.463 ns on the extraction before its route. Its setup repair then gave three reorder registers a ``clkbuf_1`` each at their clock pins (the floorplan document, section Timing repair), and these arrive at up to 3.486 ns. On the sign-off extraction of run 27 at ss_100C_1v60, ``scripts/check_clocks.tcl`` measured 3.484 ns of insertion at ``u_reorder/op_head_target[21]`` and 0.487 ns of skew, the earliest sink a register of the transmit lane's buffer, within the specification's 3.5 ns and 0.6 ns (run 24: 3.711 and 0.766 ns; run 15: 3.580 and 0.627 ns; run 08: 7.28 and 3.34 ns). The lane clocks met their 1.5 ns insertion target at 1.114 ns (fc_rxclk0), 1.193 ns (fc_rxclk1) and 1.086 ns (fc_txclk).
 
 Resets
 ------
@@ -92,30 +92,30 @@ fc_tx_rst_n     fc_txclk, core_clk                 Clears the transmit lanes and
                                                    side drops the frame in progress and resumes at the next whole frame.
 =============== ================================== ==================================================================================
 
-The reset inputs carry an input delay of 6.0 ns (against core_clk, and against fc_txclk for ``fc_tx_rst_n``) and a 13.3 ns bound to their first synchroniser stage, which leaves 7.3 ns inside the block. In run 12 the tightest of them, ``core_rst_n``, met the bound by 1.85 ns at ss_100C_1v60, and run 24's sign-off found every bound met. In shift mode the chip holds the reset inputs high, and ``test_mode`` also holds the synchronised resets inactive.
+The reset inputs carry an input delay of 6.0 ns (against core_clk, and against fc_txclk for ``fc_tx_rst_n``) and a 13.3 ns bound to their first synchroniser stage, which leaves 7.3 ns inside the block. In run 12 the tightest of them, ``core_rst_n``, met the bound by 1.85 ns at ss_100C_1v60, and run 27's sign-off found every bound met. In shift mode the chip holds the reset inputs high, and ``test_mode`` also holds the synchronised resets inactive.
 
 Port timing
 -----------
 
-Each lane of the FC port block must present its data and delimiter at the block's pins valid from 2.5 ns before to 2.5 ns after the rising edge of the lane's clock at its pin. The constraints express this as an input delay of 2.5 to 16.323 ns against the lane clock at its pin. The capture flops sit at the pins on a small local tree. In run 24 the data-to-clock arrival over each lane's 18 capture flops spread by 0.105 ns on lane 0 and by 0.161 ns on lane 1 at ss_100C_1v60 (``scripts/check_clocks.tcl``), against 0.6 ns. The capture data paths carry no hold delay, because the flow's shift-mode hold pass leaves them alone (run 12 spread lane 1 by 1.116 ns that way). The chip wiring from the FC port block must keep each lane's clock and data matched, because the window holds only at the block's pins.
+Each lane of the FC port block must present its data and delimiter at the block's pins valid from 2.5 ns before to 2.5 ns after the rising edge of the lane's clock at its pin. The constraints express this as an input delay of 2.5 to 16.323 ns against the lane clock at its pin. The capture flops sit at the pins on a small local tree. In run 27 the data-to-clock arrival over each lane's 18 capture flops spread by 0.102 ns on lane 0 and by 0.160 ns on lane 1 at ss_100C_1v60 (``scripts/check_clocks.tcl``), against 0.6 ns. The capture data paths carry no hold delay, because the flow's shift-mode hold pass leaves them alone (run 12 spread lane 1 by 1.116 ns that way). The chip wiring from the FC port block must keep each lane's clock and data matched, because the window holds only at the block's pins.
 
 On the transmit side the block launches data and delimiters on the rising edge of fc_txclk from flops at the pins, and the forwarded clock rises 9.41 ns later. At the pins the block gives at least 7.5 ns of setup and 7.5 ns of hold against each ``fc_txN_clk``, with an output delay of -7.5 to 7.5 ns. With the setup uncertainty taken off, this leaves the data-to-clock skew at the pins between 1.35 ns late and 1.86 ns early (the timing constraints document, section Ports). The FC port block samples on the forwarded rising edge and must absorb the chip wiring between the two blocks.
 
-The TCP and AXI4-Lite budgets are written with ``at_mean_arrival`` of the sign-off package, and each counts from the mean arrival of its clock at the port registers of the routed block. The TCP outputs come from registers beside their pins and the TCP inputs go to registers beside their pins. ``tcp_rx_ready`` is a register output with no combinational path from any ``tcp_rx`` input. The tightest TCP input in run 24 was ``tcp_rx_keep[0]``, with 0.80 ns of setup slack at ss_100C_1v60. The AXI4-Lite budget is set for a distant fabric. The budgets assume that a ``sky130_fd_sc_hd__buf_2`` drives each input and that each output carries 20 fF (40 fF on the AXI4-Lite outputs). A weaker driver or a heavier load must be timed again.
+The TCP and AXI4-Lite budgets are written with ``at_mean_arrival`` of the sign-off package, and each counts from the mean arrival of its clock at the port registers of the routed block. The TCP outputs come from registers beside their pins and the TCP inputs go to registers beside their pins. ``tcp_rx_ready`` is a register output with no combinational path from any ``tcp_rx`` input. The tightest TCP input in run 27 was ``tcp_rx_keep[0]``, with 0.62 ns of setup slack at ss_100C_1v60. The AXI4-Lite budget is set for a distant fabric. The budgets assume that a ``sky130_fd_sc_hd__buf_2`` drives each input and that each output carries 20 fF (40 fF on the AXI4-Lite outputs). A weaker driver or a heavier load must be timed again.
 
-The slacks are those of the sign-off timing of run 24 in func mode, with extracted parasitics, derates of 0.95 and 1.05 on cells and nets and of 0.90 and 1.10 on the SRAMs, setup uncertainty of 3% of each period and hold uncertainty of 50 ps.
+The slacks are those of the sign-off timing of run 27 in func mode, with extracted parasitics, derates of 0.95 and 1.05 on cells and nets and of 0.90 and 1.10 on the SRAMs, setup uncertainty of 3% of each period and hold uncertainty of 50 ps.
 
 ================== ============= ================================ ================================ =============== ==============
 ports              clock         budget                           counted from                     setup, ss (ns)  hold, worst
                                                                                                                    corner (ns)
 ================== ============= ================================ ================================ =============== ==============
-FC receive         fc_rxclkN     input 2.5 to 16.323 ns           lane clock at its pin            1.93            1.63
-FC transmit        fc_txN_clk    output -7.5 to 7.5 ns            forwarded clock at its pin       0.25            2.06
-TCP inputs         core_clk      input 0.0 to 6.0 ns              mean arrival at port registers   0.80            0.05
-TCP outputs        core_clk      output 0.0 to 6.0 ns             mean arrival at port registers   4.88            0.23
-``ctl_phase``      core_clk      output 0.0 to 6.0 ns             mean arrival at port registers   4.49            0.60
-AXI4-Lite inputs   ctl_clk       input 0.0 to 13.3 ns             mean arrival at port registers   1.02            0.33
-AXI4-Lite outputs  ctl_clk       output 0.0 to 13.3 ns            mean arrival at port registers   9.75            0.28
+FC receive         fc_rxclkN     input 2.5 to 16.323 ns           lane clock at its pin            1.93            1.64
+FC transmit        fc_txN_clk    output -7.5 to 7.5 ns            forwarded clock at its pin       0.25            2.05
+TCP inputs         core_clk      input 0.0 to 6.0 ns              mean arrival at port registers   0.62            0.06
+TCP outputs        core_clk      output 0.0 to 6.0 ns             mean arrival at port registers   4.99            0.26
+``ctl_phase``      core_clk      output 0.0 to 6.0 ns             mean arrival at port registers   4.55            0.57
+AXI4-Lite inputs   ctl_clk       input 0.0 to 13.3 ns             mean arrival at port registers   1.00            0.40
+AXI4-Lite outputs  ctl_clk       output 0.0 to 13.3 ns            mean arrival at port registers   9.86            0.26
 ================== ============= ================================ ================================ =============== ==============
 
 Every figure in the last column is at ff_n40C_1v95 except for FC receive, whose worst hold is at ss_100C_1v60. In run 12 the FC receive setup figure was 0.70 ns, with hold buffers on the capture paths.
@@ -158,14 +158,14 @@ chain        scan_in, scan_out bit         clock                 flops
 10           10                            fc_txclk              60
 ============ ============================= ===================== ==========
 
-The lengths were traced from ``scan_in`` to ``scan_out`` in the routed netlist of run 24 by ``tests/scan/chains.py``, and they are the same as in runs 08, 12, 15 and 20. The scan shift test (``tests/scan``) shifted each chain of that netlist at 20 MHz, one clock domain at a time with the other clocks stopped, and found each at its traced length. The lengths follow the flop count and the placement. At 20 MHz the longest chain loads in 32.15 us.
+The lengths were traced from ``scan_in`` to ``scan_out`` in the routed netlist of run 27 by ``tests/scan/chains.py``, and they are the same as in runs 08, 12, 15, 20 and 24. The scan shift test (``tests/scan``) shifted each chain of that netlist at 20 MHz, one clock domain at a time with the other clocks stopped, and found each at its traced length. The lengths follow the flop count and the placement. At 20 MHz the longest chain loads in 32.15 us.
 
 In shift mode the chip drives ``test_mode`` and ``scan_en`` high, holds all reset inputs high and runs all clock inputs at 20 MHz (50 ns). ``test_mode`` selects core_clk for ctl_clk and holds the synchronised resets inactive. ``scan_en`` is also the test enable of every clock gate. In functional mode both are low. The test pins are on met3 at the east edge, 13.6 um apart, and each scan port has a ``sky130_fd_sc_hd__buf_4`` beside its pin. In shift mode each port has a budget of 0 to 20 ns each way against the mean arrival of its domain's clock, and the setup uncertainty is 1.5 ns. In functional mode the scan ports have 0 to 6.0 ns against core_clk (bits 0 to 7) or their lane clock (bits 8 to 10).
 
 Power
 -----
 
-The sign-off power analysis of run 24 ran on the routed database with the tt_025C_1v80 parasitics, in func mode, with the activity of the bench's workload run. That run carries maximum frames both ways at full rate for 110.3 us, with core_clk at 13.334 ns and the lane clocks within 0.01 ns of 18.823 ns.
+The sign-off power analysis of run 27 ran on the routed database with the tt_025C_1v80 parasitics, in func mode, with the activity of the bench's workload run. That run carries maximum frames both ways at full rate for 110.3 us, with core_clk at 13.334 ns and the lane clocks within 0.01 ns of 18.823 ns.
 
 =========================== ==========
 group                       mW
@@ -188,15 +188,7 @@ These figures are estimates:
 * the power and the static drop, because the SRAM power rests on the same view and on the specification's 4 mW per SRAM,
 * the slew at the SRAM address and mask pins, which the sign-off configuration holds to the design's 1.5 ns in place of the kit's 0.04 ns. A ``sky130_fd_sc_hd__buf_8`` beside each side pin drives them, and the worst in run 12 was 1.17 ns on ``addr1[1]`` of REO2 at tt_025C_1v80 (run 08: 0.93 ns on ``wmask0[0]`` of REO3).
 
-The open item of run 24 is this one, with a row in ``signoff/pending``. It is a project check, and the sign-off command does not judge it.
-
-========================================= ========================================================== ==============
-item                                      run 24                                                     target
-========================================= ========================================================== ==============
-core_clk insertion and skew               3.711 ns and 0.766 ns at ss_100C_1v60 (project check)      3.5 ns, 0.6 ns
-========================================= ========================================================== ==============
-
-Against run 20 the one setup miss, -0.061 ns from the reorder insert flag to its hole-waiting register, is closed at +0.117 ns, and no other sign-off item is open.
+No item is open at run 27: ``signoff/pending`` and ``tb/pending`` are empty. The core_clk insertion and skew, open since run 08, are met at 3.484 ns and 0.487 ns, and setup is met at +0.122 ns. In shift mode the control registers take core_clk through the test multiplexer at up to 3.812 ns, past the 3.5 ns that the clock check judges in func mode, and the shift-mode hold that this offset bears on is met at every corner.
 
 These were not checked:
 

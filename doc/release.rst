@@ -1,9 +1,9 @@
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 of the block ``fcip`` is the routed layout of run 24 (commit a3ce44e) with its hand-off views, the RTL, the constraints, the flow and the sign-off configuration that built and judged it. Run 24 is ``make signoff`` from a clean checkout: the flow to GDS with the core_clk network of the floorplan document (section Clock trees), the ECO stage on the routed layout, the whole sign-off command and the project's own checks. Release 1.1 was the routed layout of run 20 (commit a9237b7) and release 1.0 that of run 15 (commit 2d3d5be). Run 24 has the same outline, pins, abstract and interfaces as run 20, and closes run 20's one setup miss.
+Release 1.3 of the block ``fcip`` is the routed layout of run 27 with its hand-off views, the RTL, the constraints, the flow and the sign-off configuration that built and judged it. Run 27 is ``make signoff`` from a clean checkout: the flow to GDS with the core_clk network of the floorplan document (section Clock trees), the ECO stage on the routed layout with its clock balance on the sign-off's extraction, the whole sign-off command and the project's own checks. It was started from commit afbd65a, and its checkout was moved forward to aebfadd before the ECO stage and to 34ac03d, which commits the views and the emptied pending list, before the sign-off command; the flow stages read none of the files that these commits changed. Releases 1.2, 1.1 and 1.0 were the routed layouts of runs 24, 20 and 15. Run 27 has the same outline, pins, abstract and interfaces as run 24, and meets the core_clk insertion and skew that run 24 missed.
 
-The sign-off command ended run 24 in SIGNOFF PASS. One project check is open, the core_clk insertion and skew, which the sign-off command does not judge (see Open items). The sign-off command was not run with ``--release``. Every figure that rests on the SRAM's typical-only views is an estimate (see Estimates).
+The sign-off command ended run 27 in SIGNOFF PASS, and every project check passed. ``signoff run signoff/fcip.toml --release`` was then run on the same build (Sign-off verdict). Every figure that rests on the SRAM's typical-only views is an estimate (see Estimates).
 
 Contents
 --------
@@ -38,73 +38,64 @@ The Hand-off views document describes each view and its generator, and the Integ
 Rebuilding
 ----------
 
-``make signoff`` rebuilds the release from a checkout. It runs the flow to GDS (``make -C flow finish``), writes the final netlist, runs the extraction of the sign-off command into ``build/signoff/extraction``, runs the ECO stage on the routed layout (``make -C flow eco``) and, when it changed a cell, the finish, the netlist and the extraction again, builds the views from it (``make views SPEF_DIR=build/signoff/extraction/parasitics``), runs the whole sign-off command into ``build/signoff/full``, and then the project's own checks: the clock check, the lane report, the scan shift test, the four-state reset simulation and the latency test. The verdict is the last line of ``build/signoff_logs/signoff.log``. The committed views are refreshed by copying ``fcip.lef``, ``fcip.pins`` and the six models from ``build/views/`` to ``views/``, and the ``[[rebuilt]]`` entries of the sign-off configuration then compare the two.
+``make signoff`` rebuilds the release from a checkout. It runs the flow to GDS (``make -C flow finish``), writes the final netlist, runs the extraction of the sign-off command into ``build/signoff/extraction``, runs the ECO stage on the routed layout (``make -C flow eco``), which balances the clock branches and repairs timing, and, when it changed a cell, the finish, the netlist and the extraction again, builds the views from it (``make views SPEF_DIR=build/signoff/extraction/parasitics``), runs the whole sign-off command into ``build/signoff/full``, and then the project's own checks: the clock check, the lane report, the scan shift test, the four-state reset simulation and the latency test. The verdict is the last line of ``build/signoff_logs/signoff.log``. The committed views are refreshed by copying ``fcip.lef``, ``fcip.pins`` and the six models from ``build/views/`` to ``views/``, and the ``[[rebuilt]]`` entries of the sign-off configuration then compare the two.
 
-Figures of run 24
+Figures of run 27
 -----------------
 
-The slacks are those of the sign-off command of run 24 on its own extraction, with the derates of the timing constraints document (section On-chip variation), worst over every endpoint of the mode at each corner.
+The slacks are those of the sign-off command of run 27 on its own extraction, with the derates of the timing constraints document (section On-chip variation), worst over every endpoint of the mode at each corner.
 
 ====== ============== =========== ===========
 mode   corner         setup (ns)  hold (ns)
 ====== ============== =========== ===========
-func   ss_100C_1v60   0.117       0.279
-func   tt_025C_1v80   0.811       0.057
-func   ff_n40C_1v95   1.011       0.048
-shift  ss_100C_1v60   6.972       0.206
-shift  tt_025C_1v80   10.256      0.029
+func   ss_100C_1v60   0.122       0.307
+func   tt_025C_1v80   0.812       0.155
+func   ff_n40C_1v95   1.013       0.061
+shift  ss_100C_1v60   6.996       0.206
+shift  tt_025C_1v80   10.256      0.065
 shift  ff_n40C_1v95   11.457      0.019
 ====== ============== =========== ===========
 
-The other figures of run 24 are these. The clock and lane figures come from ``scripts/check_clocks.tcl`` on the sign-off command's extraction at ss_100C_1v60 and from ``make lanes`` on the same extraction at ss_100C_1v60 and ff_n40C_1v95, the scan and reset figures from ``tests/scan`` and ``tests/reset_x`` on the routed netlist, and the rest from the sign-off command.
+The other figures of run 27 are these. The clock and lane figures come from ``scripts/check_clocks.tcl`` on the sign-off command's extraction at ss_100C_1v60 and from ``make lanes`` on the same extraction at ss_100C_1v60 and ff_n40C_1v95, the scan and reset figures from ``tests/scan`` and ``tests/reset_x`` on the routed netlist, and the rest from the sign-off command.
 
 =============================== ========================================== ========================
-figure                          run 24                                     target
+figure                          run 27                                     target
 =============================== ========================================== ========================
-core_clk insertion              3.711 ns                                   3.5 ns
-core_clk skew                   0.766 ns                                   0.6 ns
-lane clock insertion            1.117, 1.195 and 1.093 ns                  1.5 ns
-receive capture spread          0.105 ns (lane 0), 0.161 ns (lane 1)       0.6 ns
-transmit setup and hold at pins at least 7.75 ns and 9.99 ns at ss         7.5 ns
-clock slew at tt_025C_1v80      133.7 ps                                   150 ps
-utilization                     46.83%                                     44% to 48%
-power, func, tt_025C_1v80       101.7 mW (65.3 mW in the SRAMs)            none
-static IR drop                  15.6 mV (0.87%)                            3% of the supply
+core_clk insertion              3.484 ns                                   3.5 ns
+core_clk skew                   0.487 ns                                   0.6 ns
+ctl_clk offset from core_clk    1.965 ns (func mode)                       none
+lane clock insertion            1.114, 1.193 and 1.086 ns                  1.5 ns
+receive capture spread          0.102 ns (lane 0), 0.160 ns (lane 1)       0.6 ns
+clock slew at tt_025C_1v80      134.8 ps                                   150 ps
+utilization                     46.84%                                     44% to 48%
+power, func, tt_025C_1v80       102.0 mW (65.3 mW in the SRAMs)            none
+static IR drop                  15.7 mV (0.87%)                            3% of the supply
 DRC                             passed, no marker                          no marker
 LVS                             passed                                     clean
 antenna, detailed route         passed, 0 violations                       0
 slew and capacitance            met at every corner                        cells' limits
 equivalence, bench, coverage,   passed                                     pass
 mutants, crossings
-cells                           44,375 synthesized, 52,123 placed,         74,000 locked
+cells                           44,375 synthesized, 52,122 placed,         74,000 locked
                                 5,557 registers
-cell area, wire                 0.433 mm2 of cells, 3.39 m of wire         none
+cell area, wire                 0.434 mm2 of cells, 3.39 m of wire         none
 scan chains                     11 chains shift at their traced lengths    every chain shifts
-four-state reset                every checked output defined                no unknown output
+four-state reset                every checked output defined               no unknown output
 =============================== ========================================== ========================
 
 Sign-off verdict
 ----------------
 
-The sign-off command of run 24 (``signoff run signoff/fcip.toml --out build/signoff/full --record``, within ``make signoff``) ended as follows::
+The sign-off command of run 27 (``signoff run signoff/fcip.toml --out build/signoff/full --record``, within ``make signoff``) ended as follows::
 
     SIGNOFF PASS fcip: 30 passed; not applicable: lock, frozen, levels, record
 
-The lock group found no lock to compare, because the run was made from a clone outside the work folder. The committed views were those that run 22, a trial of the same ECO stage on run 20's flow layout, had built, and the rebuilt group found the views of run 24 equal to them. Of the project's own checks in ``make signoff``, the lane report, the scan shift test, the four-state reset simulation and the latency test passed, and the clock check failed on the core_clk insertion and skew only.
+The lock group found no lock to compare, because the run was made from a clone outside the work folder, and the record group does not apply to a run that records. The committed views were those that run 26, a trial of the same ECO stage on run 24's flow layout, had built, and the rebuilt group found the views of run 27 equal to them. Of the project's own checks in ``make signoff``, the clock check, the lane report, the scan shift test, the four-state reset simulation and the latency test passed.
 
 Open items
 ----------
 
-=================================== ============================================== ===============================================
-item                                run 24                                         reason
-=================================== ============================================== ===============================================
-core_clk insertion and skew         3.711 ns and 0.766 ns at ss_100C_1v60          the balance step reaches 0.23 ns on the
-(project check)                                                                    placement estimate, and the branches spread
-                                                                                   further on extraction; three attempts are
-                                                                                   recorded (runs 12, 13 and 15)
-=================================== ============================================== ===============================================
-
-The open item has a row in ``signoff/pending`` with its run 24 figure. ``runs/signoff.csv`` holds the figures that the run recorded.
+No item is open: ``signoff/pending`` and ``tb/pending`` are empty. ``runs/signoff.csv`` holds the figures that run 27 recorded. The README lists the weaknesses that stay, among them the control registers' core_clk insertion in shift mode and the ctl_clk offset in func mode.
 
 Estimates
 ---------

@@ -23,3 +23,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 22-eco-register-moves,fc849d6 on run 20's flow layout,eco and slack,0.12,0.00,0.02,0,0,,
 23-make-signoff-fc849d6,fc849d6 (stopped in the flow),flow,,,,,,,
 24-make-signoff-a3ce44e,a3ce44e,signoff,0.12,0.00,0.02,0,0,433184,44375
+25-clock-balance-trials,uncommitted ECO balance versions on run 24's flow layout,eco and slack,-0.34,,,0,0,,
+26-eco-balance-trial,aebfadd on run 24's flow layout,eco and slack,0.12,0.00,0.02,0,0,,
+27-make-signoff-34ac03d,afbd65a moved to aebfadd and 34ac03d,signoff,0.12,0.00,0.02,0,0,433535,44375

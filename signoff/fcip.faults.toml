@@ -9,8 +9,8 @@ command = "openroad -threads 2 -no_splash -exit tests/faults/estimated_parasitic
 says = "FAIL  rx lane 0 capture spread"
 needs = ["build/flow/results/sky130hd/fcip/base/6_final.odb"]
 
-# the clock check fails on core_clk for every layout so far (see signoff/pending), so its own bad-input
-# test stands in for it, and a skipped lane is planted in the check
+# the clock check's own bad-input test stands in for a planted layout fault, since the check needs the
+# sign-off's parasitics of a routed layout, and a skipped lane is planted in the check
 [[fault]]
 name = "skipped_capture_lane"
 patch = "tests/faults/skipped_capture_lane.patch"
