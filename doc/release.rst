@@ -3,7 +3,7 @@ Release 1.3
 
 Release 1.3 of the block ``fcip`` is the routed layout of run 27 with its hand-off views, the RTL, the constraints, the flow and the sign-off configuration that built and judged it. Run 27 is ``make signoff`` from a clean checkout: the flow to GDS with the core_clk network of the floorplan document (section Clock trees), the ECO stage on the routed layout with its clock balance on the sign-off's extraction, the whole sign-off command and the project's own checks. It was started from commit afbd65a, and its checkout was moved forward to aebfadd before the ECO stage and to 34ac03d, which commits the views and the emptied pending list, before the sign-off command; the flow stages read none of the files that these commits changed. Releases 1.2, 1.1 and 1.0 were the routed layouts of runs 24, 20 and 15. Run 27 has the same outline, pins, abstract and interfaces as run 24, and meets the core_clk insertion and skew that run 24 missed.
 
-The sign-off command ended run 27 in SIGNOFF PASS, and every project check passed. ``signoff run signoff/fcip.toml --release`` was then run on the same build (Sign-off verdict). Every figure that rests on the SRAM's typical-only views is an estimate (see Estimates).
+The sign-off command ended run 27 in SIGNOFF PASS, and every project check passed. ``signoff run signoff/fcip.toml --release`` on the same build ended in SIGNOFF PASS (Sign-off verdict). Every figure that rests on the SRAM's typical-only views is an estimate (see Estimates).
 
 Contents
 --------
@@ -91,6 +91,12 @@ The sign-off command of run 27 (``signoff run signoff/fcip.toml --out build/sign
     SIGNOFF PASS fcip: 30 passed; not applicable: lock, frozen, levels, record
 
 The lock group found no lock to compare, because the run was made from a clone outside the work folder, and the record group does not apply to a run that records. The committed views were those that run 26, a trial of the same ECO stage on run 24's flow layout, had built, and the rebuilt group found the views of run 27 equal to them. Of the project's own checks in ``make signoff``, the clock check, the lane report, the scan shift test, the four-state reset simulation and the latency test passed.
+
+``signoff run signoff/fcip.toml --release --out build/signoff/release`` on the same build, after the run had recorded its figures in ``runs/signoff.csv``, ended as follows::
+
+    SIGNOFF PASS fcip: 31 passed; not applicable: lock, frozen, levels
+
+The release run adds the record group, which found the run's figures within 2% of those recorded, and the planted faults marked for release.
 
 Open items
 ----------

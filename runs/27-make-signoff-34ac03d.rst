@@ -57,6 +57,13 @@ verdict                             SIGNOFF PASS                   SIGNOFF PASS
 
 The core_clk insertion is set by ``u_reorder/op_head_target[21]``, one of the three capture registers that took a later clock, at 3.484 ns, 0.021 ns over the latest branch that the balance left (3.463 ns); the clock check found every loaded net annotated. The earliest sink is a register of the transmit lane's buffer at 2.997 ns. The run 24 offset in brackets is the clock check's figure on run 24's database, measured in this session. The hold cells are those that ``scripts/crossing_hold.tcl`` counts in the fan-in of ctl_clk registers that core_clk registers feed.
 
+Release run
+-----------
+
+After the run, ``signoff run signoff/fcip.toml --release --out build/signoff/release`` ran on the same build, with the figures that the run had recorded in ``runs/signoff.csv``, and took 37 minutes beside the landing checks::
+
+    SIGNOFF PASS fcip: 31 passed; not applicable: lock, frozen, levels
+
 Flow and sign-off timing
 ------------------------
 
@@ -79,4 +86,4 @@ They agree within 0.09 ns but for setup at ss, where the flow reads 0.14 ns more
 Not checked
 -----------
 
-The plan's 3.3 ns before the final route is not reached: taps 3ne and 2sw keep their one delay cell on a riser net. The trunk's wires are not drawn by the flow. The control registers' core_clk insertion in shift mode is reported, not judged.
+The plan's 3.3 ns before the final route is not reached: taps 3ne and 2sw keep their one delay cell on a riser net. The trunk's wires are not drawn by the flow. The control registers' core_clk insertion in shift mode is reported, not judged. A fresh clean run of the landed commit, without the moves of the checkout, was not made.

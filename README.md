@@ -6,7 +6,7 @@ Headcorn-FCIP is the FCIP tunnel framing engine of one 2GFC port of a SAN extens
 
 The picture is the routed database of run 27 (after the ECO stage), without fill cells: the macro row in the middle, the reorder manager (blue) in the south band under the reorder banks with its read side along their north edge, the hunter and decapsulator (red) north of the reorder and egress banks, the transmit lanes (purple) at their north pins, the receive lanes (orange) over the ingress macros, the encapsulator (green) under and over the ingress macros, the control registers (brown) at the west end, and buffers and taps in grey. `doc/fcip_clock_tree.png` shows the core_clk network of the same run, each cell coloured by its level below the pin, with each leaf group's mean insertion in ns, counting register and SRAM clock pins only.
 
-**Status: SIGNOFF PASS in run 27, with every project check passing.** Run 27 is `make signoff` from a clean checkout (see Release 1.3 for how its checkout moved during the run): the flow to GDS, the ECO stage on the routed layout, the whole sign-off command and the project's checks. The sign-off command ended in SIGNOFF PASS with 30 groups passed (lock, frozen, levels and record not applicable). Setup is met at every corner (+0.122 ns at ss), hold in both modes at every corner (+0.019 ns), and the core_clk tree meets its targets on the sign-off's extraction for the first time: insertion 3.484 ns and skew 0.487 ns against 3.5 and 0.6 ns (run 24: 3.711 and 0.766 ns). `signoff/pending` and `tb/pending` are empty. The RTL is frozen at commit 46c7ab1 (see below).
+**Status: SIGNOFF PASS in run 27, with every project check passing.** Run 27 is `make signoff` from a clean checkout (see Release 1.3 for how its checkout moved during the run): the flow to GDS, the ECO stage on the routed layout, the whole sign-off command and the project's checks. The sign-off command ended in SIGNOFF PASS with 30 groups passed (lock, frozen, levels and record not applicable). Setup is met at every corner (+0.122 ns at ss), hold in both modes at every corner (+0.019 ns), and the core_clk tree meets its targets on the sign-off's extraction for the first time: insertion 3.484 ns and skew 0.487 ns against 3.5 and 0.6 ns (run 24: 3.711 and 0.766 ns). `signoff/pending` and `tb/pending` are empty, and `signoff run --release` on the same build passed. The RTL is frozen at commit 46c7ab1 (see below).
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ Interface slacks are the worst path at the pins in func mode from the sign-off c
 
 ## Release 1.3
 
-Release 1.3 is the commit that records run 27 and goes out from its routed database. Run 27 is `make signoff` started from a clean checkout of commit afbd65a. During its flow stages, which read neither file, the checkout was moved forward twice: to aebfadd, whose ECO stage lets a core_clk capture register take its clock up to 3.48 ns, before the ECO stage began, and to 34ac03d, which commits the views and the emptied `signoff/pending`, before the sign-off command began. The flow's databases were byte for byte those of run 24, and the ECO stage printed the same lines as run 26, the trial of aebfadd whose views were committed. The sign-off command ended in SIGNOFF PASS with 30 groups passed (lock, frozen, levels and record not applicable), and `signoff run signoff/fcip.toml --release` was then run on the same build (record of run 27). `doc/release.rst` lists its contents, figures and verdicts, and `doc/integration.rst` describes its use in the chip. Release 1.2 recorded run 24 (commit a3ce44e), with the core_clk tree at 3.711 and 0.766 ns; releases 1.1 and 1.0 recorded runs 20 and 15. All four have the same outline, pins and interfaces.
+Release 1.3 is the commit that records run 27 and goes out from its routed database. Run 27 is `make signoff` started from a clean checkout of commit afbd65a. During its flow stages, which read none of the files that changed, the checkout was moved forward twice: to aebfadd, whose ECO stage lets a core_clk capture register take its clock up to 3.48 ns, before the ECO stage began, and to 34ac03d, which commits the views and the emptied `signoff/pending`, before the sign-off command began. The flow's databases were byte for byte those of run 24, and the ECO stage printed the same lines as run 26, the trial of aebfadd whose views were committed. The sign-off command ended in SIGNOFF PASS with 30 groups passed (lock, frozen, levels and record not applicable), and `signoff run signoff/fcip.toml --release` on the same build ended in SIGNOFF PASS with 31 groups passed, the record group among them (lock, frozen and levels not applicable) (record of run 27). `doc/release.rst` lists its contents, figures and verdicts, and `doc/integration.rst` describes its use in the chip. Release 1.2 recorded run 24 (commit a3ce44e), with the core_clk tree at 3.711 and 0.766 ns; releases 1.1 and 1.0 recorded runs 20 and 15. All four have the same outline, pins and interfaces.
 
 ## RTL freeze
 
@@ -100,7 +100,7 @@ Items that are not met stand in `signoff/pending` with their figures. The landin
 The ECO stage (`flow/eco.tcl`, `make eco`, run by `make signoff` after the first extraction) first balances the core_clk branches on the sign-off's extraction (`flow/eco_clock.tcl`), then times the routed layout one corner a session, repairs the modes that miss, and routes every signal net again from the global routes, while the clock nets keep their wires and the wide-rule trunk keeps its wires through `flow/trunk_wires.tcl`. The floorplan document (sections Budget, Balance and ECO route) gives the method and the records of runs 25 to 27 its trials. These weaknesses stay:
 
 * The balanced tree cannot reach the plan's 3.3 ns before the final route on this structure: taps 3ne and 2sw keep their one delay cell on a riser net and lie at 3.46 ns, and the egress queue gates, with none, at 3.38 ns. The core_clk insertion of run 27 is 3.484 ns, set by three capture registers that the setup repair gave a later clock, 0.016 ns under the target.
-* In shift mode the control registers take core_clk through the test multiplexer at up to 3.812 ns (run 27), past 3.5 ns; the clock check judges core_clk insertion and skew in func mode, where they are sinks of ctl_clk.
+* In shift mode the control registers take core_clk through the test multiplexer at up to 3.812 ns with 0.815 ns of skew (run 27), past 3.5 and 0.6 ns; the clock check judges core_clk insertion and skew in func mode, where they are sinks of ctl_clk.
 * In func mode the ctl_clk registers lie 1.965 ns behind the latest core_clk register (run 27). Taking the divider feed's delay cells out brought them 1.3 ns earlier in a trial but cost 0.3 ns of setup (run 25).
 * The trunk's wires are not drawn by the flow, so the west half still runs round the congestion at channel 2.
 
