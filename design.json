@@ -2,7 +2,7 @@
   "top": "fcip",
   "files": [
     "rtl/fcip_pkg.sv", "rtl/sram_512x32.sv", "rtl/fcip_sync.sv", "rtl/fcip_reset_sync.sv",
-    "rtl/fcip_clock_gate.sv", "rtl/fcip_clock_mux.sv", "rtl/fcip_clock_invert.sv", "rtl/fcip_async_fifo.sv",
+    "rtl/fcip_clock_gate.sv", "rtl/fcip_clock_invert.sv", "rtl/fcip_async_fifo.sv",
     "rtl/fcip_clk_rst.sv", "rtl/fcip_regs.sv", "rtl/fcip_rx_lane.sv", "rtl/fcip_tx_lane.sv",
     "rtl/fcip_encap_lanes.sv", "rtl/fcip_encap_frame.sv", "rtl/fcip_encap_records.sv", "rtl/fcip_encap_transmit.sv", "rtl/fcip_encap.sv",
     "rtl/fcip_reorder_entry.sv", "rtl/fcip_reorder_table.sv", "rtl/fcip_reorder.sv",

@@ -4,9 +4,9 @@ source /opt/signoff/sdc.tcl
 create_clock -name core_clk -period 13.333 [get_ports core_clk]
 set_clock_uncertainty -setup 0.400 [get_clocks core_clk]
 
-# control clock, core_clk divided by two ahead of the test clock mux
-create_generated_clock -name ctl_clk -source [get_ports core_clk] -divide_by 2 \
-  [get_pins u_clk_rst/u_ctl_clock_mux/u_mux/X] -comment "ctl_clk is generated on the test clock mux output"
+# control clock, core_clk gated open in every other cycle, high for the first half of the open cycle
+create_generated_clock -name ctl_clk -source [get_ports core_clk] -edges {1 2 5} \
+  [get_pins u_clk_rst/u_ctl_clock_gate/u_gate/GCLK] -comment "ctl_clk is generated on the control clock gate output"
 set_clock_uncertainty -setup 0.800 [get_clocks ctl_clk]
 
 # fc lane clocks
@@ -22,7 +22,7 @@ set_clock_uncertainty -hold 0.050 [all_clocks]
 # the flow leaves scan_en and test_mode free, so that placement and repair see the shift paths and
 # buffer the test_mode net, which repair skips under case analysis
 if {![info exists ::env(FCIP_FLOW)]} {
-  # functional mode holds test_mode low, so ctl_clk is the divided clock, and scan_en low
+  # functional mode holds test_mode low, so the control clock gate opens every other cycle, and scan_en low
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 }

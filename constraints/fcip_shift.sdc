@@ -10,7 +10,7 @@ create_generated_clock -name fc_tx1_clk -source [get_ports fc_txclk] -divide_by 
 set_clock_uncertainty -setup 1.500 [all_clocks]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 
-# shift mode holds test_mode and scan_en high, so the control registers take core_clk through the mux
+# shift mode holds test_mode and scan_en high, so the control registers take every core_clk edge through their gate
 set_case_analysis 1 [get_ports test_mode]
 # shift mode holds scan_en high
 set_case_analysis 1 [get_ports scan_en]

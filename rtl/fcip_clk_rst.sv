@@ -22,7 +22,6 @@ module fcip_clk_rst (
   output logic tx_frame_reset_n
 );
 
-  logic ctl_divided;
   logic rx0_reset_n;
   logic rx1_reset_n;
   logic tx_domain_core_reset_n;
@@ -45,18 +44,18 @@ module fcip_clk_rst (
     .rst_n(control_reset_n)
   );
 
-  // ctl_clk divider, held low by the control reset
-  // the hold is synchronous, because clearing the divider through its reset pin could cut a ctl_clk high phase short
+  // ctl_clk, core_clk gated open in every other cycle, held closed by the control reset
+  // the gate opens on the edge that ends a cycle with ctl_phase high, so the control registers take the
+  // core_clk tree's edge through one gate, and test_mode holds it open
   always_ff @(posedge core_clk) begin
     ctl_phase <= control_reset_n & ~ctl_phase;
-    ctl_divided <= ctl_phase;
   end
 
-  fcip_clock_mux u_ctl_clock_mux (
-    .clk0(ctl_divided),
-    .clk1(core_clk),
-    .select(test_mode),
-    .clk(ctl_clk)
+  fcip_clock_gate u_ctl_clock_gate (
+    .clk(core_clk),
+    .enable(ctl_phase),
+    .test_enable(test_mode),
+    .gated_clk(ctl_clk)
   );
 
   // receive lanes

@@ -164,11 +164,13 @@ module fcip_regs (
   end
 
   // configuration bank
+  // the bank and the timestamp are gated from core_clk and open only on ctl_clk edges, which ctl_phase
+  // marks, so that their registers sit one gate below the core_clk trunk instead of two
   assign hole_timeout_merged = merge_bytes({8'd0, cfg_hole_timeout}, write_data, write_strobe);
-  assign config_enable = write_ctrl | write_hole_timeout | write_ts_high;
+  assign config_enable = (write_ctrl | write_hole_timeout | write_ts_high) & ctl_phase;
 
   fcip_clock_gate u_config_gate (
-    .clk(ctl_clk),
+    .clk(core_clk),
     .enable(config_enable),
     .test_enable(scan_en),
     .gated_clk(config_clk)
@@ -197,10 +199,10 @@ module fcip_regs (
   end
 
   // timestamp
-  assign timestamp_enable = cfg_timestamp_enable | write_ts_low;
+  assign timestamp_enable = (cfg_timestamp_enable | write_ts_low) & ctl_phase;
 
   fcip_clock_gate u_timestamp_gate (
-    .clk(ctl_clk),
+    .clk(core_clk),
     .enable(timestamp_enable),
     .test_enable(scan_en),
     .gated_clk(timestamp_clk)

@@ -24,7 +24,7 @@ if [ "$mode" = rtl ]; then
   # Icarus cannot read the packed-array constants of the RTL, so yosys elaborates it into one module
   # first. Its if and case statements become multiplexers, which pass X on as gates do.
   files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-  models="tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/models/sky130_fd_sc_hd__mux2_4.v tb/models/sky130_fd_sc_hd__clkinv_4.v"
+  models="tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/models/sky130_fd_sc_hd__clkinv_4.v"
   if ! TMPDIR=/tmp yosys -q -l "$work/rtl.yosys.log" -p "
       read_verilog -lib $models tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v;
       read_slang $files --top fcip;
@@ -40,7 +40,7 @@ if [ "$mode" = rtl ]; then
   design="$models $work/rtl.fcip.v"
 else
   # flop outputs change 1 ns after the clock edge (UNIT_DELAY), as in tests/scan, so that flops behind
-  # clock gates and the ctl_clk multiplexer see the values of the previous cycle
+  # clock gates see the values of the previous cycle
   design="-DFUNCTIONAL -DUNIT_DELAY=#1 $kit/primitives.v $kit/sky130_fd_sc_hd.v $netlist"
 fi
 
