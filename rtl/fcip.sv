@@ -148,6 +148,7 @@ module fcip (
     .core_clk(core_clk),
     .ctl_phase(ctl_phase),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),

@@ -4,6 +4,7 @@ module fcip_regs (
   input  logic        core_clk,
   input  logic        ctl_phase,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        axi_awvalid,
   output logic        axi_awready,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -165,9 +166,10 @@ module fcip_regs (
 
   // configuration bank
   // the bank and the timestamp are gated from core_clk and open only on ctl_clk edges, which ctl_phase
-  // marks, so that their registers sit one gate below the core_clk trunk instead of two
+  // marks, or on every edge in test mode, where ctl_clk follows core_clk; their registers then sit one
+  // gate below the core_clk trunk instead of two
   assign hole_timeout_merged = merge_bytes({8'd0, cfg_hole_timeout}, write_data, write_strobe);
-  assign config_enable = (write_ctrl | write_hole_timeout | write_ts_high) & ctl_phase;
+  assign config_enable = (write_ctrl | write_hole_timeout | write_ts_high) & (ctl_phase | test_mode);
 
   fcip_clock_gate u_config_gate (
     .clk(core_clk),
@@ -199,7 +201,7 @@ module fcip_regs (
   end
 
   // timestamp
-  assign timestamp_enable = (cfg_timestamp_enable | write_ts_low) & ctl_phase;
+  assign timestamp_enable = (cfg_timestamp_enable | write_ts_low) & (ctl_phase | test_mode);
 
   fcip_clock_gate u_timestamp_gate (
     .clk(core_clk),
@@ -219,7 +221,8 @@ module fcip_regs (
   end
 
   // event counters on core_clk
-  // a clear is applied on the core_clk edge that is also the ctl_clk edge of the write, which ctl_phase marks
+  // a clear is applied on the core_clk edge that is also the ctl_clk edge of the write, which ctl_phase
+  // marks, or on every edge in test mode, where ctl_clk follows core_clk
   assign counter_event = {
     event_reo_drop,
     event_reo_skip,
@@ -238,7 +241,7 @@ module fcip_regs (
     logic [15:0] count;
 
     assign counter_write[i] = write_fire & (write_address == REG_COUNTER_FIRST + 10'(i));
-    assign counter_clear = counter_write[i] & ctl_phase;
+    assign counter_clear = counter_write[i] & (ctl_phase | test_mode);
     assign counter_enable = counter_event[i] | counter_clear;
 
     fcip_clock_gate u_gate (

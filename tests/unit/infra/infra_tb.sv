@@ -116,6 +116,7 @@ module infra_tb;
     .core_clk(core_clk),
     .ctl_phase(ctl_phase),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
@@ -430,6 +431,47 @@ module infra_tb;
     end
   end
 
+  // ctl_clk edge monitor
+  // every ctl_clk rise must come with a core_clk rise, and in functional mode after a cycle with ctl_phase
+  // high and never once the control reset has been held for a whole core_clk cycle
+  realtime    core_fall_time = 0.0;
+  logic [1:0] phase_history = '0;
+  logic [1:0] reset_history = '0;
+  logic [1:0] functional_history = '0;
+  int         ctl_rises = 0;
+  int         ctl_rise_errors = 0;
+  int         ctl_reset_errors = 0;
+  int         control_held_cycles = 0;
+
+  always @(negedge core_clk) begin
+    core_fall_time = $realtime;
+    phase_history = {phase_history[0], ctl_phase};
+    reset_history = {reset_history[0], control_reset_n};
+    functional_history = {functional_history[0], !test_mode};
+    if (reset_history == 2'b00 && functional_history == 2'b11) control_held_cycles++;
+  end
+
+  always @(posedge ctl_clk) begin
+    string fault;
+    fault = "";
+    ctl_rises++;
+    if (core_clk !== 1'b1 || $realtime - core_fall_time < core_half - 0.002
+        || $realtime - core_fall_time > core_half + 0.002) begin
+      ctl_rise_errors++;
+      fault = "off a core_clk rising edge";
+    end else if (!test_mode && functional_history == 2'b11) begin
+      if (phase_history[0] !== 1'b1) begin
+        ctl_rise_errors++;
+        fault = "after a cycle with ctl_phase low";
+      end
+      if (reset_history[1] !== 1'b1) begin
+        ctl_reset_errors++;
+        fault = "with the control reset held";
+      end
+    end
+    if (fault != "" && ctl_rise_errors + ctl_reset_errors < 5) $display("FAIL %t ns: ctl_clk rises %s", $time, fault);
+  end
+
   // axi4-lite master
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            input int order, output logic [1:0] response);
@@ -626,6 +668,9 @@ module infra_tb;
     check(core_reset_n && control_reset_n && tx_frame_reset_n && tx_lane_reset_n && tx_core_reset_n
           && rx0_core_reset_n && rx0_lane_reset_n && rx1_core_reset_n && rx1_lane_reset_n,
           "test_mode holds every reset inactive");
+    // the clock gate's latch takes test_mode only while core_clk is low, so ctl_clk follows core_clk
+    // from the first falling edge, and the edge monitor sees that no pulse starts before it
+    @(negedge core_clk);
     begin
       int clock_errors;
       clock_errors = 0;
@@ -857,8 +902,9 @@ module infra_tb;
       #1;
       check(axi_bvalid && axi_rvalid, "clear answered, read accepted on the same edge");
       // a core_clk register is read on the ctl_clk edge that updates it, so either value may come back
+      // counter 4 enters the first pass at 5 from the counter reads above, so its old value there is 8
       if (offset == 0) begin
-        check(axi_rdata == 32'h3 || axi_rdata == 32'h1, $sformatf("read on the clearing edge (%h)", axi_rdata));
+        check(axi_rdata == 32'h8 || axi_rdata == 32'h1, $sformatf("read on the clearing edge (%h)", axi_rdata));
       end else if (offset == 1) begin
         check(axi_rdata == 32'h4 || axi_rdata == 32'h0, $sformatf("read on the clearing edge (%h)", axi_rdata));
       end else begin
@@ -1083,6 +1129,10 @@ module infra_tb;
     test_rx_lane();
     test_fifo();
     test_tx_lane();
+    check(ctl_rise_errors == 0 && ctl_rises > 1000,
+          $sformatf("every ctl_clk rise is a core_clk rise after a ctl_phase cycle (%0d rises)", ctl_rises));
+    check(ctl_reset_errors == 0 && control_held_cycles > 50,
+          $sformatf("no ctl_clk rise while axi_rst_n holds the control reset (%0d cycles held)", control_held_cycles));
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
   end
