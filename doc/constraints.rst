@@ -21,7 +21,7 @@ Clocks
 clock           source                       func (ns)    shift (ns)   setup uncertainty, func / shift (ns)
 =============== ============================ ============ ============ =====================================
 core_clk        port ``core_clk``            13.333       50.0         0.400 / 1.500
-ctl_clk         test clock mux output        26.667       none         0.800 / none
+ctl_clk         ctl_clk gate output          26.667       none         0.800 / none
 fc_rxclk0       port ``fc_rxclk0``           18.823       50.0         0.565 / 1.500
 fc_rxclk1       port ``fc_rxclk1``           18.823       50.0         0.565 / 1.500
 fc_txclk        port ``fc_txclk``            18.823       50.0         0.565 / 1.500
@@ -29,7 +29,7 @@ fc_tx0_clk      port ``fc_tx0_clk``          18.823       50.0         0.565 / 1
 fc_tx1_clk      port ``fc_tx1_clk``          18.823       50.0         0.565 / 1.500
 =============== ============================ ============ ============ =====================================
 
-Setup uncertainty is 3% of each period and hold uncertainty is 50 ps for every clock. ``ctl_clk`` is a generated clock, core_clk divided by two, on the output pin of the test clock mux (``u_clk_rst/u_ctl_clock_mux/u_mux/X``). In shift mode the mux passes core_clk, so the control registers are timed on core_clk and no ``ctl_clk`` is defined. ``fc_tx0_clk`` and ``fc_tx1_clk`` are generated on the output ports as fc_txclk inverted, so the transmit data are timed against the forwarded clock at its pin. There are no clock groups. Paths between asynchronous clocks are either bounded as crossings (below) or timed at their closest edges, where they show as failures.
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps for every clock. ``ctl_clk`` is a generated clock on the output pin of the ctl_clk gate (``u_clk_rst/u_ctl_clock_gate/u_gate/GCLK``), with the rising, falling and next rising edge at core_clk's edges 1, 2 and 5, because the gate passes one whole core_clk pulse in every other cycle. The definition stops core_clk at that pin. In shift mode test_mode holds the gate open, so the control registers are timed on core_clk and no ``ctl_clk`` is defined. ``fc_tx0_clk`` and ``fc_tx1_clk`` are generated on the output ports as fc_txclk inverted, so the transmit data are timed against the forwarded clock at its pin. There are no clock groups. Paths between asynchronous clocks are either bounded as crossings (below) or timed at their closest edges, where they show as failures.
 
 Modes
 -----

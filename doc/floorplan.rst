@@ -154,9 +154,9 @@ Structure
 * The trunk runs 20 um below the macro row, and the band nodes sit in the middle of each band. Its cells are fixed after legalisation and kept from repair once their supply pins are tied, and its nets carry a non-default rule of twice the width and spacing on met1 to met4. Every net the scripts make takes its driver's name with ``_clk``, since the sign-off timing left nets named exactly like an instance without parasitics (run 11).
 * Each tap drives one ``clkbuf_16`` for every cluster of up to 24 registers of its half column and band, found by halving the group along its longer side. A register is therefore two stages below the trunk.
 * Clock gates and macro clock pins take feeds of their own, so that each can be balanced alone. The macro pins take an inverter on the tap's input (the riser's output, five inversions) and a leaf buffer beside the pin, which keeps the long feed wire off the SRAM's clock pin (run 11 broke the antenna rule there). The leaf is placed at the pin, not at the macro's middle, from where the legaliser once moved it to the far edge of the macro (run 14). The gates add a stage and a buffer of their own, so their feeds branch off earlier: an inverter on the input of the first branch pair (three inversions) for columns 1, 2, 5 and 6, and a buffer on the riser's input (four inversions) elsewhere. Every register, gate and macro pin is thus an even number of inversions from the pin.
-* A gate with more than 24 registers drives a ``clkbuf_16`` at the middle of its registers, which drives their leaf buffers. Below a gate a leaf buffer takes at most 12 registers, because a gate's registers spread over several hundred um, and leaves of 24 such registers gave up to 0.2 ns of clock-pin slew at tt against the 150 ps limit (run 11). Below a gate buffer a leaf also spans at most 250 um, since leaves of 12 registers over 450 um still gave 168 ps (run 14). A gate that drives its leaves itself keeps them unbounded, because more leaves on the gate made it 0.3 ns slower (run 13).
-* The ctl_clk divider and the test multiplexer's core_clk input take a buffer beside the pin inverter, on the pin's own net, which drives an inverter in channel 1 and then an inverter beside each of them, about 3 mm in all. The buffer keeps the load on the pin's net small: an inverter there added 38 fF and slowed the root by 0.3 ns (run 13). Their branch adds the divider or the multiplexer and a tree of its own, so it must start ahead of the trunk for the balance to bring the control registers level with the core_clk registers. Fed from a tap they arrived 3.5 ns late (run 11), and fed from the centre inverter's output, 1.5 mm away on one buffer, 1.2 ns late at ss (run 12), which the shift-mode hold repair then paid for on every AXI4-Lite input. The multiplexer drives the ctl_clk gates and one buffer, which drives the leaf buffers of the other control registers, so that a gated register is no more than one stage deeper than an ungated one. The divider's own register is a core_clk sink, so its feed is a branch of the core_clk group (run 14 had the divider on the multiplexer's feed, 1.3 ns ahead of the other core_clk registers).
-* Delay cells (``clkbuf_16`` down to ``clkbuf_2``) sit at the head of a branch, between its trunk node and its first cell, and take the first cell's name with ``_delay_N``. A branch is one tap with its leaves, one macro feed, one clock gate with its registers, the divider's feed, or one ctl_clk leaf or gate below the multiplexer. The gate feeds themselves take no delay cells.
+* A gate with more than 24 registers drives a ``clkbuf_16`` at the middle of its registers in each band, which drives their leaf buffers. Below a gate a leaf buffer takes at most 12 registers, because a gate's registers spread over several hundred um, and leaves of 24 such registers gave up to 0.2 ns of clock-pin slew at tt against the 150 ps limit (run 11). Below a gate buffer a leaf also spans at most 250 um, since leaves of 12 registers over 450 um still gave 168 ps (run 14). A gate that drives its leaves itself keeps them unbounded, because more leaves on the gate made it 0.3 ns slower (run 13).
+* The control registers take core_clk through the control gates at the west end: the ctl_clk gate (``u_clk_rst/u_ctl_clock_gate``), which opens on every other edge in func mode and is held open by test_mode, and the configuration and timestamp gates, which gate core_clk on ``ctl_phase`` and so change only on ctl_clk edges (Control clock). The three gates take a feed of their own from the pin's net: a buffer beside the pin inverter, an inverter in channel 1 and an inverter beside the gates, about 3 mm in all. The buffer keeps the load on the pin's net small, since an inverter there added 38 fF and slowed the root by 0.3 ns (run 13). Every control register is thus one gate below the trunk, as the other gated registers are, in both modes.
+* Delay cells (``clkbuf_16`` down to ``clkbuf_2``) sit at the head of a branch, between its trunk node and its first cell, and take the first cell's name with ``_delay_N``. A branch is one tap with its leaves, one macro feed, or one clock gate with its registers. The gate feeds themselves take no delay cells.
 * The tree builder runs only on the lane clocks.
 
 Budget
@@ -231,24 +231,49 @@ register counter, all 8      1.809 to 2.385  none           0.49-0.51   none    
 
 The feed column gives the arrival at the feed's input and output. The reorder table feed (``core_clk_gates_2s``) is an inverter on the west halfway net, the egress queue feed (``core_clk_gates_3s``) a ``clkbuf_16`` on the branch net of channel 1, whose cell alone takes 0.624 ns with 0.48 ns of input slew, the counter feed (``core_clk_gates_0n``) a ``clkbuf_16`` on the other west branch net, and the encap record feed (``core_clk_gates_6s``) an inverter on the east halfway net. On run 24's extraction before the ECO stage the egress queue registers lay at 3.282 to 3.379 ns.
 
-The control branch starts on the pin's net. The divider's register takes core_clk through its own feed, and the multiplexer passes either the divided clock (func mode) or core_clk (shift mode) to the ctl_clk tree:
+Control clock
+~~~~~~~~~~~~~
 
-================================== ================= ================= ==================================
-part                               func mode, ns     shift mode, ns    note
-================================== ================= ================= ==================================
-stem buffer and repeater           0.299 to 1.485    0.299 to 1.485    1,798 and 1,868 um
-divider feed, 4 delay cells        1.574 to 2.841    1.574 to 2.841    16, 16, 16, 2
-divider feed inverter              2.957             2.957             at the divider's clock pin
-divider, clock to output           3.654                               ctl_clk's source path
-control feed inverter                                1.717
-multiplexer output                 4.323             2.362             0.669 ns from A0, 0.645 ns from A1
-ctl_clk buffer                     5.213             3.252             0.881 ns, 2,669 um
-leaves with delay cells            6.069-6.444       4.109-4.484       delay cells 0.50-0.76 ns
-config gate registers              5.586-5.616       3.625-3.656       no delay cells
-timestamp gate registers           5.755-5.771       3.795-3.811       no delay cells
-================================== ================= ================= ==================================
+ctl_clk is core_clk gated open in every other cycle. The gate (``sdlclkp_4``) latches ``ctl_phase`` while core_clk is low and passes the edge that ends a cycle with ``ctl_phase`` high, so ctl_clk rises on the same core_clk edges as the divided clock did, and is high for half a core_clk period. test_mode holds the gate open in shift mode. The constraints define ctl_clk on the gate's output with the edges 1, 2 and 5 of core_clk, and OpenSTA then stops core_clk there, so the control registers are ctl_clk sinks in func mode and core_clk sinks in shift mode, on the same wires and cells in both. The configuration bank and the timestamp had gates of their own on ctl_clk, two gates below the trunk. Their gates now take core_clk with ``ctl_phase`` in the enable, which keeps every update on a ctl_clk edge and every path from the AXI4-Lite registers to them one core_clk period long, as the event counters already had.
 
-In func mode the ctl_clk registers lie 2.64 to 2.73 ns after the core_clk registers (their earliest and latest), the divider's clock to output and the multiplexer accounting for 1.37 ns of it. In shift mode the control registers take core_clk at 3.625 to 4.484 ns, up to 0.77 ns after the latest core_clk register.
+Run 27 had the divider and the test multiplexer instead. Its control branch at ss on the sign-off's extraction:
+
+================================== ============== ============== ==========================================
+part                               func, ns       shift, ns      note
+================================== ============== ============== ==========================================
+stem buffer output                 0.929          0.929          1,798 um to the repeater
+repeater, control feed inverter    1.150, 1.709   1.150, 1.709   1,868 um to the west end
+divider feed, 4 delay cells        3.069                         at the divider's clock pin
+divider, clock to output           3.758                         0.689 ns
+multiplexer output                 4.430          2.356          0.672 ns from A0, 0.647 ns from A1
+ctl_clk buffer output              5.066          2.992          0.63 ns, one net over both bands
+ctl_clk registers, ungated         5.450-5.566    3.375-3.492    leaves with delay cells
+configuration gate, registers      4.938, 5.696   2.864, 3.622   gate on the multiplexer, gate buffer
+timestamp gate, registers          5.047, 5.886   2.973, 3.812   gate on the multiplexer, gate buffer
+================================== ============== ============== ==========================================
+
+In func mode the ctl_clk registers lay 1.97 to 2.40 ns after the latest core_clk register (3.484 ns), and 362 hold cells of 3,804 um2 sat on the paths from core_clk to ctl_clk. In shift mode the control registers reached 3.812 ns with 0.815 ns of skew, past both targets.
+
+Two structures were weighed against these figures:
+
+* The divider and the multiplexer fed ahead of the trunk. The feed reaches the west end at 1.709 ns, and the divider and the multiplexer add 1.36 ns in func mode, so the multiplexer's output could not come before about 3.07 ns, and a tree to the registers (0.6 to 1.0 ns above) would end at 3.7 to 4.1 ns. In shift mode the same registers would arrive without the divider, 0.69 ns earlier, so no single feed balances both modes, and a delay matched to the divider's clock to output at ss is off at ff. The structure is not taken.
+* A gate in place of the divider and the multiplexer, and the configuration and timestamp gates on core_clk. The path is the same in both modes, and it is the path of any gated branch: feed, gate, gate buffer and leaf. From the measured stages above (gate 0.50 to 0.61 ns, gate buffer 0.42 to 0.48 ns, leaf 0.35 to 0.38 ns) the three control gates' registers come out at about 3.0 to 3.15 ns in both modes, ahead of the core_clk window, where the balance can delay them like any other branch. The structure is taken.
+
+The planned budget of the control registers, at ss on run 27's stages:
+
+================================== ============== ================================================
+part                               arrival, ns    source of the figure
+================================== ============== ================================================
+control feed output                1.71           run 27
+ctl_clk gate output                2.26           two band buffers on its net, as the gates above
+band buffer output                 2.61-2.66      the north buffer about 500 um from the gate
+ctl_clk registers                  2.99-3.04      leaf of up to 12 registers
+configuration registers            2.98           gate 0.50, gate buffer 0.42, leaf 0.35
+timestamp registers                3.15           gate 0.61, gate buffer 0.48, leaf 0.35
+core_clk window after the balance  3.11-3.46      run 24's layout (Balance)
+================================== ============== ================================================
+
+The control gates therefore lie about 0.1 to 0.45 ns ahead of the window and take delay cells at their clock inputs from the balance, and the insertion and skew targets hold in both modes with the room that the core_clk branches have. In func mode the ctl_clk registers then lie inside the core_clk registers' window, and the union of the two within 0.6 ns is the goal that the clock check judges. A path between the two clocks then needs no more hold delay than a path inside core_clk. The AXI4-Lite budgets count from ctl_clk's mean arrival at its registers, so the earlier ctl_clk leaves their slack about where it was, while ``ctl_phase`` stays a core_clk output.
 
 The latest and the earliest core_clk sinks of run 24 take these paths:
 
@@ -289,23 +314,13 @@ The trunk wires are instead kept as the flow's router laid them through the ECO 
 Balance
 ~~~~~~~
 
-Insertion and skew are taken as the clock check takes them: the latest and the earliest arrival at a register or SRAM clock pin at ss on the sign-off's extraction, with the constraints' derates of 5% late and early on cells and wires and twice that on the SRAM, measured from the rising edge at the core_clk pin. Gates and the divider's register are not sinks.
+Insertion and skew are taken as the clock check takes them: the latest and the earliest arrival at a register or SRAM clock pin at ss on the sign-off's extraction, with the constraints' derates of 5% late and early on cells and wires and twice that on the SRAM, measured from the rising edge at the core_clk pin. Gates are not sinks. In func mode the ctl_clk registers are judged with them, at the same targets (Control clock).
 
-The flow's balance step runs after the tree builder on the placement estimate. It measures the earliest and latest clock arrival at the leaves of each branch at ss, with test_mode held at 1 so that the control registers are reached through the test multiplexer as in shift mode, and adds ``clkbuf_16`` cells at the head of every branch short of its group's latest middle, resized down to ``clkbuf_2`` to fill the steps between whole cells. The estimate takes each trunk segment as a straight wire with the same resistance and capacitance per um everywhere, so on extraction the east branches lie early and the west branches late (above). The flow's step therefore gives every branch its delay cells on the estimate, and the ECO stage corrects them on extraction.
+The flow's balance step runs after the tree builder on the placement estimate. It measures the earliest and latest clock arrival at the leaves of each branch at ss, with test_mode held at 1 so that the ctl_clk gate is open as in shift mode, and adds ``clkbuf_16`` cells at the head of every branch short of the latest middle, resized down to ``clkbuf_2`` to fill the steps between whole cells. The estimate takes each trunk segment as a straight wire with the same resistance and capacitance per um everywhere, so on extraction the east branches lie early and the west branches late (above). The flow's step therefore gives every branch its delay cells on the estimate, and the ECO stage corrects them on extraction.
 
-The ECO stage's slow session balances the branches on the sign-off's extraction, before its timing repair (``flow/eco_clock.tcl``, called from ``flow/eco.tcl``). Every branch is measured at ss with core_clk alone and the constraints' derates: each tap's registers, each gate's registers, each macro feed, the divider's feed, and the ctl_clk branches below the test multiplexer with test_mode held at 1. The divided clock is left out, because the timer lost its source paths after the edits and crashed. The branches fall in two groups with a window each.
+The ECO stage's slow session balances the branches on the sign-off's extraction, before its timing repair (``flow/eco_clock.tcl``, called from ``flow/eco.tcl``). Every branch is measured at ss with core_clk alone and the constraints' derates: each tap's registers, each gate's registers, the control gates' among them with test_mode held at 1, and each macro feed. The control gates' registers take the same edge through the same cells in func mode, so one window serves both modes. It ends at 3.40 ns, or at the latest branch without a delay cell that the balance may take out where that is later, and spans 0.35 ns.
 
-============== ===================================================== =========
-group          window ends at                                        span
-============== ===================================================== =========
-core_clk       3.40 ns, or the latest branch without a delay cell    0.35 ns
-               that the balance may take out, where that is later
-ctl_clk        the latest ctl_clk branch without such a cell         0.35 ns
-============== ===================================================== =========
-
-The divider's feed stays in the core_clk group. Its register is no sink of the clock check, and the 1.27 ns of delay cells that the flow's balance gave its feed (run 24) put the ctl_clk registers 2.6 ns behind the core_clk registers in func mode. Taken out by the balance, they brought the ctl_clk registers 1.3 ns earlier, but the worst func setup slack before the ECO stage's repair fell from +0.011 to -0.323 ns and after it reached only +0.028 ns, against +0.103 ns with the feed balanced (trials of run 25), so the feed keeps them.
-
-The ctl_clk branches without delay cells (the two gates on the multiplexer) lie at 3.6 to 3.9 ns in shift mode, past the core_clk window, because their feed runs about 3 mm from the pin and through the multiplexer and a 2,669 um buffer net. They are balanced among themselves. In func mode they are sinks of ctl_clk, whose offset from the core_clk registers the clock check reports as a figure.
+ctl_clk itself stays out of the balance session, because the timer crashed in ``Genclks::copyGenClkSrcPaths`` when the netlist was edited with run 25's divided clock loaded (trials of run 25). The crash needs a generated clock in the loaded constraints and an edit of a net on its source path in the same timer. After the edits the func constraints are loaded into a cleared timer, which builds the generated clock afresh, and the step writes the ctl_clk and core_clk register ranges to its report.
 
 The core_clk window ends at least 0.1 ns under the requirement where the branches allow it. It spans 0.35 ns rather than the 0.45 ns that the skew target allows, because setup paths between branches pay for their distance. With 0.45 ns the reorder path from ``op_insert`` to ``hole_waiting``, launched at 3.40 ns and captured at 3.00 ns, kept 0.02 ns of setup, while with 0.25 ns branches that lie between two cell steps were put on either side of the window in turn (trials of run 25).
 
@@ -336,7 +351,7 @@ The tree builder finds no net whose name holds an escaped bracket, and names its
 Timing repair
 ~~~~~~~~~~~~~
 
-After the tree the flow reads the constraints again, so that the port budgets count from the clock arrival on the built tree, and repairs setup and hold in func mode at ss and ff. It then clears the timer, reads the shift constraints alone and repairs hold again, because in shift mode the control registers take core_clk through the test multiplexer and the AXI4-Lite inputs count from core_clk's mean arrival, and reads the func constraints again for the later stages. A session of its own (``flow/timing_repair.tcl``) then repairs setup once more at ss under the func constraints as sign-off reads them, test_mode and scan_en held low, with a margin of 0.3 ns. The flow's sessions load both corners and leave test_mode and scan_en free, and there the worst reorder path read -1.93 ns where sign-off read -0.21 ns (run 15), so their repair spent its moves on paths that sign-off meets; the margin covers the 0.31 ns by which run 15's worst reorder path fell from placement parasitics to sign-off's extraction (record of run 16). The shift pass leaves the FC receive capture paths alone, because their shift-mode minimum input delay of 0 lies 2.5 ns below the func window's; on run 12 it put 0.5 ns of hold delay on 17 of lane 1's 18 bits and spread the lane's capture by 1.1 ns, while their shift hold was met by 0.09 ns at ff without it. Before global routing, nets longer than 500 um take repeaters, since a net across the macro row, routed round the macros, took 42 antenna diodes at its far end and missed the slew limit on them (run 12). After global routing the repair keeps a margin of 20% under the slew and capacitance limits, and after antenna repair slew and capacitance are repaired again on global-route parasitics, because the diodes load the nets they protect and only the global routes show the detours round the macro row (run 15: a net of 470 um between its pins routed 2,039 um long). A placement estimate comes first, because the diodes leave nets that the global-route estimate does not clear, and on them the repair stopped with EST-0104 (runs 11 and 15).
+After the tree the flow reads the constraints again, so that the port budgets count from the clock arrival on the built tree, and repairs setup and hold in func mode at ss and ff. It then clears the timer, reads the shift constraints alone and repairs hold again, because in shift mode the AXI4-Lite inputs count from core_clk's mean arrival, and reads the func constraints again for the later stages. A session of its own (``flow/timing_repair.tcl``) then repairs setup once more at ss under the func constraints as sign-off reads them, test_mode and scan_en held low, with a margin of 0.3 ns. The flow's sessions load both corners and leave test_mode and scan_en free, and there the worst reorder path read -1.93 ns where sign-off read -0.21 ns (run 15), so their repair spent its moves on paths that sign-off meets; the margin covers the 0.31 ns by which run 15's worst reorder path fell from placement parasitics to sign-off's extraction (record of run 16). The shift pass leaves the FC receive capture paths alone, because their shift-mode minimum input delay of 0 lies 2.5 ns below the func window's; on run 12 it put 0.5 ns of hold delay on 17 of lane 1's 18 bits and spread the lane's capture by 1.1 ns, while their shift hold was met by 0.09 ns at ff without it. Before global routing, nets longer than 500 um take repeaters, since a net across the macro row, routed round the macros, took 42 antenna diodes at its far end and missed the slew limit on them (run 12). After global routing the repair keeps a margin of 20% under the slew and capacitance limits, and after antenna repair slew and capacitance are repaired again on global-route parasitics, because the diodes load the nets they protect and only the global routes show the detours round the macro row (run 15: a net of 470 um between its pins routed 2,039 um long). A placement estimate comes first, because the diodes leave nets that the global-route estimate does not clear, and on them the repair stopped with EST-0104 (runs 11 and 15).
 
 After the first extraction ``make signoff`` runs the ECO stage (``flow/eco.tcl``, ``make eco``) on the routed layout. Its slow session first balances the clock branches (Balance). It times the layout one corner a session, ss and ff, in both modes, on the sign-off's extraction, with the data nets that an edit rewired on their global routes, and repairs only a mode that misses: slew, capacitance and setup at ss, with a setup margin of 0.2 ns, and hold at both corners, the receive capture paths left out of the shift pass as above. The slow session also repairs setup below the route allowance of 0.3 ns when nothing misses, since the balance can leave the worst path just above zero, where the route after the stage took it below (trial of run 25). With the branches balanced, a margin of 0.2 ns left the worst path at +0.18 ns in the session and 0.3 ns left it at +0.11 ns (run 26), so the margin is 0.2 ns. New cells are legalized around the others with the tie-cell padding. When a cell changed, every signal net but the clock nets loses its wire and the layout is routed again from its global routes, with up to three rounds of antenna repair without a ratio margin, because routing round the kept wires left violations that stopped falling (runs 10 and 16); the finish and the extraction then run again. The clock nets keep their wires, encoded again as fixed so that the router leaves them as the flow routed them, and a kept wire that the antenna repair takes is put back before the next route: on run 17's layout, the stage's route of every clock net opened one antenna and one clock slew item (record of run 18), and kept but not fixed, 141 clock nets were rerouted and the same antenna item came back (record of run 19). In run 20 this route kept all 759 clock nets as the flow routed them and closed both clock items, and one reorder setup endpoint ended at -0.061 ns, which the ECO's session had read at +0.114 ns (record of run 20). Until run 24 the trunk nets with the wide rule were routed again too, because read back in a new session their wires drew spacing markers that the router could not clear (records of runs 16, 18 and 19). They now keep their wires through ``keep_trunk`` (ECO route).
 

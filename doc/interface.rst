@@ -93,7 +93,7 @@ Test
 ============ ===== ===== ==============================================================
 port         dir   width description
 ============ ===== ===== ==============================================================
-test_mode    in    1     0 in functional mode; 1 selects core_clk for ctl_clk and holds every reset inactive
+test_mode    in    1     0 in functional mode; 1 holds the ctl_clk gate open, so ctl_clk follows core_clk from its next low phase, and holds every reset inactive
 scan_en      in    1     scan shift enable, also the test enable of every clock gate
 scan_in      in    11    scan chain inputs
 scan_out     out   11    scan chain outputs, 0 in the RTL until the chains are stitched
@@ -251,7 +251,7 @@ Every reset is asserted low and may change at any time. Each must stay low for a
 reset               effect of this reset alone
 =================== =================================================================================================
 core_rst_n          clears every core pipeline, buffer pointer and table, leaves delivery unsynchronised and the decapsulator unlocked, flushes every lane FIFO on both sides, registers and counters keep their values, ctl_clk and ctl_phase keep running
-axi_rst_n           sets the registers and counters to their reset values and restarts the ctl_clk divider, ctl_clk stops while it is asserted
+axi_rst_n           sets the registers and counters to their reset values and holds ``ctl_phase`` low, ctl_clk stops while it is asserted
 fc_rx0_rst_n        clears lane 0 capture and flushes its FIFO on both sides, the encapsulator drops the frame in progress
 fc_rx1_rst_n        as fc_rx0_rst_n for lane 1
 fc_tx_rst_n         clears the transmit lanes and flushes their FIFO on both sides, the egress read side drops the frame in progress and resumes at the next whole frame

@@ -21,7 +21,7 @@ decapsulator      core_clk            strips the header, realigns, checks CRC, w
 tx lanes          core_clk, fc_txclk  egress read side, 8-entry Gray-pointer FIFO to fc_txclk, launch   none
                                       flops at the pins, forwarded clocks
 control registers ctl_clk             AXI4-Lite slave, enables, hole timeout, timestamp, counters      none
-clock and reset   all                 ctl_clk divider and test clock mux, reset synchronisers          none
+clock and reset   all                 ctl_clk gate and ctl_phase, reset synchronisers                  none
 ================= =================== ================================================================ ==================
 
 Each 64-bit memory is two sky130_sram_2kbyte_1rw1r_32x512_8 macros side by side behind the wrapper ``sram_512x32``. Port 0 writes and port 1 reads, both on core_clk. Read data follows the falling edge and is registered beside the macro on the next rising edge. A read and a write of one address never occur in one cycle.
@@ -138,13 +138,13 @@ Clocks
 clock          source                                           period     notes
 ============== ================================================ ========== ===========================================
 core_clk       port                                             13.333 ns  skew 0.6 ns, insertion 3.5 ns
-ctl_clk        divide-by-2 register of core_clk, test clock mux 26.667 ns  synchronous with core_clk
+ctl_clk        core_clk gate opened every other cycle           26.667 ns  synchronous with core_clk, high 6.667 ns
 fc_rxclk0/1    ports, one per receive lane                      18.823 ns  asynchronous to the core and to each other
 fc_txclk       port                                             18.823 ns  asynchronous to the core
 fc_tx0_clk/1   generated on the output ports                    18.823 ns  fc_txclk inverted
 ============== ================================================ ========== ===========================================
 
-Every crossing between fc_rxclk0, fc_rxclk1, fc_txclk and core_clk passes through a Gray-pointer FIFO or a two-flop synchroniser behind a wrapper. ctl_clk and core_clk are one domain for crossings, because ctl_clk is divided from core_clk in the block.
+Every crossing between fc_rxclk0, fc_rxclk1, fc_txclk and core_clk passes through a Gray-pointer FIFO or a two-flop synchroniser behind a wrapper. ctl_clk and core_clk are one domain for crossings, because ctl_clk is divided from core_clk in the block. The gate opens on the core_clk edge that ends a cycle in which ``ctl_phase`` is high, and test_mode holds it open.
 
 Resets
 ------

@@ -1,13 +1,11 @@
-# clock branches, each tap's leaves, each clock gate's registers, each macro clock pin and ctl_clk's
-# registers, are measured at the slow corner on estimated parasitics and delayed by a chain of clock
-# buffers at their driver's clock input until their middle meets the latest middle of their group
+# clock branches, each tap's leaves, each clock gate's registers and each macro clock pin, are measured at the slow corner on estimated parasitics and delayed by a chain of clock
+# buffers at their driver's clock input until their middle meets the latest middle of them all
 set block [ord::get_db_block]
 set ::delay_sizes [lmap size {16 8 4 2} {[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size}]
 set ::delay_master [lindex $::delay_sizes 0]
 set balance_tolerance 0.08
 
-# leaves of a branch: register and macro clock pins below the driver, through buffers, gates and the
-# ctl_clk multiplexer
+# leaves of a branch: register and macro clock pins below the driver, through buffers and gates
 proc branch_leaves {driver} {
   set leaves {}
   set nets {}
@@ -20,7 +18,7 @@ proc branch_leaves {driver} {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       if {[string match clkload* [$inst getName]]} continue
-      if {[regexp {clkbuf|clkinv|sdlclkp} [[$inst getMaster] getName]] || [string match u_clk_rst/u_ctl_clock_mux/* [$inst getName]]} {
+      if {[regexp {clkbuf|clkinv|sdlclkp} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }
@@ -83,60 +81,39 @@ proc remove_delay {branch} {
   return $branch
 }
 
-# branches, in three groups: core_clk's taps, macro feeds and gates, balanced to the latest of them;
-# ctl_clk's leaf buffers and gates, balanced to the latest of those; and the ctl_clk feed, delayed
-# towards core_clk's target but never waited for, because ctl_clk is a clock of its own in func mode
-set control_nets [list [[[$block findInst u_clk_rst/u_ctl_clock_mux/u_mux] findITerm X] getNet]]
-set control_buffer [$block findInst ctl_clk_buffer]
-if {$control_buffer ne "NULL"} { lappend control_nets [[$control_buffer findITerm X] getNet] }
+# branches: core_clk's taps, macro feeds and gates, the control gates among them, balanced to the
+# latest of them
 set branches {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[regexp {^core_clk_(tap_[0-9][ns][we]|macro_[0-9][ns]|divider_feed)$} $name]} {
+  set control 0
+  if {[regexp {^core_clk_(tap_[0-9][ns][we]|macro_[0-9][ns])$} $name]} {
     set input [$inst findITerm A]
-    set group core
-  } elseif {$name eq "core_clk_control_feed"} {
-    set input [$inst findITerm A]
-    set group feed
-  } elseif {[regexp {^ctl_clk_leaf_[0-9]+$} $name] && [[$inst findITerm A] getNet] in $control_nets} {
-    set input [$inst findITerm A]
-    set group control
-  } elseif {[string match *sdlclkp* $master] && [regexp {^core_clk_gates_} [[[$inst findITerm CLK] getNet] getName]]} {
+  } elseif {[string match *sdlclkp* $master] && [regexp {^core_clk_(gates_|control_feed)} [[[$inst findITerm CLK] getNet] getName]]} {
     set input [$inst findITerm CLK]
-    set group core
-  } elseif {[string match *sdlclkp* $master] && [[$inst findITerm CLK] getNet] in $control_nets} {
-    set input [$inst findITerm CLK]
-    set group control
+    set control [string match core_clk_control_feed* [[$input getNet] getName]]
   } else {
     continue
   }
   set leaves [branch_leaves $inst]
   if {![llength $leaves]} continue
-  dict set branches $name [dict create input $input leaves $leaves delays {} group $group]
+  dict set branches $name [dict create input $input leaves $leaves delays {} control $control]
 }
 
-# the ctl_clk branch is measured through the test multiplexer, as in shift mode
+# the control registers are measured through their gate held open, as in shift mode
 set_case_analysis 1 [get_ports test_mode]
 estimate_parasitics -placement
 
-# each group's target is the middle of its latest branch; core_clk's stays as found, since delay cells
-# on a shared net slow the latest branch too and a target taken again can run away (run 13), while
-# ctl_clk's is taken again in every round, because its branches move with the delay of their feed
-set references [dict create]
-set latest [dict create core 0 control 0]
+# the target is the middle of the latest branch, kept as found, since delay cells on a shared net slow
+# the latest branch too and a target taken again can run away (run 13); the control gates' branches
+# set no target, because the estimate reads their 3 mm feed 0.34 ns slower than the extraction does
+# (2.047 ns at the feed's output, against 1.709 ns on run 27's extraction), and would delay every
+# other branch by as much
+set target 0
 foreach name [dict keys $branches] {
-  set group [dict get $branches $name group]
-  if {$group eq "feed"} continue
-  set middle [lindex [branch_middle [dict get $branches $name leaves]] 2]
-  if {$middle > [dict get $latest $group]} {
-    dict set latest $group $middle
-    dict set references $group $name
-  }
-}
-proc group_targets {branches references core} {
-  set name [dict get $references control]
-  return [dict create core $core feed $core control [lindex [branch_middle [dict get $branches $name leaves]] 2]]
+  if {[dict get $branches $name control]} continue
+  set target [expr {max($target, [lindex [branch_middle [dict get $branches $name leaves]] 2])}]
 }
 
 # a branch well short of the target gets clkbuf_16 cells at its input, and one just short of it one
@@ -165,13 +142,12 @@ proc delay_of {inst} {
 # every middle is taken before any change in a round, because a branch measured after a neighbour's
 # delay cells joined its net, before the next estimate, reads early and chases its own target
 for {set round 1} {$round <= 20} {incr round} {
-  set targets [group_targets $branches $references [dict get $latest core]]
   set middles [dict map {name branch} $branches {lindex [branch_middle [dict get $branch leaves]] 2}]
   set changed 0
   foreach name [lsort [dict keys $branches]] {
     set branch [dict get $branches $name]
     set middle [dict get $middles $name]
-    set need [expr {[dict get $targets [dict get $branch group]] - $middle}]
+    set need [expr {$target - $middle}]
     if {$need > 0.3} {
       for {set count 0} {$count < max(1, int($need / 0.35))} {incr count} {
         set branch [add_delay $branch]
@@ -199,7 +175,6 @@ for {set round 1} {$round <= 20} {incr round} {
 }
 
 # the result, branch by branch
-set targets [group_targets $branches $references [dict get $latest core]]
 set early_all 1e9
 set late_all 0
 set added 0
@@ -209,12 +184,10 @@ foreach name [lsort [dict keys $branches]] {
   incr added $delays
   utl::report [format "clock balance: %-40s %4d leaves  %.3f to %.3f ns  %d delay cells" $name \
     [llength [dict get $branches $name leaves]] $early $late $delays]
-  if {[dict get $branches $name group] eq "core"} {
-    set early_all [expr {min($early_all, $early)}]
-    set late_all [expr {max($late_all, $late)}]
-  }
+  set early_all [expr {min($early_all, $early)}]
+  set late_all [expr {max($late_all, $late)}]
 }
-utl::report [format "clock balance: target %.3f ns, core_clk leaves %.3f to %.3f ns, ctl_clk target %.3f ns, %d delay cells, %d rounds" \
-  [dict get $targets core] $early_all $late_all [dict get $targets control] $added $round]
+utl::report [format "clock balance: target %.3f ns, core_clk leaves %.3f to %.3f ns, %d delay cells, %d rounds" \
+  $target $early_all $late_all $added $round]
 unset_case_analysis [get_ports test_mode]
 detailed_placement

@@ -86,9 +86,8 @@ foreach {half branch_channel repeater_channel} {w 1 2 e 5 4} {
   }
 }
 
-# feeds for branches that have a gate, a macro clock pin or the ctl_clk multiplexer ahead of their own
-# tree, so that each can be balanced alone; the gates and the multiplexer add a stage and a tree of
-# their own, so their feeds branch off earlier, from the first branch channel's input where the column
+# feeds for branches that have a gate or a macro clock pin ahead of their own tree, so that each can be
+# balanced alone; the gates add a stage and a tree of their own, so their feeds branch off earlier, from the first branch channel's input where the column
 # lies next to it and from the riser's input elsewhere
 proc side_feed {risers key kind} {
   set name core_clk_${kind}_$key
@@ -104,21 +103,16 @@ proc side_feed {risers key kind} {
   return [trunk_cell $name buffer [dict get $riser x] [dict get $riser y] [dict get $riser branch]]
 }
 
-# the ctl_clk divider and the test multiplexer take core_clk from the pin, through a buffer beside the
-# root, an inverter in the first branch channel and one beside them, so that their branch, which adds
-# the multiplexer, a buffer and gates of its own, starts ahead of the registers and can be delayed to
-# meet them; fed from the centre channel it ended 1.2 ns after them (run 12); the first stage is a
-# buffer for its small input load on the pin's net
-set multiplexer [$block findInst u_clk_rst/u_ctl_clock_mux/u_mux]
-if {$multiplexer eq "NULL"} { utl::error FLW 923 "no ctl_clk multiplexer" }
+# the control gates take core_clk from the pin, through a buffer beside the root, an inverter in the
+# first branch channel and one beside them, because their registers lie at the west end, one gate and
+# a gate buffer below the feed; from a column's gate feed they would end about 0.5 ns after the other
+# registers (run 27); the first stage is a buffer for its small input load on the pin's net
+set control_gate [$block findInst u_clk_rst/u_ctl_clock_gate/u_gate]
+if {$control_gate eq "NULL"} { utl::error FLW 923 "no ctl_clk gate" }
+set control_gates {^u_clk_rst/u_ctl_clock_gate/|^u_regs/u_(config|timestamp)_gate/}
 set control_stem [trunk_cell core_clk_ctl_stem buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMin] + $row_height}] $port_net]
 set control_stem [trunk_cell core_clk_ctl_repeater inverter [lindex $channels 1] [expr {$trunk_y - $row_height}] $control_stem]
-set control_feed [trunk_cell core_clk_control_feed inverter [lindex [$multiplexer getLocation] 0] [expr {$trunk_y - $row_height}] $control_stem]
-
-# the divider's own register is a core_clk sink and takes a feed of its own beside it, which the
-# balance step delays to the core_clk target; on the multiplexer's feed it led the other core_clk
-# registers by 1.3 ns (run 14)
-set divider_feed [trunk_cell core_clk_divider_feed inverter [lindex [$multiplexer getLocation] 0] [expr {$trunk_y - $row_height}] $control_stem]
+set control_feed [trunk_cell core_clk_control_feed inverter [lindex [$control_gate getLocation] 0] [expr {$trunk_y - $row_height}] $control_stem]
 
 # every sink moves to the tap of its column and band
 set middle [expr {($row_bottom + $row_top) / 2}]
@@ -135,17 +129,14 @@ foreach iterm $sinks {
   set key $column[expr {$y < $middle ? "s" : "n"}]
   set part [expr {$x < [lindex $columns $column] ? "w" : "e"}]
   $iterm disconnect
-  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]] && [regexp $control_gates [$inst getName]]} {
+    $iterm connect $control_feed
+    incr fed
+  } elseif {[string match *sdlclkp* [[$inst getMaster] getName]]} {
     $iterm connect [side_feed $risers $key gates]
     incr fed
   } elseif {[[$inst getMaster] isBlock]} {
     $iterm connect [side_feed $risers $key macro]
-    incr fed
-  } elseif {[regexp {^u_clk_rst/ctl_divided} [$inst getName]]} {
-    $iterm connect $divider_feed
-    incr fed
-  } elseif {[regexp {^u_clk_rst/u_ctl_clock_mux/} [$inst getName]]} {
-    $iterm connect $control_feed
     incr fed
   } else {
     $iterm connect [dict get $taps $key$part]
@@ -209,12 +200,11 @@ foreach net [$block getNets] {
   }
 }
 
-# a clock gate or the ctl_clk multiplexer with more than one cluster drives one clkbuf_16 at the
-# middle of its registers, which drives their leaf buffers, because such registers spread over several
-# hundred um and a gate or multiplexer is a weak driver; their clusters hold at most 12 registers,
-# since clusters of 24 spread that far missed the 150 ps clock slew limit at tt (run 11); the ctl_clk
-# gates stay on the multiplexer itself, a buffer stage ahead of the other control registers, whose
-# leaves the balance step then delays
+# a clock gate with more than one cluster drives one clkbuf_16 at the middle of its registers in each
+# band, which drives their leaf buffers, because such registers spread over several hundred um and a
+# gate is a weak driver; their clusters hold at most 12 registers, since clusters of 24 spread that far
+# missed the 150 ps clock slew limit at tt (run 11); one buffer across both bands at the west end drove
+# 2,669 um of wire for 0.88 ns (run 24)
 set leaf_count 0
 foreach key [dict keys $taps] {
   incr leaf_count [leaf_buffers [dict get $taps $key] core_clk_$key 1e12]
@@ -223,8 +213,7 @@ set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match *sdlclkp* [[$inst getMaster] getName]]} { lappend gated_nets [[$inst findITerm GCLK] getNet] }
 }
-lappend gated_nets [[$multiplexer findITerm X] getNet]
-set control_net [[$multiplexer findITerm X] getNet]
+set control_net [[$control_gate findITerm GCLK] getNet]
 
 # a leaf below a gate buffer spans at most 250 um, since leaves of 12 registers spread over 450 um
 # reached 168 ps of clock-pin slew at tt (run 14); a gate that drives its leaves itself keeps one
@@ -239,35 +228,43 @@ foreach gated $gated_nets {
     incr leaf_count [leaf_buffers $gated $prefix 1e12 12]
     continue
   }
-  set xs [lmap iterm $loads {set box [[$iterm getInst] getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
-  set ys [lmap iterm $loads {set box [[$iterm getInst] getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
-  set x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set buffer [odb::dbInst_create $block [dict get $::trunk_settings buffer] ${prefix}_buffer]
-  $buffer setLocation [expr {[$core xMin] + round(($x - [$core xMin]) / double($site_width)) * $site_width}] [on_row $y]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${prefix}_buffer_clk]
-  $net setSigType CLOCK
+  set bands {}
   foreach iterm $loads {
     if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} continue
-    $iterm disconnect
-    $iterm connect $net
+    set box [[$iterm getInst] getBBox]
+    dict lappend bands [expr {([$box yMin] + [$box yMax]) / 2 < $middle ? "s" : "n"}] $iterm
   }
-  [$buffer findITerm A] connect $gated
-  [$buffer findITerm X] connect $net
-  incr leaf_count [leaf_buffers $net $prefix $gated_span 12]
+  foreach band [dict keys $bands] {
+    set band_loads [dict get $bands $band]
+    set name [expr {[dict size $bands] > 1 ? "${prefix}_$band" : $prefix}]
+    set xs [lmap iterm $band_loads {set box [[$iterm getInst] getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
+    set ys [lmap iterm $band_loads {set box [[$iterm getInst] getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
+    set x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set buffer [odb::dbInst_create $block [dict get $::trunk_settings buffer] ${name}_buffer]
+    $buffer setLocation [expr {[$core xMin] + round(($x - [$core xMin]) / double($site_width)) * $site_width}] [on_row $y]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_buffer_clk]
+    $net setSigType CLOCK
+    foreach iterm $band_loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $net
+    incr leaf_count [leaf_buffers $net $name $gated_span 12]
+  }
 }
 
-# the gate and ctl_clk feeds sit at the middle of what they drive, so that the trunk node drives the
-# long wire and the feed only a short one to the clock pins
-foreach inst [$block getInsts] {
-  if {![regexp {^core_clk_(control|divider)_feed} [$inst getName]]} continue
-  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getBBox]}}]
-  set x [expr {[::tcl::mathop::+ {*}[lmap box $loads {expr {([$box xMin] + [$box xMax]) / 2}}]] / [llength $loads]}]
-  set y [expr {[::tcl::mathop::+ {*}[lmap box $loads {expr {([$box yMin] + [$box yMax]) / 2}}]] / [llength $loads]}]
-  $inst setLocation [expr {[$core xMin] + round(($x - [$core xMin]) / double($site_width)) * $site_width}] [on_row $y]
-}
+# the ctl_clk gate sits in the west end gap between its band buffers, since from the south band's edge
+# it drove 600 um of wire to the north buffer for 0.74 ns on the estimate, and the control feed sits
+# at the gap's foot, beside the configuration and timestamp gates in the south band
+set gap_x [expr {([$core xMin] + [[lindex $banks 0] getBBox] xMin) / 2}]
+set gap_x [expr {[$core xMin] + round(($gap_x - [$core xMin]) / double($site_width)) * $site_width}]
+set band_buffers [lmap iterm [$control_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
+set y [expr {[::tcl::mathop::+ {*}[lmap inst $band_buffers {lindex [$inst getLocation] 1}]] / [llength $band_buffers]}]
+$control_gate setLocation $gap_x [on_row $y]
+[$block findInst core_clk_control_feed] setLocation $gap_x [on_row [expr {$row_bottom - 2 * $row_height}]]
 
 # the legaliser puts the trunk cells beside their planned sites, and they stay there from then on
 detailed_placement

@@ -534,7 +534,7 @@ if {$step eq "slow"} {
   file delete $balance_report
   report_branches $branches before $balance_report
   set windows {}
-  foreach group {core control} {
+  foreach group {core} {
     dict set windows $group [group_window $branches $group $clock_insertion_target $clock_skew_target]
     utl::report [format "clock balance: %s window %.3f to %.3f ns" $group {*}[dict get $windows $group]]
   }
@@ -548,7 +548,7 @@ if {$step eq "slow"} {
   # below (EST-0104) until a placement estimate clears them
   for {set pass 1} {$pass <= 4} {incr pass} {
     set changes 0
-    foreach group {core control} {
+    foreach group {core} {
       lassign [dict get $windows $group] early late
       incr changes [balance_group $branches $group [expr {$late - $clock_window_margin}] [expr {$early + $clock_window_margin}] $balance_report]
     }
@@ -561,7 +561,7 @@ if {$step eq "slow"} {
     set branches [clock_branches]
   }
   report_branches $branches after $balance_report
-  foreach group {core control} {
+  foreach group {core} {
     lassign [dict get $windows $group] early late
     set outside [outside_window $branches $group $late $early]
     if {[llength $outside]} {
@@ -575,6 +575,29 @@ if {$step eq "slow"} {
 
 # func mode: slew, capacitance and setup at the slow corner, hold at both
 load_mode func
+
+# ctl_clk after the balance, on a timer loaded afresh, beside core_clk's registers
+proc register_span {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![regexp {^sky130_fd_sc_hd__s?df|^sky130_sram} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {$clock ni [lmap found [get_property $pin clocks] {get_full_name $found}]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} { lappend arrivals $arrival }
+  }
+  if {![llength $arrivals]} { utl::error FLW 948 "clock balance: no $clock register has a clock arrival" }
+  set arrivals [lsort -real $arrivals]
+  list [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]
+}
+if {$step eq "slow"} {
+  set out [open $balance_report a]
+  foreach clock {core_clk ctl_clk} {
+    set line [format "func    %s registers %d, %.3f to %.3f ns" $clock {*}[register_span $clock]]
+    utl::report "clock balance $line"
+    puts $out $line
+  }
+  close $out
+}
 if {[misses] || ($step eq "slow" && [worst_setup] < $route_allowance)} {
   if {$step eq "slow"} {
     repair_design -slew_margin 10 -cap_margin 10

@@ -8,8 +8,7 @@ proc flat_name {name} {
   string map {"\\[" _ "\\]" _ "[" _ "]" _ . _ / _} $name
 }
 
-# register and macro clock pins below a branch's first cell, through buffers, inverters, gates and the
-# ctl_clk multiplexer
+# register and macro clock pins below a branch's first cell, through buffers, inverters and gates
 proc clock_leaves {inst} {
   set leaves {}
   set nets [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
@@ -19,7 +18,7 @@ proc clock_leaves {inst} {
       if {[$iterm isOutputSignal]} continue
       set load [$iterm getInst]
       set master [[$load getMaster] getName]
-      if {[regexp {clkbuf|clkinv|sdlclkp} $master] || [string match u_clk_rst/u_ctl_clock_mux/* [$load getName]]} {
+      if {[regexp {clkbuf|clkinv|sdlclkp} $master]} {
         foreach output [$load getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }
@@ -68,40 +67,21 @@ proc head_net {inst input} {
 
 proc clock_branches {} {
   set block [ord::get_db_block]
-  set control_nets [list [[[$block findInst u_clk_rst/u_ctl_clock_mux/u_mux] findITerm X] getNet]]
-  set control_buffer [$block findInst ctl_clk_buffer]
-  if {$control_buffer ne "NULL"} { lappend control_nets [[$control_buffer findITerm X] getNet] }
   set branches {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[regexp {^core_clk_(tap_[0-9][ns][we]|macro_[0-9][ns]|divider_feed)$} $name]} {
+    if {[regexp {^core_clk_(tap_[0-9][ns][we]|macro_[0-9][ns])$} $name]} {
       set input [$inst findITerm A]
-      set group core
-    } elseif {[regexp {^ctl_clk_leaf_[0-9]+$} $name]} {
-      set input [$inst findITerm A]
-      set group control
     } elseif {[string match *sdlclkp* $master]} {
       set input [$inst findITerm CLK]
-      set group gate
+      if {![regexp {^core_clk_(gates_|control_feed)} [[head_net $inst $input] getName]]} continue
     } else {
-      continue
-    }
-    set source [head_net $inst $input]
-    if {$group eq "gate"} {
-      if {[regexp {^core_clk_gates_} [$source getName]]} {
-        set group core
-      } elseif {$source in $control_nets} {
-        set group control
-      } else {
-        continue
-      }
-    } elseif {$group eq "control" && $source ni $control_nets} {
       continue
     }
     set leaves [clock_leaves $inst]
     if {![llength $leaves]} continue
-    dict set branches $name [dict create inst $inst input $input leaves $leaves group $group]
+    dict set branches $name [dict create inst $inst input $input leaves $leaves group core]
   }
   return $branches
 }
@@ -332,9 +312,11 @@ proc balance_group {branches group late_limit early_limit file} {
   return [expr {[llength $edits] / 2}]
 }
 
-# core_clk alone, with the constraints' derates and input drivers; test_mode held high takes the
-# control registers through the test multiplexer as in shift mode, and the divided clock, whose source
-# paths the timer lost track of after these edits (a crash in Genclks::copyGenClkSrcPaths), is left out
+# core_clk alone, with the constraints' derates and input drivers; test_mode held high opens the
+# control gate as in shift mode, where its registers take the same edge as in func mode. ctl_clk, a
+# generated clock, is left out, because the timer crashed in Genclks::copyGenClkSrcPaths when the
+# netlist was edited with the divided clock of run 25 loaded; its arrivals are reported from a new timer
+# after the edits (load_mode func)
 proc clock_constraints {} {
   create_clock -name core_clk -period 13.333 [get_ports core_clk]
   set_propagated_clock [get_clocks core_clk]

@@ -1,12 +1,20 @@
 set failures 0
+set failed {}
 proc judge {item figure limit pass {note ""}} {
-  if {!$pass} { incr ::failures }
+  if {!$pass} {
+    incr ::failures
+    lappend ::failed $item
+  }
   puts [format "%-34s %-16s limit %-20s %s%s" $item $figure $limit [expr {$pass ? "PASS" : "FAIL"}] [expr {$note eq "" ? "" : "  $note"}]]
 }
 proc stop {item text} {
   judge $item - - 0 $text
+  finish
+}
+proc finish {} {
+  foreach item $::failed { puts "check_clocks: FAIL $item in $::mode mode" }
   puts "check_clocks: $::failures failures"
-  exit 1
+  exit [expr {$::failures ? 1 : 0}]
 }
 
 # a limit from the environment may only tighten the project's own
@@ -18,9 +26,10 @@ proc limit {name project} {
 }
 
 # inputs
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode ni {func shift}} { stop mode "MODE=$mode is neither func nor shift" }
 if {![info exists ::env(DATABASE)] || ![file isfile $::env(DATABASE)]} { stop database "DATABASE names no file" }
 set database $::env(DATABASE)
-set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 if {$spef ne "" && ![file isfile $spef]} { stop parasitics "SPEF=$spef names no file" }
 set libraries [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -133,29 +142,38 @@ foreach clock {core_clk fc_rxclk0 fc_rxclk1 fc_txclk} {
   set insertion [expr {$clock eq "core_clk" ? $core_insertion : $lane_insertion}]
   judge "$clock insertion" [format "%.3f ns" [expr {$latest * 1e9}]] [format "%.3f ns" $insertion] [expr {$latest * 1e9 <= $insertion}] $last
   if {$clock eq "core_clk"} {
-    set core_span [list $earliest $latest]
+    set core_span [list $earliest $latest $first $last]
     set skew [expr {($latest - $earliest) * 1e9}]
     judge "$clock skew" [format "%.3f ns" $skew] [format "%.3f ns" $core_skew] [expr {$skew <= $core_skew}] "from $first"
   }
 }
 
-# func mode: how far the divided clock's registers lie behind the core_clk registers, a figure without
-# a limit, which the hold repair on core_clk to ctl_clk paths pays for
+# func mode: ctl_clk is core_clk through the control gate, so its registers are held to core_clk's
+# insertion, and the union of both clocks' registers to core_clk's skew, which keeps the paths between
+# them to the hold of paths inside core_clk; the offset of the ctl_clk registers is a figure
 if {$mode eq "func" && [info exists core_span]} {
   set arrivals {}
   foreach pin [sinks ctl_clk] {
     if {[catch {clock_arrival $pin ctl_clk} time]} { stop "ctl_clk arrivals" $time }
-    if {$time ne ""} { lappend arrivals $time }
+    if {$time ne ""} { lappend arrivals [list $time [get_full_name $pin]] }
   }
   if {![llength $arrivals]} {
-    judge "ctl_clk offset from core_clk" - - 0 "the divided clock reaches none of its sinks"
+    judge "ctl_clk arrivals" 0 "at least 1" 0 "the control clock reaches none of its sinks"
   } else {
-    set arrivals [lsort -real $arrivals]
-    lassign $core_span core_early core_late
+    set arrivals [lsort -real -index 0 $arrivals]
+    lassign [lindex $arrivals 0] control_early control_first
+    lassign [lindex $arrivals end] control_late control_last
+    lassign $core_span core_early core_late core_first core_last
+    judge "ctl_clk insertion" [format "%.3f ns" [expr {$control_late * 1e9}]] [format "%.3f ns" $core_insertion] \
+      [expr {$control_late * 1e9 <= $core_insertion}] $control_last
+    set union_early [expr {min($core_early, $control_early)}]
+    set union_late [expr {max($core_late, $control_late)}]
+    set union [expr {($union_late - $union_early) * 1e9}]
+    judge "core_clk and ctl_clk skew" [format "%.3f ns" $union] [format "%.3f ns" $core_skew] [expr {$union <= $core_skew}] \
+      [format "ctl_clk sinks %.3f to %.3f ns, core_clk sinks %.3f to %.3f ns" [expr {$control_early * 1e9}] \
+        [expr {$control_late * 1e9}] [expr {$core_early * 1e9}] [expr {$core_late * 1e9}]]
     puts [format "%-34s %-16s %-26s %s" "ctl_clk offset from core_clk" \
-      [format "%.3f ns" [expr {([lindex $arrivals 0] - $core_late) * 1e9}]] "figure" \
-      [format "ctl_clk sinks %.3f to %.3f ns, core_clk sinks %.3f to %.3f ns" [expr {[lindex $arrivals 0] * 1e9}] \
-        [expr {[lindex $arrivals end] * 1e9}] [expr {$core_early * 1e9}] [expr {$core_late * 1e9}]]]
+      [format "%.3f ns" [expr {($control_late - $core_late) * 1e9}]] "figure" "latest ctl_clk sink less latest core_clk sink"]
   }
 }
 
@@ -196,7 +214,7 @@ foreach file $limit_files {
   }
 }
 if {![dict size $slew_limits]} { stop "clock pin slew" "no set_max_transition in [join $limit_files]" }
-foreach clock {core_clk ctl_clk fc_rxclk0 fc_rxclk1 fc_txclk} {
+foreach clock [expr {$mode eq "func" ? {core_clk ctl_clk fc_rxclk0 fc_rxclk1 fc_txclk} : {core_clk fc_rxclk0 fc_rxclk1 fc_txclk}}] {
   set pins [all_registers -clock $clock -clock_pins]
   if {![llength $pins]} { judge "$clock clock pin slew" - - 0 "no clock pin"; continue }
   foreach edge {rise fall} {
@@ -216,6 +234,12 @@ foreach clock {core_clk ctl_clk fc_rxclk0 fc_rxclk1 fc_txclk} {
     lassign $bound value place
     judge "$clock clock pin slew ($edge)" [format "%.3f ns" $worst] [format "%.3f ns" $value] [expr {$worst <= $value}] "$place, $worst_pin"
   }
+}
+
+# the receive capture and the utilization are func-mode targets
+if {$mode eq "shift"} {
+  puts "lane capture spread and utilization: not judged in shift mode"
+  finish
 }
 
 # receive capture: data arrival at D less clock arrival at CLK, spread over each lane's flops
@@ -271,5 +295,4 @@ set utilization [expr {100.0 * $used / $core_area}]
 judge utilization [format "%.2f %%" $utilization] [format "%.2f to %.2f %%" [expr {$target - $tolerance}] [expr {$target + $tolerance}]] \
   [expr {abs($utilization - $target) <= $tolerance}] [format "diodes %.2f %%" [expr {100.0 * $diodes / $core_area}]]
 
-puts "check_clocks: $failures failures"
-if {$failures} { exit 1 }
+finish

@@ -65,7 +65,7 @@ while {[llength $frontier]} {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {clkbuf|clkinv|sdlclkp} $master] || [string match u_clk_rst/u_ctl_clock_mux/* [$inst getName]]} {
+    if {[regexp {clkbuf|clkinv|sdlclkp} $master]} {
       if {[string match clkload* [$inst getName]]} continue
       set here [centre $inst]
       set below $branch

@@ -48,6 +48,8 @@ step signoff signoff run signoff/fcip.toml --out "$out" ${SIGNOFF_ARGS:-}
 # own checks on the signed-off parasitics and the final netlist
 step clocks env DATABASE=$results/6_final.odb SPEF=$out/parasitics/ss_100C_1v60.spef \
   openroad -threads "$cores" -exit -no_splash scripts/check_clocks.tcl
+step clocks_shift env MODE=shift DATABASE=$results/6_final.odb SPEF=$out/parasitics/ss_100C_1v60.spef \
+  openroad -threads "$cores" -exit -no_splash scripts/check_clocks.tcl
 step lanes make lanes LANES_PARASITICS=$out/parasitics
 step scan_shift sh tests/scan/run.sh build/fcip_final.v
 step reset_x sh tests/reset_x/run.sh build/fcip_final.v
