@@ -592,11 +592,17 @@ proc register_span {clock} {
 if {$step eq "slow"} {
   set out [open $balance_report a]
   foreach clock {core_clk ctl_clk} {
-    set line [format "func    %s registers %d, %.3f to %.3f ns" $clock {*}[register_span $clock]]
+    set span [register_span $clock]
+    set line [format "func    %s registers %d, %.3f to %.3f ns" $clock {*}$span]
     utl::report "clock balance $line"
     puts $out $line
   }
   close $out
+  lassign [dict get $windows core] early late
+  if {[lindex $span 1] < $early - 0.05 || [lindex $span 2] > $late + 0.05} {
+    utl::warn FLW 949 [format "clock balance: ctl_clk registers at %.3f to %.3f ns lie outside the window %.3f to %.3f ns" \
+      [lindex $span 1] [lindex $span 2] $early $late]
+  }
 }
 if {[misses] || ($step eq "slow" && [worst_setup] < $route_allowance)} {
   if {$step eq "slow"} {
