@@ -68,7 +68,7 @@ tcp_rx_lost       in    1     the transfer declares a range lost or synchronises
 AXI4-Lite
 ~~~~~~~~~
 
-On ctl_clk, which is core_clk divided by two inside the block. The fabric finds the ctl_clk rising edges from ``ctl_phase``. Every AXI4-Lite input is sampled, and every output changes, on a ctl_clk rising edge.
+On ctl_clk, which is core_clk gated open in every other cycle inside the block. The fabric finds the ctl_clk rising edges from ``ctl_phase``. Every AXI4-Lite input is sampled, and every output changes, on a ctl_clk rising edge.
 
 ============================================= ====== ===== ==========================================
 port                                          dir    width description
@@ -94,7 +94,7 @@ Test
 port         dir   width description
 ============ ===== ===== ==============================================================
 test_mode    in    1     0 in functional mode; 1 holds the ctl_clk gate open, so ctl_clk follows core_clk from its next low phase, and holds every reset inactive
-scan_en      in    1     scan shift enable, also the test enable of every clock gate
+scan_en      in    1     scan shift enable, also the test enable of every clock gate but the ctl_clk gate
 scan_in      in    11    scan chain inputs
 scan_out     out   11    scan chain outputs, 0 in the RTL until the chains are stitched
 ============ ===== ===== ==============================================================

@@ -149,7 +149,7 @@ Every crossing between fc_rxclk0, fc_rxclk1, fc_txclk and core_clk passes throug
 Resets
 ------
 
-Each reset input is synchronised, on assertion and on release, by a two-flop synchroniser in each domain that it clears. The registers of a domain are cleared through their asynchronous reset pins from that domain's synchroniser, so the clear happens on a clock edge of the domain and is timed as recovery and removal. Logic outside the reset therefore never sees a register change between its own clock edges, which an asynchronous assertion straight from the pin could cause. The ctl_clk domain is cleared from a core_clk synchroniser of ``axi_rst_n``, which also holds the divider, so ctl_clk stops only once its registers are clear.
+Each reset input is synchronised, on assertion and on release, by a two-flop synchroniser in each domain that it clears. The registers of a domain are cleared through their asynchronous reset pins from that domain's synchroniser, so the clear happens on a clock edge of the domain and is timed as recovery and removal. Logic outside the reset therefore never sees a register change between its own clock edges, which an asynchronous assertion straight from the pin could cause. The ctl_clk domain is cleared from a core_clk synchroniser of ``axi_rst_n``, which also holds ``ctl_phase`` low and so keeps the ctl_clk gate closed, so ctl_clk stops only once its registers are clear.
 
 A reset of either side of a lane FIFO is applied to both sides, so the Gray pointers of the two sides are never cleared apart. The read side is cleared first, and the write side follows through a synchroniser of the read side's reset into the write clock. A write side cleared first could otherwise write entries that a read side still running reads as stale words, which a random FIFO test showed when both sides were synchronised from the pins independently. The transmit lane keeps its own frame state under ``fc_tx_rst_n`` alone, so it can close a frame that a core reset cuts off.
 
@@ -158,4 +158,4 @@ The minimum length of 200 ns covers two cycles of the slowest clock (18.823 ns) 
 Modes, scan and clock gating
 ----------------------------
 
-There are two modes. In ``func``, test_mode and scan_en are 0. In ``shift``, both are 1 and every clock runs at 20 MHz. Every flop is a scan flop, and chains never mix clock domains. Clock gates are sky130_fd_sc_hd__sdlclkp behind a wrapper, on the register banks that are idle most of the time (reorder table entries, header registers, counters), with the test enable on scan_en.
+There are two modes. In ``func``, test_mode and scan_en are 0. In ``shift``, both are 1 and every clock runs at 20 MHz. Every flop is a scan flop, and a chain holds the registers of one clock in shift mode, where the ctl_clk registers take core_clk and so share the eight core_clk chains. Clock gates are sky130_fd_sc_hd__sdlclkp behind a wrapper, on the register banks that are idle most of the time (reorder table entries, header registers, counters, the configuration bank and the timestamp), with the test enable on scan_en. The ctl_clk gate is the exception, with its test enable on test_mode. Every AXI4-Lite input is captured, and every AXI4-Lite output driven, by ctl_clk registers only, so the core_clk registers of the control unit (configuration bank, timestamp, counters) take their inputs from ctl_clk registers, one core_clk period away.
