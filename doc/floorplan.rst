@@ -273,7 +273,7 @@ timestamp registers                3.15           gate 0.61, gate buffer 0.48, l
 core_clk window after the balance  3.11-3.46      run 24's layout (Balance)
 ================================== ============== ================================================
 
-The control gates therefore lie about 0.1 to 0.45 ns ahead of the window and take delay cells at their clock inputs from the balance, and the insertion and skew targets hold in both modes with the room that the core_clk branches have. In func mode the ctl_clk registers then lie inside the core_clk registers' window, and the union of the two within 0.6 ns is the goal that the clock check judges. A path between the two clocks then needs no more hold delay than a path inside core_clk. The AXI4-Lite budgets count from ctl_clk's mean arrival at its registers, so the earlier ctl_clk leaves their slack about where it was, while ``ctl_phase`` stays a core_clk output.
+The control gates therefore lie about 0.1 to 0.45 ns ahead of the window and take delay cells at their clock inputs from the balance, and the insertion and skew targets hold in both modes with the room that the core_clk branches have. In func mode the ctl_clk registers then lie inside the core_clk registers' window, and the union of the two within 0.6 ns is the goal that the clock check judges. A path between the two clocks still carries more hold pessimism than one between neighbouring core_clk registers, because the control feed leaves the trunk at the pin's net: the two clock paths share about 0.3 ns, against about 2.1 ns for two west core_clk registers below one riser, so the 5% derates leave about 0.3 ns of hold pessimism at ss against 0.12 ns. ``scripts/crossing_hold.tcl`` counts the hold cells that these paths take. The AXI4-Lite budgets count from ctl_clk's mean arrival at its registers, so the earlier ctl_clk leaves their slack about where it was, while ``ctl_phase`` stays a core_clk output.
 
 The latest and the earliest core_clk sinks of run 24 take these paths:
 
@@ -332,7 +332,7 @@ A branch outside its window is corrected at its head only, by one edit a pass. A
 
 The edit chosen is the one that leaves the branch least outside its window, a late miss counting double because the insertion has less room than the skew, and of those the one nearest the window's middle. A resize is tried on the timer. A removed cell takes its measured delay with it, and an added cell is expected to take what the branch's last cell takes at that size. Cells are never added or removed on trial, because the timer misread a branch that had been rewired and put back by 0.07 ns. Every edit of a pass is chosen before any is made, the new cells are then legalized around the others, the nets they rewired lose their wires and are estimated from their global routes, and the branches are measured again, for at most four passes. A rewired clock net keeps its extraction in that estimate, since its new pin lies beside the old one, and the global-route estimate of a long clock net ran 0.1 to 0.3 ns slow. A branch never takes the inverse of its last edit, because a branch between two cell steps otherwise gains and loses a cell in turn. The step writes every branch before and after, with its register range and delay cells, and every edit with its expected range, to ``build/flow/eco/clock_balance.rpt``. It warns (FLW-0946) when a core_clk branch without delay cells lies past 3.40 ns, and lists the branches still outside their window after the last pass (FLW-0947). The clock check then judges the result on the extraction after the ECO route.
 
-The ECO stage's later setup move, which delays a capture register's clock through ``clkbuf_1`` stages (Timing repair), is capped at the latest core_clk register as the balance leaves it, so that it cannot raise the insertion.
+The ECO stage's later setup move, which delays a capture register's clock through ``clkbuf_1`` stages (Timing repair), is capped at the latest core_clk register as the balance leaves it, or at 3.48 ns where that is later, which leaves 0.02 ns of insertion for the route.
 
 ECO route
 ~~~~~~~~~
