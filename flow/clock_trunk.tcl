@@ -259,7 +259,7 @@ foreach gated $gated_nets {
 # the ctl_clk gate sits in the west end gap between its band buffers, since from the south band's edge
 # it drove 600 um of wire to the north buffer for 0.74 ns on the estimate, and the control feed sits
 # at the gap's foot, beside the configuration and timestamp gates in the south band
-set gap_x [expr {([$core xMin] + [[lindex $banks 0] getBBox] xMin) / 2}]
+set gap_x [expr {([$core xMin] + [[[lindex $banks 0] getBBox] xMin]) / 2}]
 set gap_x [expr {[$core xMin] + round(($gap_x - [$core xMin]) / double($site_width)) * $site_width}]
 set band_buffers [lmap iterm [$control_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
 set y [expr {[::tcl::mathop::+ {*}[lmap inst $band_buffers {lindex [$inst getLocation] 1}]] / [llength $band_buffers]}]
