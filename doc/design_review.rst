@@ -201,12 +201,12 @@ The revised core_clk plan of the floorplan document (sections Budget, Balance an
    * - K1
      - high
      - In shift mode the control registers take core_clk through the multiplexer. Their branches without delay cells arrive at 3.625 to 3.811 ns (run 24), past the 3.5 ns insertion, and up to 0.77 ns after the latest core_clk register.
-     - Open. The clock check judges core_clk insertion and skew in func mode, where the control registers are sinks of ctl_clk. Bringing them level in shift mode needs a faster feed to the multiplexer and its 2,669 um buffer net. Shift-mode hold at both corners is judged by the sign-off command. The figure is listed among the open items of the README.
+     - Closed by the ctl_clk gate (Control clock review, run 28). Until then open. The clock check judges core_clk insertion and skew in func mode, where the control registers are sinks of ctl_clk. Bringing them level in shift mode needs a faster feed to the multiplexer and its 2,669 um buffer net. Shift-mode hold at both corners is judged by the sign-off command. The figure is listed among the open items of the README.
      - shift-mode clock report and hold in the sign-off of run 27
    * - K2
      - high
      - In func mode the ctl_clk registers lie 2.64 to 2.73 ns after the core_clk registers, 1.27 ns of it in the divider feed's delay cells, and the plan gave no figure for the offset.
-     - The clock check reports the offset as a figure. Open otherwise. With the divider feed's delay cells taken out by the balance, the ctl_clk registers came 1.3 ns earlier, but the worst func setup slack after the ECO stage's repair fell from +0.103 to +0.028 ns (trials of run 25), so the feed keeps them.
+     - The clock check reports the offset as a figure. Closed by the ctl_clk gate (Control clock review, run 28), until then open. With the divider feed's delay cells taken out by the balance, the ctl_clk registers came 1.3 ns earlier, but the worst func setup slack after the ECO stage's repair fell from +0.103 to +0.028 ns (trials of run 25), so the feed keeps them.
      - clock check and hold cells of runs 24 and 27
    * - K3
      - high
@@ -258,3 +258,53 @@ The revised core_clk plan of the floorplan document (sections Budget, Balance an
      - The plan's tap counts did not add up to the 32 taps built.
      - The Structure section states that all 32 taps are built, two of them without registers, and that the balance skips a branch without leaves.
      - balance report of run 27
+
+Control clock review
+--------------------
+
+The control clock plan of the floorplan document (section Control clock, with run 27's measured control branch) and the specification's clock and mode sections were reviewed against the requirements alone, before the plan was built, by working these cases through them: a control register in func and in shift mode, the farthest core_clk register west, an AXI4-Lite input and output to and from a control register in both modes, a core_clk to ctl_clk path and its reverse at ss and ff, and the ECO stage's balance with the divided clock loaded. Rows G1 to G7 list what the review found. It found no fault in the gate's enable timing (about 10 ns of setup to the latch), in the edges 1, 2 and 5 of the generated clock, in the registered AXI4-Lite paths (12.57 ns each way in func mode), in ``ctl_phase`` at its port, in the release of ``axi_rst_n``, or in the budget tables' sums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - G1
+     - high
+     - An AXI4-Lite input straight to a configuration or timestamp register, now a core_clk register, would have 13.333 - 13.3 ns from the input budget to the next core_clk edge, and a configuration register straight to ``axi_rdata`` the same, and no document ruled such a path out.
+     - The RTL captures every AXI4-Lite input and drives every AXI4-Lite output from ctl_clk registers only, so the configuration, timestamp and counter registers take their inputs from ctl_clk registers one core_clk period away. The specification's mode section now states it.
+     - port timing in the sign-off of run 28
+   * - G2
+     - medium
+     - The planned ctl_clk register arrival (2.99 to 3.04 ns) took a band buffer of 0.35 to 0.40 ns, faster than every gate buffer measured (0.45 to 0.67 ns). With the measured stages the registers come out at 3.28 to 3.53 ns, and no delay cell can make a branch earlier.
+     - Measured on run 28's placement estimate: the ctl_clk gate takes 0.71 ns and its band buffers 0.49 to 0.55 ns, and its registers lie at 3.62 to 3.75 ns against a target of 3.28 ns, which the control branches therefore do not set. On the extraction the clock check judges them in both modes.
+     - flow balance and clock check of run 28
+   * - G3
+     - low
+     - The control feed leaves the trunk at the pin's net, so a path between ctl_clk and a west core_clk register shares about 0.3 ns of clock path, and the derates leave about 0.3 ns of hold pessimism at ss, where the plan claimed no more hold delay than inside core_clk.
+     - The claim is corrected in the Control clock section. The hold cells on these paths are counted before and after.
+     - crossing report of runs 27 and 28
+   * - G4
+     - low
+     - The Balance section capped the ECO stage's capture clock move at the latest core_clk register, while the Timing repair section allowed 3.48 ns.
+     - The Balance section now gives the same bound as the ECO stage applies.
+     - ECO report of run 28
+   * - G5
+     - low
+     - Both balance steps time core_clk alone with test_mode at 1, and the func-mode ctl_clk range was only written to a report, so the union goal was first judged at sign-off.
+     - The ECO stage warns (FLW-0949) when the ctl_clk registers lie more than 0.05 ns outside the balance window on the timer loaded afresh after its edits.
+     - ECO report of run 28
+   * - G6
+     - low
+     - The specification said that chains never mix clock domains, while chains 0 to 7 hold core_clk and ctl_clk registers.
+     - The specification now says that a chain holds the registers of one clock in shift mode, where the ctl_clk registers take core_clk.
+     - scan shift simulation of run 28
+   * - G7
+     - low
+     - The specification and the interface still described the divider (the control reset holding it, core_clk divided by two, scan_en as every gate's test enable).
+     - Corrected: the control reset holds ``ctl_phase`` low and so the gate closed, ctl_clk is core_clk gated open every other cycle, and the ctl_clk gate's test enable is test_mode.
+     - documents at run 28

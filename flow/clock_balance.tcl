@@ -88,9 +88,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   set control 0
-  if {[regexp {^core_clk_(tap_[0-9][ns][we]|macro_[0-9][ns])$} $name]} {
+  if {[regexp {^core_clk_(tap_[0-9][ns][we](_1)?|macro_[0-9][ns])$} $name]} {
     set input [$inst findITerm A]
-  } elseif {[string match *sdlclkp* $master] && [regexp {^core_clk_(gates_|control_feed)} [[[$inst findITerm CLK] getNet] getName]]} {
+  } elseif {[string match *sdlclkp* $master] && [regexp {^core_clk_(gates_|spanning_|control_feed)} [[[$inst findITerm CLK] getNet] getName]]} {
     set input [$inst findITerm CLK]
     set control [string match core_clk_control_feed* [[$input getNet] getName]]
   } else {

@@ -100,7 +100,26 @@ proc side_feed {risers key kind} {
   if {[string index $key 0] in {1 2 5 6}} {
     return [trunk_cell $name inverter [dict get $riser stem_x] [dict get $riser trunk] [dict get $riser stem]]
   }
+  if {$kind eq "spanning" && [string index $key 0] in {3 4}} {
+    return [trunk_cell $name inverter [dict get $riser x] [dict get $riser trunk] [dict get $riser stem]]
+  }
+  if {$kind eq "spanning"} {
+    return [trunk_cell $name inverter [dict get $riser stem_x] [dict get $riser trunk] [dict get $riser stem]]
+  }
   return [trunk_cell $name buffer [dict get $riser x] [dict get $riser y] [dict get $riser branch]]
+}
+
+# a gate whose registers lie in both bands drives its wire across the macro row, which made the gate
+# 0.25 ns slower than one with its registers in one band (run 28), so it takes its feed from the input of
+# the first branch pair as the gates of columns 1, 2, 5 and 6 do, one stage ahead of the riser
+proc spans_bands {gate} {
+  set bands {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    dict set bands [expr {([$box yMin] + [$box yMax]) / 2 < [dict get $::trunk_settings middle] ? "s" : "n"}] 1
+  }
+  expr {[dict size $bands] > 1}
 }
 
 # the control gates take core_clk from the pin, through a buffer beside the root, an inverter in the
@@ -116,6 +135,7 @@ set control_feed [trunk_cell core_clk_control_feed inverter [lindex [$control_ga
 
 # every sink moves to the tap of its column and band
 set middle [expr {($row_bottom + $row_top) / 2}]
+dict set ::trunk_settings middle $middle
 set moved 0
 set fed 0
 foreach iterm $sinks {
@@ -131,6 +151,9 @@ foreach iterm $sinks {
   $iterm disconnect
   if {[string match *sdlclkp* [[$inst getMaster] getName]] && [regexp $control_gates [$inst getName]]} {
     $iterm connect $control_feed
+    incr fed
+  } elseif {[string match *sdlclkp* [[$inst getMaster] getName]] && [spans_bands $inst] && [string index $key 0] ni {1 2 5 6}} {
+    $iterm connect [side_feed $risers $key spanning]
     incr fed
   } elseif {[string match *sdlclkp* [[$inst getMaster] getName]]} {
     $iterm connect [side_feed $risers $key gates]
@@ -168,8 +191,19 @@ proc leaf_buffers {driven prefix span_limit {limit 24}} {
     lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   if {![llength $items]} { return 0 }
+
+  # a leaf never spans the macro row: two egress queue gates whose registers lay in both bands drove
+  # one leaf in the channel between them, 0.2 ns slower than the other queue gates (run 28)
+  set bands {}
+  foreach item $items {
+    dict lappend bands [expr {[lindex $item 2] < [dict get $::trunk_settings middle] ? "s" : "n"}] $item
+  }
+  set groups {}
+  dict for {band band_items} $bands {
+    lappend groups {*}[clusters $band_items $limit $span_limit]
+  }
   set index 0
-  foreach cluster [clusters $items $limit $span_limit] {
+  foreach cluster $groups {
     set x [expr {round([::tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}]
     set y [expr {round([::tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] / double([llength $cluster]))}]
     set name ${prefix}_leaf_$index
@@ -207,7 +241,20 @@ foreach net [$block getNets] {
 # 2,669 um of wire for 0.88 ns (run 24)
 set leaf_count 0
 foreach key [dict keys $taps] {
-  incr leaf_count [leaf_buffers [dict get $taps $key] core_clk_$key 1e12]
+  set count [leaf_buffers [dict get $taps $key] core_clk_$key 1e12]
+  incr leaf_count $count
+
+  # a tap with more than 16 leaves shares them with a second tap beside it, east and west halves, since
+  # a tap of 18 leaves (427 registers) lay 0.3 ns behind the taps of 14 on the estimate (run 28)
+  if {$count <= 16} continue
+  set tap [$block findInst core_clk_tap_$key]
+  set leaves [lmap iterm [[dict get $taps $key] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
+  set leaves [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $leaves]
+  set second [trunk_cell core_clk_tap_${key}_1 inverter {*}[$tap getLocation] [[$tap findITerm A] getNet]]
+  foreach leaf [lrange $leaves [expr {[llength $leaves] / 2}] end] {
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $second
+  }
 }
 set gated_nets {}
 foreach inst [$block getInsts] {

@@ -71,11 +71,11 @@ proc clock_branches {} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[regexp {^core_clk_(tap_[0-9][ns][we]|macro_[0-9][ns])$} $name]} {
+    if {[regexp {^core_clk_(tap_[0-9][ns][we](_1)?|macro_[0-9][ns])$} $name]} {
       set input [$inst findITerm A]
     } elseif {[string match *sdlclkp* $master]} {
       set input [$inst findITerm CLK]
-      if {![regexp {^core_clk_(gates_|control_feed)} [[head_net $inst $input] getName]]} continue
+      if {![regexp {^core_clk_(gates_|spanning_|control_feed)} [[head_net $inst $input] getName]]} continue
     } else {
       continue
     }
