@@ -320,7 +320,7 @@ The flow's balance step runs after the tree builder on the placement estimate. I
 
 The ECO stage's slow session balances the branches on the sign-off's extraction, before its timing repair (``flow/eco_clock.tcl``, called from ``flow/eco.tcl``). Every branch is measured at ss with core_clk alone and the constraints' derates: each tap's registers, each gate's registers, the control gates' among them with test_mode held at 1, and each macro feed. The control gates' registers take the same edge through the same cells in func mode, so one window serves both modes. It ends at 3.40 ns, or at the latest branch without a delay cell that the balance may take out where that is later, and spans 0.35 ns.
 
-ctl_clk itself stays out of the balance session, because the timer crashed in ``Genclks::copyGenClkSrcPaths`` when the netlist was edited with run 25's divided clock loaded (trials of run 25). The crash needs a generated clock in the loaded constraints and an edit of a net on its source path in the same timer. After the edits the func constraints are loaded into a cleared timer, which builds the generated clock afresh, and the step writes the ctl_clk and core_clk register ranges to its report.
+ctl_clk itself stays out of the balance session, because the timer crashed in ``Genclks::copyGenClkSrcPaths`` when the netlist was edited with run 25's divided clock loaded (trials of run 25). On run 27's routed layout the divided clock went stale instead: a delay cell added at the divider's clock input left the ctl_clk registers at 5.726 ns before and after, so the timer kept the source path from before the edit. With ctl_clk generated on the gate, the same edit at the gate's clock input moved them from 3.692 to 3.904 ns on run 28's placement estimate, and no crash came. The balance still times core_clk alone, through the gate, which gives the control registers the same arrival as ctl_clk. After the edits the func constraints are loaded into a cleared timer, which builds the generated clock afresh, the step writes the ctl_clk and core_clk register ranges to its report, and it warns (FLW-0949) when the ctl_clk registers lie more than 0.05 ns outside the window.
 
 The core_clk window ends at least 0.1 ns under the requirement where the branches allow it. It spans 0.35 ns rather than the 0.45 ns that the skew target allows, because setup paths between branches pay for their distance. With 0.45 ns the reorder path from ``op_insert`` to ``hole_waiting``, launched at 3.40 ns and captured at 3.00 ns, kept 0.02 ns of setup, while with 0.25 ns branches that lie between two cell steps were put on either side of the window in turn (trials of run 25).
 

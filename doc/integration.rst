@@ -38,7 +38,7 @@ Clocks
 clock      entry                                     func (ns) shift (ns) relation
 ========== ========================================= ========= ========== ===============================================
 core_clk   pin, middle of the south edge             13.333    50.0       from the chip clock generator
-ctl_clk    internal, output of the test clock mux    26.667    core_clk   core_clk divided by two, synchronous
+ctl_clk    internal, output of the ctl_clk gate      26.667    core_clk   core_clk every other cycle, synchronous
 fc_rxclk0  pin among the lane 0 receive pins         18.823    50.0       asynchronous to the core and to fc_rxclk1
 fc_rxclk1  pin among the lane 1 receive pins         18.823    50.0       asynchronous to the core and to fc_rxclk0
 fc_txclk   pin between the two transmit lanes        18.823    50.0       FC transmit reference, asynchronous to the core
@@ -46,7 +46,7 @@ fc_tx0_clk output pin among the lane 0 transmit pins 18.823    50.0       fc_txc
 fc_tx1_clk output pin among the lane 1 transmit pins 18.823    50.0       fc_txclk inverted
 ========== ========================================= ========= ========== ===============================================
 
-ctl_clk is not a port. A register pair on core_clk divides core_clk by two, and the result passes the test clock mux, on whose output (``u_clk_rst/u_ctl_clock_mux/u_mux/X``) the constraints define ctl_clk as a generated clock. The AXI4-Lite port runs on ctl_clk. The fabric finds its rising edges from ``ctl_phase``, a core_clk register output on the west edge, which is high in the core_clk cycle that ends on a ctl_clk rising edge. A core_clk edge at which ``ctl_phase`` is sampled high is therefore a ctl_clk rising edge. ctl_clk and ``ctl_phase`` keep running through a core reset. While ``axi_rst_n`` is asserted, ``ctl_phase`` is held low and ctl_clk stops. In shift mode the mux passes core_clk, and the constraints define no ctl_clk.
+ctl_clk is not a port. A clock gate on core_clk opens in every other cycle, on the edge that ends a cycle in which ``ctl_phase`` is high, and the constraints define ctl_clk on its output (``u_clk_rst/u_ctl_clock_gate/u_gate/GCLK``) as a generated clock with core_clk's edges 1, 2 and 5, so ctl_clk is high for 6.667 ns of its 26.667 ns. The AXI4-Lite port runs on ctl_clk. The fabric finds its rising edges from ``ctl_phase``, a core_clk register output on the west edge, which is high in the core_clk cycle that ends on a ctl_clk rising edge. A core_clk edge at which ``ctl_phase`` is sampled high is therefore a ctl_clk rising edge. ctl_clk and ``ctl_phase`` keep running through a core reset. While ``axi_rst_n`` is asserted, ``ctl_phase`` is held low and ctl_clk stops. In shift mode test_mode holds the gate open, so the control registers take every core_clk edge, and the constraints define no ctl_clk.
 
 Every crossing between fc_rxclk0, fc_rxclk1, fc_txclk and core_clk passes through a Gray-pointer FIFO or a two-flop synchroniser, and is bounded by ``set_max_delay -ignore_clock_latency`` of 13.3 ns with a false path for hold (the timing constraints document, section Exceptions). The constraints declare no clock groups. A chip that times the block from its netlist and parasitics must keep these bounds and must not declare clock groups or false paths between these clocks, because either would override the bounds.
 
@@ -83,7 +83,7 @@ core_rst_n      core_clk, fc_rxclk0, fc_rxclk1,    Clears every core pipeline, b
                                                    running. ``tcp_rx_ready`` is low during the reset and for eight core_clk cycles
                                                    after it.
 axi_rst_n       core_clk                           Sets the registers and counters to their reset values, stops ctl_clk, holds
-                                                   ``ctl_phase`` low and restarts the divider. The AXI4-Lite ready outputs are low
+                                                   ``ctl_phase`` low, which keeps the ctl_clk gate closed. The AXI4-Lite ready outputs are low
                                                    during the reset and for four ctl_clk cycles after it.
 fc_rx0_rst_n    core_clk, fc_rxclk0                Clears the lane 0 capture and flushes its FIFO on both sides. The encapsulator
                                                    drops the frame in progress.
