@@ -303,15 +303,15 @@ foreach gated $gated_nets {
   }
 }
 
-# the ctl_clk gate sits in the west end gap between its band buffers, since from the south band's edge
-# it drove 600 um of wire to the north buffer for 0.74 ns on the estimate, and the control feed sits
-# at the gap's foot, beside the configuration and timestamp gates in the south band
-set gap_x [expr {([$core xMin] + [[[lindex $banks 0] getBBox] xMin]) / 2}]
-set gap_x [expr {[$core xMin] + round(($gap_x - [$core xMin]) / double($site_width)) * $site_width}]
-set band_buffers [lmap iterm [$control_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
-set y [expr {[::tcl::mathop::+ {*}[lmap inst $band_buffers {lindex [$inst getLocation] 1}]] / [llength $band_buffers]}]
-$control_gate setLocation $gap_x [on_row $y]
-[$block findInst core_clk_control_feed] setLocation $gap_x [on_row [expr {$row_bottom - 2 * $row_height}]]
+# the control feed sits at the middle of the gates that it drives, so that the repeater drives the
+# long wire and the feed only a short one to the clock pins; the ctl_clk gate placed in the west end
+# gap between its band buffers saved nothing on the estimate and overflowed the gap in global routing
+# (run 28)
+set feed [$block findInst core_clk_control_feed]
+set loads [lmap iterm [$control_feed getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getBBox]}}]
+set x [expr {[::tcl::mathop::+ {*}[lmap box $loads {expr {([$box xMin] + [$box xMax]) / 2}}]] / [llength $loads]}]
+set y [expr {[::tcl::mathop::+ {*}[lmap box $loads {expr {([$box yMin] + [$box yMax]) / 2}}]] / [llength $loads]}]
+$feed setLocation [expr {[$core xMin] + round(($x - [$core xMin]) / double($site_width)) * $site_width}] [on_row $y]
 
 # the legaliser puts the trunk cells beside their planned sites, and they stay there from then on
 detailed_placement
