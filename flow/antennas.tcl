@@ -1,14 +1,13 @@
-# overflow left by the global route, for the detailed router: cells one track short at the channel
-# mouths and in the west end gap (4 and 109 in the congestion reports of run 28's last two starts) are
-# routed round, as the ECO stage's incremental route leaves such cells to the detailed route, while a
-# report of more than 200 tracks stops the flow
-set overflow 0
-set cells 0
-foreach {line count} [regexp -all -inline -line {overflow:(\d+)} [read [open $::global_route_congestion_report]]] {
-  incr overflow $count
-  incr cells
+# overflow left by the global routes of this stage, for the detailed router: cells one track short at
+# the channel mouths and in the west end gap (4 and 109 in the congestion reports of run 28's last two
+# starts) are routed round, as the ECO stage's incremental route leaves such cells to the detailed
+# route, while more than 200 tracks after any route of the stage stop the flow; flow/global_route.tcl
+# keeps each route's figure
+if {![info exists ::fcip_route_overflow] || ![llength $::fcip_route_overflow]} {
+  utl::error FLW 953 "no global route overflow was kept; flow/global_route.tcl did not wrap global_route"
 }
-utl::report "global route: overflow $overflow in $cells cells"
+set overflow [tcl::mathfunc::max {*}$::fcip_route_overflow]
+utl::report "global route: overflow [join $::fcip_route_overflow {, }] in the routes of this stage"
 if {$overflow > 200} { utl::error FLW 951 "global route left an overflow of $overflow, more than the detailed route is trusted with" }
 
 # diodes with a margin of 30% under each limit, because every later repair costs another detailed route
