@@ -23,6 +23,7 @@ reorder             out-of-order segments, misaligned back-to-back segments, ful
 timeout             holes skipped on timeout and beyond the window, a frame split by a hole, holes across a 32 KB boundary
 random +seed=1      random traffic in both directions with holes, losses and back-pressure
 registers           every register field, SLVERR, counters and their clear, ctl_clk in test mode
+testmode            test_mode high with scan_en low and the AXI4-Lite port driven at core_clk rate, HOLE_TIMEOUT and timestamp writes and an ENC_CRC_ERR clear after frames with a bad CRC, each started in both phases of ctl_phase, the timestamp rate
 resets              each reset alone in mid-traffic with an access in the first cycle after it, lane re-pairing
 sweep +seed=1, 2    the resets at their minimum length, alone and together, across the cycles of a transfer
 model               the five counterexamples of the Murphi models

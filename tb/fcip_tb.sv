@@ -1236,6 +1236,94 @@ module fcip_tb;
     end
   endtask
 
+  // test mode script
+
+  // bad CRC frames on both lanes, seven MID words each
+  task automatic fc_bad_frames(input int count);
+    logic [33:0] words[$];
+    for (int frame = 0; frame < count; frame++) begin
+      words.push_back({DLM_SOF, 32'hBCB5_5656});
+      for (int i = 0; i < 7; i++) words.push_back({DLM_MID, 32'hA5A5_0000 + 32'(16 * frame + i)});
+      words.push_back({DLM_EOF, 32'hBC95_7575});
+      repeat (8) words.push_back({DLM_IDLE, 32'h0});
+    end
+    fork
+      foreach (words[i]) begin
+        lane_edge(0);
+        lane_drive(0, words[i][33:32], words[i][31:16]);
+      end
+      foreach (words[i]) begin
+        lane_edge(1);
+        lane_drive(1, words[i][33:32], words[i][15:0]);
+      end
+    join
+  endtask
+
+  // falling edge in a cycle with the given ctl_phase
+  // the call returns 1 ns after the edge, so that the AXI4-Lite driver's own falling-edge step is not raced
+  task automatic ctl_phase_align(input logic phase);
+    int waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (ctl_phase !== phase && waited < 8);
+    if (ctl_phase !== phase) fail($sformatf("ctl_phase never %0d in test mode", phase));
+    #(1.0);
+  endtask
+
+  task automatic testmode_script();
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [1:0] response;
+    longint first_edge;
+
+    @(negedge core_clk);
+    test_mode = 1;
+    axi.every_core_edge = 1;
+    tx_ready_mode = READY_HELD_LOW;
+    fork
+      watch_test_mode();
+    join_none
+    expect_read(ADDR_ID, ID_VALUE, "in test mode");
+    expect_read(ADDR_ENC_CRC_ERR, 32'h0, "in test mode");
+    reg_write(ADDR_CTRL, 32'h1);
+    expect_read(ADDR_CTRL, 32'h1, "in test mode");
+
+    // in test mode a write can complete in either phase of ctl_phase, so each update is started in both
+    for (int phase = 0; phase < 2; phase++) begin
+      ctl_phase_align(1'(phase));
+      reg_write(ADDR_HOLE_TIMEOUT, 32'h0000_5A50 + 32'(phase));
+      expect_read(ADDR_HOLE_TIMEOUT, 32'h0000_5A50 + 32'(phase), $sformatf("in test mode, ctl_phase %0d", phase));
+
+      ctl_phase_align(1'(phase));
+      reg_write(ADDR_TS_HI, 32'h0123_4560 + 32'(phase));
+      ctl_phase_align(1'(phase));
+      reg_write(ADDR_TS_LO, 32'h89AB_CDE0 + 32'(phase));
+      expect_read(ADDR_TS_HI, 32'h0123_4560 + 32'(phase), $sformatf("in test mode, ctl_phase %0d", phase));
+      expect_read(ADDR_TS_LO, 32'h89AB_CDE0 + 32'(phase), $sformatf("in test mode, ctl_phase %0d", phase));
+
+      fc_bad_frames(3);
+      repeat (100) @(negedge core_clk);
+      expect_read(ADDR_ENC_CRC_ERR, 32'd3, "after three frames with a bad CRC in test mode");
+      ctl_phase_align(1'(phase));
+      if (phase == 0) axi.write(ADDR_ENC_CRC_ERR, 32'h0, response);
+      else axi.write(ADDR_ENC_CRC_ERR, 32'hFFFF_FFFF, response, 4'h0);
+      if (response !== OKAY) fail($sformatf("clear of ENC_CRC_ERR answered %b in test mode", response));
+      expect_read(ADDR_ENC_CRC_ERR, 32'h0, $sformatf("after a clear in test mode, ctl_phase %0d", phase));
+    end
+    expect_read(ADDR_ENC_DROP, 32'h0, "after frames in test mode");
+
+    // timestamp counts ctl_clk cycles, now one per core_clk cycle
+    reg_write(ADDR_CTRL, 32'h5);
+    reg_read(ADDR_TS_LO, first);
+    first_edge = axi.ar_edge;
+    repeat (23) @(negedge core_clk);
+    reg_read(ADDR_TS_LO, data);
+    if (data - first != 32'(axi.ar_edge - first_edge) || axi.ar_edge - first_edge < 23)
+      fail($sformatf("timestamp moved %0d in %0d ctl_clk cycles in test mode", data - first, axi.ar_edge - first_edge));
+    reg_write(ADDR_CTRL, 32'h0);
+  endtask
+
   // runs
 
   // start with the resets released so that every reset synchroniser sees a falling edge, because Verilator starts
@@ -1326,6 +1414,7 @@ module fcip_tb;
     start_up();
     case (test)
       "registers": registers_script();
+      "testmode": testmode_script();
       default: run_vectors();
     endcase
     repeat (50) @(negedge core_clk);

@@ -46,8 +46,11 @@ module fcip_tb_axi (
   end
 
   // the core_clk falling edge in a cycle with ctl_phase high comes just before a ctl_clk edge
+  // in test mode ctl_clk follows core_clk, and every_core_edge makes every falling edge one
+  bit every_core_edge = 0;
+
   always @(negedge core_clk) begin
-    if (ctl_phase) begin
+    if (ctl_phase || every_core_edge) begin
       edges++;
       ->edge_ahead;
     end

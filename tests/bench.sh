@@ -12,6 +12,7 @@ runs="+test=workload
 +test=timeout
 +test=random +seed=1
 +test=registers
++test=testmode
 +test=resets
 +test=sweep +seed=1
 +test=sweep +seed=2
