@@ -280,8 +280,7 @@ module fcip_reorder #(
   end
 
   // table compare against the forwarded table
-  logic [29:0]        head;
-  logic [1:0][31:0]   first_entries;
+  logic [31:0]        head;
   logic               table_full;
   logic               table_overlap;
   logic [ENTRIES-1:0] end_match;
@@ -317,7 +316,6 @@ module fcip_reorder #(
     .end_sum(slot_end_sum),
     .end_carry(slot_end_carry),
     .head(head),
-    .first_entries(first_entries),
     .full(table_full),
     .overlap(slot_overlap),
     .end_match(slot_end_match),
@@ -330,39 +328,13 @@ module fcip_reorder #(
   assign end_match = slot_end_match[read_slot];
   assign below = slot_below[read_slot];
 
+  assign head_valid = head[31];
+  assign head_lost = head[30];
   assign head_start = head[29:15];
   assign head_end = head[14:0];
-
-  // the head as the stage-2 operation leaves it is the first entry, the second one or the new entry,
-  // so each of them is compared from its register and the stage-2 bits pick the result, which keeps
-  // the table's insert and remove selects off the hole decision
-  logic [31:0] head_candidate [3];
-  logic [2:0]  head_pick;
-  logic [2:0]  candidate_valid;
-  logic [2:0]  candidate_lost;
-  logic [2:0]  candidate_at_delivery;
-
-  assign head_candidate[0] = first_entries[0];
-  assign head_candidate[1] = first_entries[1];
-  assign head_candidate[2] = op_new_entry;
-
-  assign head_pick[0] = !op_clear & (op_remove_head ? op_insert & !op_below[1] & !op_below[0] : !op_insert | op_below[0]);
-  assign head_pick[1] = !op_clear & op_remove_head & (!op_insert | op_below[1]);
-  assign head_pick[2] = !op_clear & op_insert & (op_remove_head ? !op_below[1] & op_below[0] : !op_below[0]);
-
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      candidate_valid[c] = head_candidate[c][31];
-      candidate_lost[c] = head_candidate[c][30];
-      candidate_at_delivery[c] = head_candidate[c][31] & |(delivery_choice & {head_candidate[c][29:15] == op_head_target[14:0],
-                                                                               head_candidate[c][29:15] == op_word_target[14:0],
-                                                                               head_candidate[c][29:15] == delivery_pointer[14:0]});
-    end
-  end
-
-  assign head_valid = |(head_pick & candidate_valid);
-  assign head_lost = |(head_pick & candidate_lost);
-  assign head_at_delivery = |(head_pick & candidate_at_delivery);
+  assign head_at_delivery = head_valid & |(delivery_choice & {head_start == op_head_target[14:0],
+                                                                 head_start == op_word_target[14:0],
+                                                                 head_start == delivery_pointer[14:0]});
   assign at_hole = read_at_delivery & head_valid & !head_at_delivery;
 
   // every held position lies within 8,192 bytes of R, so these 15-bit differences keep their sign for

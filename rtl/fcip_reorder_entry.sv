@@ -13,7 +13,6 @@ module fcip_reorder_entry (
   output logic [31:0]     grown,
   output logic [31:0]     inserted,
   output logic [31:0]     view,
-  output logic [31:0]     stored,
   input  logic [1:0][14:0] word_start,
   input  logic [1:0][14:0] end_sum,
   input  logic [1:0][14:0] end_carry,
@@ -35,7 +34,6 @@ module fcip_reorder_entry (
   logic              entry_clock;
 
   assign entry = {entry_valid, entry_fields};
-  assign stored = entry;
 
   // grow, then insert, then remove the head
   assign grown = grow_here ? {entry[31:15], new_entry[14:0]} : entry;

@@ -13,8 +13,7 @@ module fcip_reorder_table #(
   input  logic [1:0][14:0]        word_start,
   input  logic [1:0][14:0]        end_sum,
   input  logic [1:0][14:0]        end_carry,
-  output logic [29:0]             head,
-  output logic [1:0][31:0]        first_entries,
+  output logic [31:0]             head,
   output logic                    full,
   output logic [1:0]              overlap,
   output logic [1:0][ENTRIES-1:0] end_match,
@@ -24,7 +23,6 @@ module fcip_reorder_table #(
   logic [31:0] grown [ENTRIES];
   logic [31:0] inserted [ENTRIES];
   logic [31:0] view [ENTRIES];
-  logic [31:0] stored [ENTRIES];
   logic [31:0] lower_grown [ENTRIES];
   logic [31:0] upper_inserted [ENTRIES];
   logic [5:0]  grown_facts [ENTRIES];
@@ -92,7 +90,6 @@ module fcip_reorder_table #(
       .grown(grown[i]),
       .inserted(inserted[i]),
       .view(view[i]),
-      .stored(stored[i]),
       .word_start(word_start),
       .end_sum(end_sum),
       .end_carry(end_carry),
@@ -112,20 +109,14 @@ module fcip_reorder_table #(
     assign end_match[1][i] = view_facts[i][3];
   end
 
-  assign head = view[0][29:0];
-  assign first_entries[0] = stored[0];
-  assign first_entries[1] = stored[1];
+  assign head = view[0];
   assign full = view[ENTRIES-1][31];
 
   // entries are disjoint, so the overlap of each one is tested in parallel
-  // removing the head only drops the first entry, so the overlap is taken ahead of the remove select
   always_comb begin
-    overlap = remove_head ? 2'b00 : inserted_facts[0][5:4];
-    for (int i = 1; i < ENTRIES; i++) begin
-      overlap = overlap | inserted_facts[i][5:4];
-    end
-    if (clear) begin
-      overlap = 2'b00;
+    overlap = 2'b00;
+    for (int i = 0; i < ENTRIES; i++) begin
+      overlap = overlap | view_facts[i][5:4];
     end
   end
 
