@@ -24,6 +24,7 @@ timeout             holes skipped on timeout and beyond the window, a frame spli
 random +seed=1      random traffic in both directions with holes, losses and back-pressure
 registers           every register field, SLVERR, counters and their clear, ctl_clk in test mode
 testmode            test_mode high with scan_en low and the AXI4-Lite port driven at core_clk rate, HOLE_TIMEOUT and timestamp writes and an ENC_CRC_ERR clear after frames with a bad CRC, each started in both phases of ctl_phase, the timestamp rate
+timestamp           minimum frames while the timestamp counts from ones in bits 63 to 8 and from alternating bit patterns, each header timestamp held between the counter values at the EOF word and at the end of the frame on tcp_tx, and a frame with TS_EN 0 whose header timestamp must be 0
 resets              each reset alone in mid-traffic with an access in the first cycle after it, lane re-pairing
 sweep +seed=1, 2    the resets at their minimum length, alone and together, across the cycles of a transfer
 model               the five counterexamples of the Murphi models

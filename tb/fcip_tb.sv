@@ -797,7 +797,8 @@ module fcip_tb;
 
   always @(fc_txclk) begin
     #0.5;
-    if (armed && test_mode == 0 && fc_tx0_clk !== ~fc_txclk || fc_tx1_clk !== ~fc_txclk) fail("forwarded FC clock is not fc_txclk inverted");
+    if (armed && test_mode == 0 && (fc_tx0_clk !== ~fc_txclk || fc_tx1_clk !== ~fc_txclk))
+      fail("forwarded FC clock is not fc_txclk inverted");
   end
 
   // resets
@@ -1324,6 +1325,87 @@ module fcip_tb;
     reg_write(ADDR_CTRL, 32'h0);
   endtask
 
+  // timestamp script
+
+  function automatic logic [31:0] byte_swap(input logic [31:0] word);
+    return {word[7:0], word[15:8], word[23:16], word[31:24]};
+  endfunction
+
+  // byte 0 of the FC word is in bits 31:24
+  function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [31:0] word);
+    for (int i = 3; i >= 0; i--) begin
+      crc ^= {24'd0, word[8 * i +: 8]};
+      repeat (8) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+    end
+    return crc;
+  endfunction
+
+  // a minimum frame with a good CRC on both lanes, its encapsulation queued as expected on tcp_tx
+  task automatic fc_stamped_frame(input int source, input bit timestamped);
+    logic [31:0] crc = 32'hFFFF_FFFF;
+    logic [31:0] frame[$];
+    logic [31:0] stream[$];
+    logic [33:0] words[$];
+    logic [15:0] length;
+
+    frame.push_back(32'hBCB5_3636);
+    for (int i = 0; i < 6; i++) begin
+      frame.push_back($urandom);
+      crc = crc_word(crc, frame[i + 1]);
+    end
+    frame.push_back(byte_swap(~crc));
+    frame.push_back(32'hBC95_7575);
+
+    // header timestamp words stay 0, since a timestamped frame has its word 2 checked against a range
+    length = 16'(7 + frame.size());
+    stream = '{32'h0101_FEFE, 32'h0101_FEFE, 32'h0000_FFFF, {length, ~length}, 32'h0, 32'h0, 32'h0};
+    foreach (frame[i]) stream.push_back(frame[i]);
+    for (int i = 0; i < stream.size(); i += 2) begin
+      vector_t entry = '0;
+      entry[135:112] = 24'(source);
+      entry[104] = i + 2 >= stream.size();
+      entry[105] = i == 0;
+      entry[106] = i == 0 && timestamped;
+      entry[71:64] = 8'hFF;
+      entry[63:0] = {byte_swap(stream[i + 1]), byte_swap(stream[i])};
+      tx_expected.push_back(entry);
+    end
+
+    foreach (frame[i]) words.push_back({i == 0 ? DLM_SOF : i == frame.size() - 1 ? DLM_EOF : DLM_MID, frame[i]});
+    repeat (8) words.push_back({DLM_IDLE, 32'h0});
+    fork
+      foreach (words[i]) begin
+        lane_edge(0);
+        lane_drive(0, words[i][33:32], words[i][31:16]);
+        if (words[i][33:32] == DLM_EOF) fc_eof_stamp[source] = ts_shadow;
+      end
+      foreach (words[i]) begin
+        lane_edge(1);
+        lane_drive(1, words[i][33:32], words[i][15:0]);
+      end
+    join
+  endtask
+
+  task automatic timestamp_script();
+    logic [63:0] patterns [4] = '{64'hFFFF_FFFF_FFFF_FF00, 64'h5555_5555_5555_5555, 64'hAAAA_AAAA_AAAA_AAAA,
+                                  64'hFFFF_FFFF_FFFF_FF00};
+
+    // the last frame is sent with TS_EN 0, so its header timestamp must be 0
+    reg_write(ADDR_CTRL, 32'h5);
+    foreach (patterns[i]) begin
+      bit timestamped = i < 3;
+      if (!timestamped) reg_write(ADDR_CTRL, 32'h1);
+      reg_write(ADDR_TS_HI, patterns[i][63:32]);
+      reg_write(ADDR_TS_LO, patterns[i][31:0]);
+      fc_stamped_frame(i, timestamped);
+      barrier(tx_consumed, i + 1, "tcp_tx");
+      expect_read(ADDR_TS_HI, patterns[i][63:32], "after the frame");
+    end
+    expect_read(ADDR_ENC_CRC_ERR, 32'h0, "after frames with a good CRC");
+    expect_read(ADDR_ENC_DROP, 32'h0, "after whole frames");
+    reg_write(ADDR_CTRL, 32'h0);
+  endtask
+
   // runs
 
   // start with the resets released so that every reset synchroniser sees a falling edge, because Verilator starts
@@ -1415,6 +1497,7 @@ module fcip_tb;
     case (test)
       "registers": registers_script();
       "testmode": testmode_script();
+      "timestamp": timestamp_script();
       default: run_vectors();
     endcase
     repeat (50) @(negedge core_clk);
