@@ -6,7 +6,7 @@ Headcorn-FCIP is the FCIP tunnel framing engine of one 2GFC port of a SAN extens
 
 The picture is the routed database of run 27 (after the ECO stage), without fill cells: the macro row in the middle, the reorder manager (blue) in the south band under the reorder banks with its read side along their north edge, the hunter and decapsulator (red) north of the reorder and egress banks, the transmit lanes (purple) at their north pins, the receive lanes (orange) over the ingress macros, the encapsulator (green) under and over the ingress macros, the control registers (brown) at the west end, and buffers and taps in grey. `doc/fcip_clock_tree.png` shows the core_clk network of the same run, each cell coloured by its level below the pin, with each leaf group's mean insertion in ns, counting register and SRAM clock pins only.
 
-**Status: SIGNOFF PASS in run 27, with every project check passing.** Run 27 is `make signoff` from a clean checkout (see Release 1.3 for how its checkout moved during the run): the flow to GDS, the ECO stage on the routed layout, the whole sign-off command and the project's checks. The sign-off command ended in SIGNOFF PASS with 30 groups passed (lock, frozen, levels and record not applicable). Setup is met at every corner (+0.122 ns at ss), hold in both modes at every corner (+0.019 ns), and the core_clk tree meets its targets on the sign-off's extraction for the first time: insertion 3.484 ns and skew 0.487 ns against 3.5 and 0.6 ns (run 24: 3.711 and 0.766 ns). `signoff/pending` and `tb/pending` are empty, and `signoff run --release` on the same build passed. The RTL is frozen at commit 46c7ab1 (see below).
+**Status: the last signed-off design is release 1.3 (run 27, commit 1aeda2a); the current commit is not signed off.** Release 1.3 passed the sign-off command and every project check, with the core_clk tree at 3.484 ns of insertion and 0.487 ns of skew in func mode. In shift mode its control registers took core_clk at up to 3.812 ns with 0.815 ns of skew, past 3.5 and 0.6 ns, so the core_clk target was met in func mode only. Since then the control clock has been rebuilt as a core_clk gate (see Since release 1.3), which changed the RTL, and the flow of the current commit (run 30) does not meet the clock targets: its core_clk tree reaches SUMMARY_RUN30. `signoff/pending` lists what is open. The committed views are still those of release 1.3, so they do not match the current RTL.
 
 ## Targets and results
 
@@ -48,7 +48,15 @@ Release 1.3 is the commit that records run 27 and goes out from its routed datab
 
 ## RTL freeze
 
-The RTL is frozen at commit 46c7ab1, the RTL of run 08. A later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit.
+The RTL was frozen at commit 46c7ab1, the RTL of run 08. A later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit. Three changes followed release 1.3, each with its reason in its commit:
+
+| commit | change | reason |
+|---|---|---|
+| ebc7028 | ctl_clk made by a core_clk gate opened every other cycle and held open in test mode, in place of the divider and the test multiplexer; the configuration and timestamp gates on core_clk with `ctl_phase` in their enables | the control branch of run 27 (floorplan document, section Control clock) |
+| e953438 | the configuration, timestamp and counter-clear enables open on every edge in test mode | test-mode writes and counts must match the interface document while ctl_clk follows core_clk |
+| 20c4066, taken back by f3c4a77 | the reorder hole decision from registered head candidates | `op_insert` to `hole_waiting` at 7.87 ns in the synthesized netlist; taken back because its placement did not route in time (runs 28 and 29) |
+
+The bench, equivalence, scan, four-state reset and latency tests ran on the changed RTL in run 30, and the bench, coverage and mutant groups of the sign-off command on commit 98099c8.
 
 ## Repository
 
@@ -60,7 +68,7 @@ The RTL is frozen at commit 46c7ab1, the RTL of run 08. A later change to `rtl/`
 | `tests/` | lint, unit testbenches, the in-order latency test, scan shift and four-state reset simulations, the landing checks and the sign-off run |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts settings by stage and hooks: synthesis, floorplan, pins, power grid, scan, placement, clock trunk, timing repair, routing, the ECO stage |
-| `scripts/` | the flow, floorplan and clock checks, the per-lane skew report, timing and interface tables, the clock tree report and picture, the count of hold cells between core_clk and ctl_clk, the hand-off views, the netlist for simulation, the layout picture |
+| `scripts/` | the flow, floorplan and clock checks, the per-lane skew report, timing and interface tables, the clock tree report and picture, the count of hold cells between core_clk and ctl_clk, the control branch report, the hand-off views, the netlist for simulation, the layout picture |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, floorplan, constraints, verification, models, design review, hand-off views, integration notes, release |
 | `runs/` | run table and a record of each run that decided something |
