@@ -201,13 +201,13 @@ The revised core_clk plan of the floorplan document (sections Budget, Balance an
    * - K1
      - high
      - In shift mode the control registers take core_clk through the multiplexer. Their branches without delay cells arrive at 3.625 to 3.811 ns (run 24), past the 3.5 ns insertion, and up to 0.77 ns after the latest core_clk register.
-     - Closed by the ctl_clk gate (Control clock review, run 28). Until then open. The clock check judges core_clk insertion and skew in func mode, where the control registers are sinks of ctl_clk. Bringing them level in shift mode needs a faster feed to the multiplexer and its 2,669 um buffer net. Shift-mode hold at both corners is judged by the sign-off command. The figure is listed among the open items of the README.
-     - shift-mode clock report and hold in the sign-off of run 27
+     - Open. The ctl_clk gate (Control clock review) makes the control registers one gated branch of the core_clk tree in both modes, and the clock check judges shift mode too. In run 30 they lay at 4.496 to 4.567 ns in shift mode, with 0.939 ns of skew, because the gate's output net and a detoured riser made the whole west half late. The item stands in ``signoff/pending``.
+     - shift-mode clock check of run 30
    * - K2
      - high
      - In func mode the ctl_clk registers lie 2.64 to 2.73 ns after the core_clk registers, 1.27 ns of it in the divider feed's delay cells, and the plan gave no figure for the offset.
-     - The clock check reports the offset as a figure. Closed by the ctl_clk gate (Control clock review, run 28), until then open. With the divider feed's delay cells taken out by the balance, the ctl_clk registers came 1.3 ns earlier, but the worst func setup slack after the ECO stage's repair fell from +0.103 to +0.028 ns (trials of run 25), so the feed keeps them.
-     - clock check and hold cells of runs 24 and 27
+     - The clock check reports the offset as a figure and judges the union of both clocks' registers. With the ctl_clk gate the offset fell from 1.965 ns (run 27) to 0.087 ns (run 30), but the union spread over 0.939 ns against 0.6 ns, so the item is open with the core_clk tree.
+     - clock check and hold cells of runs 27 and 30
    * - K3
      - high
      - The plan states only the 150 ps clock-pin limit at tt, while the ss figures show 0.40 to 0.48 ns of input slew at the west branch inverters and the egress queue feed.
@@ -277,34 +277,34 @@ The control clock plan of the floorplan document (section Control clock, with ru
      - high
      - An AXI4-Lite input straight to a configuration or timestamp register, now a core_clk register, would have 13.333 - 13.3 ns from the input budget to the next core_clk edge, and a configuration register straight to ``axi_rdata`` the same, and no document ruled such a path out.
      - The RTL captures every AXI4-Lite input and drives every AXI4-Lite output from ctl_clk registers only, so the configuration, timestamp and counter registers take their inputs from ctl_clk registers one core_clk period away. The specification's mode section now states it.
-     - port timing in the sign-off of run 28
+     - port timing in the sign-off of run 30
    * - G2
      - medium
      - The planned ctl_clk register arrival (2.99 to 3.04 ns) took a band buffer of 0.35 to 0.40 ns, faster than every gate buffer measured (0.45 to 0.67 ns). With the measured stages the registers come out at 3.28 to 3.53 ns, and no delay cell can make a branch earlier.
-     - Measured on run 28's placement estimate: the ctl_clk gate takes 0.71 ns and its band buffers 0.49 to 0.55 ns, and its registers lie at 3.62 to 3.75 ns against a target of 3.28 ns, which the control branches therefore do not set. On the extraction the clock check judges them in both modes.
-     - flow balance and clock check of run 28
+     - Confirmed and open. On run 28's placement estimate the ctl_clk gate took 0.71 ns and its band buffers 0.49 to 0.55 ns (registers 3.62 to 3.75 ns). On run 30's extraction the gate drove both band buffers, 540 um apart, over 0.35 pF and took 1.47 ns, and its registers lay at 4.50 to 4.57 ns, the latest branch of the tree.
+     - flow balance of run 28, control branch report and clock check of run 30
    * - G3
      - low
      - The control feed leaves the trunk at the pin's net, so a path between ctl_clk and a west core_clk register shares about 0.3 ns of clock path, and the derates leave about 0.3 ns of hold pessimism at ss, where the plan claimed no more hold delay than inside core_clk.
      - The claim is corrected in the Control clock section. The hold cells on these paths are counted before and after.
-     - crossing report of runs 27 and 28
+     - crossing report of runs 27 and 30
    * - G4
      - low
      - The Balance section capped the ECO stage's capture clock move at the latest core_clk register, while the Timing repair section allowed 3.48 ns.
      - The Balance section now gives the same bound as the ECO stage applies.
-     - ECO report of run 28
+     - ECO report of run 30
    * - G5
      - low
      - Both balance steps time core_clk alone with test_mode at 1, and the func-mode ctl_clk range was only written to a report, so the union goal was first judged at sign-off.
      - The ECO stage warns (FLW-0949) when the ctl_clk registers lie more than 0.05 ns outside the balance window on the timer loaded afresh after its edits.
-     - ECO report of run 28
+     - ECO report of run 30
    * - G6
      - low
      - The specification said that chains never mix clock domains, while chains 0 to 7 hold core_clk and ctl_clk registers.
      - The specification now says that a chain holds the registers of one clock in shift mode, where the ctl_clk registers take core_clk.
-     - scan shift simulation of run 28
+     - scan shift simulation of run 30
    * - G7
      - low
      - The specification and the interface still described the divider (the control reset holding it, core_clk divided by two, scan_en as every gate's test enable).
      - Corrected: the control reset holds ``ctl_phase`` low and so the gate closed, ctl_clk is core_clk gated open every other cycle, and the ctl_clk gate's test enable is test_mode.
-     - documents at run 28
+     - documents at commit 8499f92
