@@ -30,7 +30,7 @@
     "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=encap", "+test=decap", "+test=reorder", "+test=timeout",
-                 "+test=random +seed=1", "+test=registers", "+test=testmode", "+test=timestamp",
+                 "+test=random +seed=1", "+test=registers", "+test=testmode",
                  "+test=resets", "+test=sweep +seed=1", "+test=sweep +seed=2", "+test=model"]
   },
   "spec": "doc/spec.rst",

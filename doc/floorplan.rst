@@ -275,7 +275,7 @@ core_clk window after the balance  3.11-3.46      run 24's layout (Balance)
 
 The control gates therefore lie about 0.1 to 0.45 ns ahead of the window and take delay cells at their clock inputs from the balance, and the insertion and skew targets hold in both modes with the room that the core_clk branches have. In func mode the ctl_clk registers then lie inside the core_clk registers' window, and the union of the two within 0.6 ns is the goal that the clock check judges. A path between the two clocks still carries more hold pessimism than one between neighbouring core_clk registers, because the control feed leaves the trunk at the pin's net: the two clock paths share about 0.3 ns, against about 2.1 ns for two west core_clk registers below one riser, so the 5% derates leave about 0.3 ns of hold pessimism at ss against 0.12 ns. ``scripts/crossing_hold.tcl`` counts the hold cells that these paths take. The AXI4-Lite budgets count from ctl_clk's mean arrival at its registers, so the earlier ctl_clk leaves their slack about where it was, while ``ctl_phase`` stays a core_clk output.
 
-Run 30 built this structure and measured it on the sign-off's extraction at ss (``scripts/control_branch.tcl``), with the same figures in both modes: control feed 1.827 ns, ctl_clk gate output 3.300 ns, band buffers 4.187 and 4.248 ns, ctl_clk registers 4.496 to 4.567 ns, configuration registers 3.881 to 3.900 ns and timestamp registers 4.005 to 4.027 ns, the last two behind four delay cells each. The gate took 1.47 ns instead of the planned 0.5 to 0.6 ns, because placement left it beside the south band buffer and it drives both band buffers, 540 um apart, over 0.35 pF. The ctl_clk registers then lay 0.087 ns after the latest core_clk register (run 27: 1.965 ns), but the core_clk tree itself was late by about 1 ns in columns 2 and 3 north, where riser 2n shared its macro channel with the egress queue gates' north feed and detoured 740 um (run 30 record). The gate needs a buffer of its own beside it or a place between its band buffers, and the riser a channel of its own, before the targets can hold in either mode.
+Run 30 built this structure and measured it on the sign-off's extraction at ss (``scripts/control_branch.tcl``), with the same figures in both modes: control feed 1.827 ns, ctl_clk gate output 3.300 ns, band buffers 4.187 and 4.248 ns, ctl_clk registers 4.496 to 4.567 ns, configuration registers 3.881 to 3.900 ns and timestamp registers 4.005 to 4.027 ns, the last two behind four delay cells each. The gate took 1.47 ns instead of the planned 0.5 to 0.6 ns, because placement left it beside the south band buffer and it drives both band buffers, 540 um apart, over 0.35 pF. The ctl_clk registers then lay 0.087 ns after the latest core_clk register (run 27: 1.965 ns), but the core_clk tree itself was late by about 1 ns in columns 2 and 3 north, where riser 2n detoured 740 um east before climbing its macro channel (run 30 record, whose trial shows the detour even with the egress queue gates' north feed moved off the branch net). The gate needs a buffer of its own beside it or a place between its band buffers, and the riser's detour needs its cause found, before the targets can hold in either mode.
 
 The latest and the earliest core_clk sinks of run 24 take these paths:
 

@@ -23,8 +23,7 @@ reorder             out-of-order segments, misaligned back-to-back segments, ful
 timeout             holes skipped on timeout and beyond the window, a frame split by a hole, holes across a 32 KB boundary
 random +seed=1      random traffic in both directions with holes, losses and back-pressure
 registers           every register field, SLVERR, counters and their clear, ctl_clk in test mode
-testmode            test_mode high with scan_en low and the AXI4-Lite port driven at core_clk rate, HOLE_TIMEOUT and timestamp writes and an ENC_CRC_ERR clear after frames with a bad CRC, each started in both phases of ctl_phase, the timestamp rate
-timestamp           minimum frames while the timestamp counts from ones in bits 63 to 8 and from alternating bit patterns, each header timestamp held between the counter values at the EOF word and at the end of the frame on tcp_tx, and a frame with TS_EN 0 whose header timestamp must be 0
+testmode            first in func mode, minimum frames while the timestamp counts from ones in bits 63 to 8 and from alternating bit patterns, each header timestamp held between the counter values at the EOF word and at the end of the frame on tcp_tx, and a frame with TS_EN 0 whose header timestamp must be 0; then test_mode high with scan_en low and the AXI4-Lite port driven at core_clk rate, HOLE_TIMEOUT and timestamp writes and an ENC_CRC_ERR clear after frames with a bad CRC, each started in both phases of ctl_phase, the timestamp rate
 resets              each reset alone in mid-traffic with an access in the first cycle after it, lane re-pairing
 sweep +seed=1, 2    the resets at their minimum length, alone and together, across the cycles of a transfer
 model               the five counterexamples of the Murphi models
@@ -35,7 +34,7 @@ The workload run prints ``FIGURE tx_frame_cycles``, ``FIGURE rx_frame_cycles`` a
 Coverage and mutants
 --------------------
 
-The sign-off command (``--only bench,coverage,mutants`` on commit 98099c8, the RTL of release 1.4) reached 100% of lines (898) and branches (438) of the RTL with these runs. Of its mutants, 29 of 30 drawn over all modules and 18 of 20 in control logic were caught, and a further 2 and 1 of the two draws were proved equivalent. On the RTL with the ctl_clk gate, two mutants first survived: ``test_mode`` held low in the counter clear enable, and bit 44 of the sampled timestamp stuck at 0. The testmode and timestamp runs were written for them and catch both (the first reads 3 where a clear should give 0, the second finds the header timestamp outside its window). Three mutants survive, and no test at the ports can catch them, for these reasons.
+The sign-off command (``--only design,bench,coverage,mutants`` on commit COMMIT_PLACEHOLDER) reached 100% of lines (898) and branches (438) of the RTL with these runs. Of its mutants, 29 of 30 drawn over all modules and 18 of 20 in control logic were caught, and a further 2 and 1 of the two draws were proved equivalent. On the RTL with the ctl_clk gate, two mutants first survived: ``test_mode`` held low in the counter clear enable, and bit 44 of the sampled timestamp stuck at 0. The testmode run was extended for them and catches both (the first reads 3 where a clear should give 0, the second finds the header timestamp outside its window). Three mutants survive, and no test at the ports can catch them, for these reasons.
 
 =========================================== =====================================================================================================
 mutant                                      reason it cannot be seen at the ports

@@ -1496,8 +1496,10 @@ module fcip_tb;
     start_up();
     case (test)
       "registers": registers_script();
-      "testmode": testmode_script();
-      "timestamp": timestamp_script();
+      "testmode": begin
+        timestamp_script();
+        testmode_script();
+      end
       default: run_vectors();
     endcase
     repeat (50) @(negedge core_clk);

@@ -13,7 +13,6 @@ runs="+test=workload
 +test=random +seed=1
 +test=registers
 +test=testmode
-+test=timestamp
 +test=resets
 +test=sweep +seed=1
 +test=sweep +seed=2
