@@ -26,3 +26,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 25-clock-balance-trials,uncommitted ECO balance versions on run 24's flow layout,eco and slack,-0.34,,,0,0,,
 26-eco-balance-trial,aebfadd on run 24's flow layout,eco and slack,0.12,0.00,0.02,0,0,,
 27-make-signoff-34ac03d,afbd65a moved to aebfadd and 34ac03d,signoff,0.12,0.00,0.02,0,0,433535,44375
+28-control-clock-trials,ebc7028 to cd72da5 and de9028b,grt (stopped),,,,215,,,
+29-reorder-change-global-route,4338174 (reorder change),grt (stopped),,,,243,,,
+30-control-gate-signoff,1b54848 (reusing its first start's stages to the tree),signoff,-0.03,-0.05,0.02,62,13,443010,43762
