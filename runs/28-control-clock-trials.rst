@@ -59,4 +59,4 @@ The four cells of de9028b carry reorder nets at the mouth of the channel between
 What followed
 -------------
 
-Runs 29 (fee3a46, with the reorder change) and 30 (3a63e31, the same without it) were started side by side from clean checkouts. Not run here: the detailed route, the ECO stage and the sign-off command.
+Runs 29 (with the reorder change) and 30 (without it) were started side by side from clean checkouts of the next commits, and their records give how each went. Not run here: the detailed route, the ECO stage and the sign-off command.
