@@ -34,7 +34,7 @@ The workload run prints ``FIGURE tx_frame_cycles``, ``FIGURE rx_frame_cycles`` a
 Coverage and mutants
 --------------------
 
-The sign-off command (``--only design,bench,coverage,mutants`` on commit COMMIT_PLACEHOLDER) reached 100% of lines (898) and branches (438) of the RTL with these runs. Of its mutants, 29 of 30 drawn over all modules and 18 of 20 in control logic were caught, and a further 2 and 1 of the two draws were proved equivalent. On the RTL with the ctl_clk gate, two mutants first survived: ``test_mode`` held low in the counter clear enable, and bit 44 of the sampled timestamp stuck at 0. The testmode run was extended for them and catches both (the first reads 3 where a clear should give 0, the second finds the header timestamp outside its window). Three mutants survive, and no test at the ports can catch them, for these reasons.
+The sign-off command (``--only design,bench,coverage,mutants`` on commit a947485) reached 100% of lines (898) and branches (438) of the RTL with these runs. Of its mutants, 29 of 30 drawn over all modules and 18 of 20 in control logic were caught, and a further 2 and 1 of the two draws were proved equivalent. On the RTL with the ctl_clk gate, two mutants first survived: ``test_mode`` held low in the counter clear enable, and bit 44 of the sampled timestamp stuck at 0. The testmode run was extended for them and catches both (the first reads 3 where a clear should give 0, the second finds the header timestamp outside its window). Three mutants survive, and no test at the ports can catch them, for these reasons.
 
 =========================================== =====================================================================================================
 mutant                                      reason it cannot be seen at the ports
