@@ -2,4 +2,11 @@
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.15
+
+# met4 is held back by nothing: with 0.15 the first global route of run 30's tree database (before
+# the stage's repairs) ended with 194 tracks of overflow, and riser 2n's wide-rule wire, which finds no
+# room among the reorder nets in its macro channel, ran 740 um east to the next channel and back (0.95 ns,
+# against 0.24 ns for riser 0n); the incremental routes after the repairs kept that detour. With 0 the
+# same route ended with no overflow and every riser straight (global route trials on run 30's databases,
+# record of run 31). met4 carries 7% of the demand.
+set_global_routing_layer_adjustment met4 0
