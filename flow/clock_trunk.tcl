@@ -106,6 +106,11 @@ proc side_feed {risers key kind} {
   if {$kind eq "spanning"} {
     return [trunk_cell $name inverter [dict get $riser stem_x] [dict get $riser trunk] [dict get $riser stem]]
   }
+  # a north feed on the branch net shared the macro channel with the riser's wide wire, and both
+  # detoured 740 um (run 30, riser 2n 0.95 ns), so it hangs as an inverter on the riser's own net
+  if {[string index $key end] eq "n"} {
+    return [trunk_cell $name inverter [dict get $riser x] [dict get $riser y] [dict get $riser net]]
+  }
   return [trunk_cell $name buffer [dict get $riser x] [dict get $riser y] [dict get $riser branch]]
 }
 
@@ -281,6 +286,18 @@ foreach gated $gated_nets {
     set box [[$iterm getInst] getBBox]
     dict lappend bands [expr {([$box yMin] + [$box yMax]) / 2 < $middle ? "s" : "n"}] $iterm
   }
+  # the ctl_clk gate drove both band buffers, 540 um apart, over 0.35 pF and took 1.47 ns (run 30), so
+  # a buffer beside it drives them
+  set band_source $gated
+  if {$gated eq $control_net && [dict size $bands] > 1} {
+    set driver [odb::dbInst_create $block [dict get $::trunk_settings buffer] ${prefix}_driver]
+    $driver setLocation {*}[$control_gate getLocation]
+    $driver setPlacementStatus PLACED
+    set band_source [odb::dbNet_create $block ${prefix}_driver_clk]
+    $band_source setSigType CLOCK
+    [$driver findITerm A] connect $gated
+    [$driver findITerm X] connect $band_source
+  }
   foreach band [dict keys $bands] {
     set band_loads [dict get $bands $band]
     set name [expr {[dict size $bands] > 1 ? "${prefix}_$band" : $prefix}]
@@ -297,7 +314,7 @@ foreach gated $gated_nets {
       $iterm disconnect
       $iterm connect $net
     }
-    [$buffer findITerm A] connect $gated
+    [$buffer findITerm A] connect $band_source
     [$buffer findITerm X] connect $net
     incr leaf_count [leaf_buffers $net $name $gated_span 12]
   }
