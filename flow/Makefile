@@ -22,8 +22,8 @@ SDC = $(wildcard $(FCIP_ROOT)/constraints/*.sdc)
 SYNTH_INPUTS = $(RTL) $(SDC) $(addprefix $(FCIP_ROOT)/flow/,config.mk synth.mk)
 FLOORPLAN_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,floorplan.mk floorplan.tcl scan_replace.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl)
 PLACE_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,place.mk scan_stitch.tcl side_pins.tcl padding.tcl global_connect.tcl)
-CTS_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,cts.mk clock_trunk.tcl clock_balance.tcl padding.tcl post_cts.tcl timing_repair.tcl)
-ROUTE_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,route.mk padding.tcl global_route.tcl routing_layers.tcl antennas.tcl)
+CTS_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,cts.mk clock_trunk.tcl clock_balance.tcl padding.tcl post_cts.tcl flow_hold.tcl timing_repair.tcl)
+ROUTE_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,route.mk padding.tcl global_route.tcl routing_layers.tcl flow_hold.tcl antennas.tcl)
 
 .PHONY: synth floorplan place cts grt route finish ci views clean
 synth: $(RESULTS)/1_synth.odb

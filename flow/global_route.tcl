@@ -1,6 +1,7 @@
 source $::env(FCIP_ROOT)/flow/padding.tcl
 
 source $::env(FCIP_ROOT)/flow/routing_layers.tcl
+source $::env(FCIP_ROOT)/flow/flow_hold.tcl
 
 # nets longer than 500 um take repeaters before routing, since a net across the macro row, routed
 # round the macros, took 42 antenna diodes at its far end and missed the slew limit on them at ss

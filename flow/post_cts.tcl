@@ -2,8 +2,10 @@
 # once for the balance step and once after it
 set ::clock_tree_built 1
 read_sdc $::env(FCIP_SDC)
+source $::env(FCIP_ROOT)/flow/flow_hold.tcl
 source $::env(FCIP_ROOT)/flow/clock_balance.tcl
 read_sdc $::env(FCIP_SDC)
+source $::env(FCIP_ROOT)/flow/flow_hold.tcl
 estimate_parasitics -placement
 
 repair_timing_helper
@@ -30,4 +32,5 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 set ::env(FCIP_FLOW) 1
 load_constraints $::env(FCIP_SDC)
+source $::env(FCIP_ROOT)/flow/flow_hold.tcl
 check_placement -verbose
