@@ -318,7 +318,54 @@ proc report_mode {mode} {
   report_check_types -max_slew -max_capacitance -violators -max_count 5
 }
 
-# new and resized cells are placed around the others, which stay where they are
+# The met1 of the trunk wires that the route keeps (flow/trunk_wires.tcl), each path and via landing
+# as a box grown by the margin, in database units. The router takes those wires as fixed, and delay
+# cells that the balance had placed under a riser's met1 at its ends shorted their outputs to it
+# (run 30: 5 shorts and 22 met1 spacing markers, all at riser ends).
+proc trunk_met1_boxes {margin} {
+  set met1 [[[ord::get_db] getTech] findLayer met1]
+  set boxes {}
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {[$net getNonDefaultRule] eq "NULL" || $wire eq "NULL"} continue
+    if {![regexp {^core_clk_(root|centre|half|branch|riser|ctl_stem|ctl_repeater).*_clk$} [$net getName]]} continue
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    set layer NULL
+    set last {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      switch $op {
+        0 { set layer [$decoder getLayer]; set last {} }
+        1 - 2 - 3 {
+          odb::delete_dbWireDecoder $decoder
+          utl::error FLW 954 "trunk_met1_boxes: [$net getName] has a junction, short or virtual wire"
+        }
+        4 - 5 {
+          lassign [expr {$op == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
+          if {$layer eq $met1} {
+            lassign [expr {[llength $last] ? $last : [list $x $y]}] x0 y0
+            lappend boxes [list [expr {min($x0, $x) - $margin}] [expr {min($y0, $y) - $margin}] \
+                               [expr {max($x0, $x) + $margin}] [expr {max($y0, $y) + $margin}]]
+          }
+          set last [list $x $y]
+        }
+        6 - 7 {
+          set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+          if {$met1 in [list [$via getTopLayer] [$via getBottomLayer]] && [llength $last]} {
+            lassign $last x y
+            lappend boxes [list [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]]
+          }
+          set layer [expr {[$via getTopLayer] eq $layer ? [$via getBottomLayer] : [$via getTopLayer]}]
+        }
+      }
+    }
+    odb::delete_dbWireDecoder $decoder
+  }
+  return $boxes
+}
+
+# new and resized cells are placed around the others, which stay where they are, and off the kept
+# trunk wires' met1, under temporary placement blockages that reach 1 um past it
 proc legalize {} {
   set locked {}
   foreach inst [$::block getInsts] {
@@ -329,8 +376,12 @@ proc legalize {} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  set blockages [lmap box [trunk_met1_boxes [expr {[$::block getDbUnitsPerMicron] * 1}]] {odb::dbBlockage_create $::block {*}$box}]
+  set failed [catch {detailed_placement} message options]
+  foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  if {$failed} { return -options $options $message }
+  utl::report "eco: legalized off [llength $blockages] trunk met1 boxes"
   check_placement -verbose
 }
 
