@@ -286,14 +286,17 @@ foreach gated $gated_nets {
     set box [[$iterm getInst] getBBox]
     dict lappend bands [expr {([$box yMin] + [$box yMax]) / 2 < $middle ? "s" : "n"}] $iterm
   }
-  # the ctl_clk gate drove both band buffers at the middles of their registers, 540 um apart, over
-  # 0.35 pF, and took 1.47 ns (run 30); a clkbuf_16 beside the gate that drove both cost a stage, and the
-  # ctl_clk registers came 0.2 ns after the others on the estimate (run 31), so the far band's buffer sits
-  # beside the gate and drives the long wire itself
-  set gate_band ""
+  # the ctl_clk gate drove both band buffers, 540 um apart, over 0.35 pF and took 1.47 ns (run 30), so
+  # a buffer beside it drives them
+  set band_source $gated
   if {$gated eq $control_net && [dict size $bands] > 1} {
-    set box [$control_gate getBBox]
-    set gate_band [expr {([$box yMin] + [$box yMax]) / 2 < $middle ? "s" : "n"}]
+    set driver [odb::dbInst_create $block [dict get $::trunk_settings buffer] ${prefix}_driver]
+    $driver setLocation {*}[$control_gate getLocation]
+    $driver setPlacementStatus PLACED
+    set band_source [odb::dbNet_create $block ${prefix}_driver_clk]
+    $band_source setSigType CLOCK
+    [$driver findITerm A] connect $gated
+    [$driver findITerm X] connect $band_source
   }
   foreach band [dict keys $bands] {
     set band_loads [dict get $bands $band]
@@ -303,11 +306,7 @@ foreach gated $gated_nets {
     set x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set buffer [odb::dbInst_create $block [dict get $::trunk_settings buffer] ${name}_buffer]
-    if {$gate_band ne "" && $band ne $gate_band} {
-      $buffer setLocation {*}[$control_gate getLocation]
-    } else {
-      $buffer setLocation [expr {[$core xMin] + round(($x - [$core xMin]) / double($site_width)) * $site_width}] [on_row $y]
-    }
+    $buffer setLocation [expr {[$core xMin] + round(($x - [$core xMin]) / double($site_width)) * $site_width}] [on_row $y]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_buffer_clk]
     $net setSigType CLOCK
@@ -315,7 +314,7 @@ foreach gated $gated_nets {
       $iterm disconnect
       $iterm connect $net
     }
-    [$buffer findITerm A] connect $gated
+    [$buffer findITerm A] connect $band_source
     [$buffer findITerm X] connect $net
     incr leaf_count [leaf_buffers $net $name $gated_span 12]
   }
