@@ -29,3 +29,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 28-control-clock-trials,ebc7028 to cd72da5 and de9028b,grt (stopped),,,,215,,,
 29-reorder-change-global-route,4338174 (reorder change),grt (stopped),,,,243,,,
 30-control-gate-signoff,1b54848 (reusing its first start's stages to the tree),signoff,-0.03,-0.05,0.02,62,13,443010,43762
+31-riser-route-and-control-buffers,5531847 (run 31a; stages to placement from run 30),signoff,0.10,0.00,0.02,7,0,435600,43762
+31-riser-route-and-control-buffers,59a1734 (run 31b; stopped after its route),route (stopped),,,,0,,,
