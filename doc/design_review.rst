@@ -201,13 +201,13 @@ The revised core_clk plan of the floorplan document (sections Budget, Balance an
    * - K1
      - high
      - In shift mode the control registers take core_clk through the multiplexer. Their branches without delay cells arrive at 3.625 to 3.811 ns (run 24), past the 3.5 ns insertion, and up to 0.77 ns after the latest core_clk register.
-     - Open. The ctl_clk gate (Control clock review) makes the control registers one gated branch of the core_clk tree in both modes, and the clock check judges shift mode too. In run 30 they lay at 4.496 to 4.567 ns in shift mode, with 0.939 ns of skew, because the gate's output net and a detoured riser made the whole west half late. The item stands in ``signoff/pending``.
-     - shift-mode clock check of run 30
+     - Open. The ctl_clk gate (Control clock review) makes the control registers one gated branch of the core_clk tree in both modes, and the clock check judges shift mode too. In run 30 they lay at 4.496 to 4.567 ns in shift mode, with 0.939 ns of skew, because the gate's output net and a detoured riser made the whole west half late. In run 31a, with both corrected, the shift-mode figures equal the func-mode ones: the control registers at 3.252 to 3.426 ns, skew 0.493 ns (met), insertion 3.552 ns at a west core_clk register, 0.052 ns over. The item stands in ``signoff/pending``.
+     - shift-mode clock checks of runs 30 and 31a
    * - K2
      - high
      - In func mode the ctl_clk registers lie 2.64 to 2.73 ns after the core_clk registers, 1.27 ns of it in the divider feed's delay cells, and the plan gave no figure for the offset.
-     - The clock check reports the offset as a figure and judges the union of both clocks' registers. With the ctl_clk gate the offset fell from 1.965 ns (run 27) to 0.087 ns (run 30), but the union spread over 0.939 ns against 0.6 ns, so the item is open with the core_clk tree.
-     - clock check and hold cells of runs 27 and 30
+     - The clock check reports the offset as a figure and judges the union of both clocks' registers. With the ctl_clk gate the offset fell from 1.965 ns (run 27) to 0.087 ns (run 30) and to -0.233 ns in run 31a, where the ctl_clk registers lie inside the core_clk span and the union is the core_clk skew, 0.493 ns, and the crossing takes one hold cell (run 27: 362). Closed; the insertion stays open under K1.
+     - clock check and hold cells of runs 27, 30 and 31a
    * - K3
      - high
      - The plan states only the 150 ps clock-pin limit at tt, while the ss figures show 0.40 to 0.48 ns of input slew at the west branch inverters and the egress queue feed.
@@ -281,13 +281,13 @@ The control clock plan of the floorplan document (section Control clock, with ru
    * - G2
      - medium
      - The planned ctl_clk register arrival (2.99 to 3.04 ns) took a band buffer of 0.35 to 0.40 ns, faster than every gate buffer measured (0.45 to 0.67 ns). With the measured stages the registers come out at 3.28 to 3.53 ns, and no delay cell can make a branch earlier.
-     - Confirmed and open. On run 28's placement estimate the ctl_clk gate took 0.71 ns and its band buffers 0.49 to 0.55 ns (registers 3.62 to 3.75 ns). On run 30's extraction the gate drove both band buffers, 540 um apart, over 0.35 pF and took 1.47 ns, and its registers lay at 4.50 to 4.57 ns, the latest branch of the tree.
-     - flow balance of run 28, control branch report and clock check of run 30
+     - Confirmed. On run 28's placement estimate the ctl_clk gate took 0.71 ns and its band buffers 0.49 to 0.55 ns (registers 3.62 to 3.75 ns). On run 30's extraction the gate drove both band buffers, 540 um apart, over 0.35 pF and took 1.47 ns, and its registers lay at 4.50 to 4.57 ns, the latest branch of the tree. Run 31a put a ``clkbuf_16`` beside the gate to drive both band buffers: gate 0.34 ns, driver 0.39 ns, band buffers 0.40 to 0.43 ns, registers 3.25 to 3.32 ns on the sign-off's extraction, inside the core_clk window. The extra stage cost no insertion, since the branch is no longer the latest. Closed.
+     - flow balance of run 28, control branch reports and clock checks of runs 30 and 31a
    * - G3
      - low
      - The control feed leaves the trunk at the pin's net, so a path between ctl_clk and a west core_clk register shares about 0.3 ns of clock path, and the derates leave about 0.3 ns of hold pessimism at ss, where the plan claimed no more hold delay than inside core_clk.
      - The claim is corrected in the Control clock section. The hold cells on these paths are counted before and after.
-     - crossing report of runs 27 and 30
+     - crossing reports of runs 27, 30 and 31a (362, 524 and 1 hold cells)
    * - G4
      - low
      - The Balance section capped the ECO stage's capture clock move at the latest core_clk register, while the Timing repair section allowed 3.48 ns.

@@ -4,9 +4,9 @@ Headcorn-FCIP is the FCIP tunnel framing engine of one 2GFC port of a SAN extens
 
 ![routed layout](doc/fcip_routed.png)
 
-The picture is the routed database of run 27 (after the ECO stage), without fill cells: the macro row in the middle, the reorder manager (blue) in the south band under the reorder banks with its read side along their north edge, the hunter and decapsulator (red) north of the reorder and egress banks, the transmit lanes (purple) at their north pins, the receive lanes (orange) over the ingress macros, the encapsulator (green) under and over the ingress macros, the control registers (brown) at the west end, and buffers and taps in grey. `doc/fcip_clock_tree.png` shows the core_clk network of the same run, each cell coloured by its level below the pin, with each leaf group's mean insertion in ns, counting register and SRAM clock pins only.
+The picture is the routed database of run 31a (after the ECO stage), without fill cells: the macro row in the middle, the reorder manager (blue) in the south band under the reorder banks with its read side along their north edge, the hunter and decapsulator (red) north of the reorder and egress banks, the transmit lanes (purple) at their north pins, the receive lanes (orange) over the ingress macros, the encapsulator (green) under and over the ingress macros, the control registers (brown) at the west end, and buffers and taps in grey. `doc/fcip_clock_tree.png` shows the core_clk network of the same run, each cell coloured by its level below the pin, with each leaf group's mean insertion in ns, counting register and SRAM clock pins only.
 
-**Status: the last signed-off design is release 1.3 (run 27, commit 1aeda2a); the current commit is not signed off.** Release 1.3 passed the sign-off command and every project check, with the core_clk tree at 3.484 ns of insertion and 0.487 ns of skew in func mode. In shift mode its control registers took core_clk at up to 3.812 ns with 0.815 ns of skew, past 3.5 and 0.6 ns, so the core_clk target was met in func mode only. Since then the control clock has been rebuilt as a core_clk gate (see Since release 1.3), which changed the RTL, and the flow of the current commit (run 30) does not meet the clock targets: its core_clk tree reaches 4.479 ns of insertion and 0.851 ns of skew in func mode and 4.567 and 0.939 ns in shift mode, while the control registers now lie 0.087 ns after the latest core_clk register instead of 1.965 ns, and its sign-off command ended in SIGNOFF FAIL (setup -0.032 ns, five shorts at riser ends, AXI4-Lite output slew, the views). `signoff/pending` lists what is open. The committed views are still those of release 1.3, so they do not match the current RTL.
+**Status: the last signed-off design is release 1.3 (run 27, commit 1aeda2a); the current commit is not signed off.** Release 1.3 passed the sign-off command and every project check, with the core_clk tree at 3.484 ns of insertion and 0.487 ns of skew in func mode. In shift mode its control registers took core_clk at up to 3.812 ns with 0.815 ns of skew, past 3.5 and 0.6 ns, so the core_clk target was met in func mode only. Since then the control clock has been rebuilt as a core_clk gate (see Since release 1.3), which changed the RTL. Run 31a, the flow of the current commit, brings the core_clk tree to 3.552 ns of insertion and 0.493 ns of skew in both modes, with the control registers inside the core_clk window (0.233 ns before the latest core_clk register) and one hold cell between the two clocks; the insertion is 0.052 ns over its target. Its sign-off command ended in SIGNOFF FAIL only on rows that run 30 had left in `signoff/pending` and under which nothing failed any more, on the views, which were release 1.3's in that run and are now committed, and on the planted clock fault, whose clean run fails on the insertion. `signoff/pending` lists what is open. The committed views are those of run 31a, which was not a clean run, so they are not a release.
 
 ## Targets and results
 
@@ -58,7 +58,7 @@ The RTL was frozen at commit 46c7ab1, the RTL of run 08. A later change to `rtl/
 | e953438 | the configuration, timestamp and counter-clear enables open on every edge in test mode | test-mode writes and counts must match the interface document while ctl_clk follows core_clk |
 | 20c4066, taken back by f3c4a77 | the reorder hole decision from registered head candidates | `op_insert` to `hole_waiting` at 7.87 ns in the synthesized netlist; taken back because its placement did not route in time (runs 28 and 29) |
 
-The bench, equivalence, scan, four-state reset and latency tests ran on the changed RTL in run 30, and the design, bench, coverage and mutant groups of the sign-off command, with the testmode run that the two mutants called for, on commit a947485.
+The bench, equivalence, scan, four-state reset and latency tests ran on the changed RTL in runs 30 and 31a, and the design, bench, coverage and mutant groups of the sign-off command, with the testmode run that the two mutants called for, on commit a947485.
 
 ## Repository
 
@@ -105,32 +105,32 @@ The test command is `make ci`. It runs the lint, the unit testbenches, the laten
 
 ## Since release 1.3
 
-The control clock was rebuilt as a core_clk gate so that the control registers are one gated branch of the core_clk tree in both modes (floorplan document, section Control clock). Runs 28 to 30 built it. Run 29, with the reorder change, did not get through global routing in time, and the change was taken back. Run 30 went to the end, with these figures on the sign-off's extraction at ss_100C_1v60 (record of run 30):
+The control clock was rebuilt as a core_clk gate so that the control registers are one gated branch of the core_clk tree in both modes (floorplan document, section Control clock). Runs 28 to 30 built it. Run 29, with the reorder change, did not get through global routing in time, and the change was taken back. Run 30 went to the end and missed the clock targets by about 1 ns. Run 31a corrected three causes that run 30 showed: riser 2n's detour (met4's global routing adjustment, which left the stage's first route 194 tracks over), the ctl_clk gate's load (a buffer beside it), and the flow's two-corner hold repair of core_clk to ctl_clk paths, which the ECO stage's one-corner sessions now repair; and the ECO stage keeps new cells off the kept trunk wires. Figures on the sign-off's extraction at ss_100C_1v60 (records of runs 30 and 31):
 
-| target | specification | release 1.3 (run 27) | run 30 |
-|---|---|---|---|
-| core_clk insertion and skew, func | 3.5 ns, 0.6 ns | 3.484, 0.487 ns | 4.479, 0.851 ns |
-| core_clk insertion and skew, shift | 3.5 ns, 0.6 ns | 3.812, 0.815 ns | 4.567, 0.939 ns |
-| ctl_clk offset from core_clk, func | figure | 1.965 ns | 0.087 ns |
-| hold cells, core_clk to ctl_clk | figure | 362 (3,804 um2) | 524 (5,323 um2) |
-| setup WNS at ss | 0 | +0.122 ns | -0.032 ns |
-| power, func, tt | figure | 101.97 mW | 103.32 mW |
-| verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL |
+| target | specification | release 1.3 (run 27) | run 30 | run 31a |
+|---|---|---|---|---|
+| core_clk insertion and skew, func | 3.5 ns, 0.6 ns | 3.484, 0.487 ns | 4.479, 0.851 ns | 3.552, 0.493 ns |
+| core_clk insertion and skew, shift | 3.5 ns, 0.6 ns | 3.812, 0.815 ns | 4.567, 0.939 ns | 3.552, 0.493 ns |
+| ctl_clk offset from core_clk, func | figure | 1.965 ns | 0.087 ns | -0.233 ns |
+| hold cells, core_clk to ctl_clk | figure | 362 (3,804 um2) | 524 (5,323 um2) | 1 (10 um2) |
+| setup WNS at ss | 0 | +0.122 ns | -0.032 ns | +0.104 ns |
+| power, func, tt | figure | 101.97 mW | 103.32 mW | 102.87 mW |
+| verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL (stale pending rows, views, the clock fault) |
 
-The tree is late because riser 2n detours 740 um east before climbing its macro channel (0.95 ns where a riser takes 0.24 ns) and the ctl_clk gate drives both its band buffers over 0.35 pF (1.47 ns). Routing, LVS and DRC failed on five shorts between riser nets and delay cells that the ECO balance placed under the kept trunk wires. Release 1.4 was not made.
+The insertion is now set by the west half of the trunk: its half and branch nets leave the trunk row, which carries the control feed's wide net beside them, and dip up to 250 um south, so the west branch inverters switch 0.2 ns after the east ones, and tap 2sw, whose delay cell hangs on a riser net that the ECO balance does not edit, ends at 3.549 ns. Global route trials keep the west trunk in its row with met3's adjustment at 0 or with the control repeater moved 12 rows below the trunk row; neither was run further. Release 1.4 was not made.
 
 ## Open items
 
-Items that are not met stand in `signoff/pending` with their figures: the core_clk tree in both modes and the sign-off groups that run 30 failed. `tb/pending` is empty. The landing checks run every item and report a listed miss as open rather than passed. The design is one flat level, so flat timing across a hierarchy does not apply.
+Items that are not met stand in `signoff/pending` with their figures: the core_clk insertion in both modes and what follows from it. `tb/pending` is empty. The landing checks run every item and report a listed miss as open rather than passed. The design is one flat level, so flat timing across a hierarchy does not apply.
 
-The ECO stage (`flow/eco.tcl`, `make eco`, run by `make signoff` after the first extraction) first balances the core_clk branches on the sign-off's extraction (`flow/eco_clock.tcl`), then times the routed layout one corner a session, repairs the modes that miss, and routes every signal net again from the global routes, while the clock nets keep their wires and the wide-rule trunk keeps its wires through `flow/trunk_wires.tcl`. These weaknesses stay:
+The ECO stage (`flow/eco.tcl`, `make eco`, run by `make signoff` after the first extraction) first balances the core_clk branches on the sign-off's extraction (`flow/eco_clock.tcl`), then times the routed layout one corner a session, repairs the modes that miss, and routes every signal net again from the global routes, while the clock nets keep their wires and the wide-rule trunk keeps its wires through `flow/trunk_wires.tcl`; new cells are legalized off those wires' met1. These weaknesses stay:
 
-* Global routing of the current placement ends with overflow (4 cells one track over on the first route, 59 to 62 in the tables after the repairs), which the stage lets through up to 200 tracks; the detailed route then ended with no violation in run 30. The global route's wirelength is 4% over run 27's for the same placed wirelength, and the cause was not found.
-* Riser 2n's detour, seen in the global route guides too, has no known cause: moving the egress queue gates' north feed off the branch net did not remove it (trial in the record of run 30).
-* The ECO balance can place a delay cell under a kept trunk wire, which shorts when the wire is put back.
-* The flow's two-corner repair after global routing finds hold misses on ctl_clk paths (189 endpoints in run 30) that the one-corner ECO sessions do not; the hold cells on core_clk to ctl_clk paths grew from 362 to 524.
-* The reorder path `op_insert` to `hole_waiting` still rests on the ECO stage's capture clock moves.
-* The check script `scripts/check_clocks.tcl` prints STA warnings about a NULL object on the extraction of run 30; its judgements were complete, and the cause was not traced.
+* The west trunk nets leave the trunk row in global routing and make the west half 0.2 ns late (record of run 31); the two changes that kept them in their row in global route trials are not in the flow.
+* A delay cell whose input is a wide-rule trunk net is never edited by the ECO balance, so the branch behind it (tap 2sw in run 31a) can stay past the insertion target.
+* Global routing of the current placement still ends with a few tracks of overflow after the stage's repairs (7 in run 31a), which the stage lets through up to 200 tracks; the detailed route ended with no violation.
+* The flow leaves hold from core_clk to ctl_clk to the ECO stage (`flow/flow_hold.tcl`), because the flow's two-corner sessions read ctl_clk's latency up to its gate at the slow corner at the fast one too; a path that the ECO stage cannot repair would reach sign-off unrepaired.
+* The reorder path `op_insert` to `hole_waiting` still rests on the ECO stage's capture clock moves (five registers in run 31a, at most 3.486 ns).
+* The check script `scripts/check_clocks.tcl` prints STA warnings about a NULL object on the extractions of runs 30 and 31; its judgements were complete, and the cause was not traced.
 * The trunk's wires are not drawn by the flow.
 
 The checks that `signoff` makes are not repeated by the project's scripts; the scripts cover the clock targets, the receive capture spread, the per-lane skew report, utilization, the scan chains, four-state reset and the in-order latency, and each of them has a planted fault in `signoff/fcip.faults.toml`.
