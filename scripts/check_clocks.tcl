@@ -63,14 +63,20 @@ puts "check_clocks: [file tail $database], mode $mode, parasitics from $parasiti
 if {$spef ne ""} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found \d+} $text]} { stop "unannotated loaded nets" "unparsed report_parasitic_annotation" }
   set missing {}
-  foreach name [lrange [split [sta::redirect_string_end] \n] 1 end] {
+  foreach name [lrange [split $text \n] 1 end] {
     set name [string trim $name]
     if {$name eq "" || [string match Found* $name]} continue
     set pin [sta::find_pin $name]
     if {$pin in {NULL ""}} { lappend missing $name; continue }
+    # a driver on no net (an unused input port, a clock load cell's output) loads nothing; get_nets
+    # gives the string NULL for it, which get_pins took for an object name (STA-0101 and STA-0361
+    # warnings on run 31a's extraction, 174 of each)
     set net [get_nets -quiet -of_objects $pin]
-    set loads [expr {[llength $net] ? [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1 : 0}]
+    if {$net in {NULL ""}} continue
+    set loads [expr {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
     if {$loads > 0} { lappend missing $name }
   }
   judge "unannotated loaded nets" [llength $missing] 0 [expr {![llength $missing]}] [lrange $missing 0 2]
