@@ -135,7 +135,9 @@ set control_gate [$block findInst u_clk_rst/u_ctl_clock_gate/u_gate]
 if {$control_gate eq "NULL"} { utl::error FLW 923 "no ctl_clk gate" }
 set control_gates {^u_clk_rst/u_ctl_clock_gate/|^u_regs/u_(config|timestamp)_gate/}
 set control_stem [trunk_cell core_clk_ctl_stem buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMin] + $row_height}] $port_net]
-set control_stem [trunk_cell core_clk_ctl_repeater inverter [lindex $channels 1] [expr {$trunk_y - $row_height}] $control_stem]
+# the repeater sits 13 rows below the trunk row, so that the stem's wide wire to it does not share
+# that row with the west half and branch nets, which it pushed 180 to 250 um south (run 31a)
+set control_stem [trunk_cell core_clk_ctl_repeater inverter [lindex $channels 1] [expr {$trunk_y - 13 * $row_height}] $control_stem]
 set control_feed [trunk_cell core_clk_control_feed inverter [lindex [$control_gate getLocation] 0] [expr {$trunk_y - $row_height}] $control_stem]
 
 # every sink moves to the tap of its column and band
