@@ -14,5 +14,7 @@ set_global_routing_layer_adjustment met4 0
 # wires) found no room in the trunk row beside the control feed's stem and dipped 180 to 250 um south
 # (run 31a: 0.220 and 0.241 pF against 0.122 and 0.114 pF east), so the west taps ended 0.2 ns after
 # the east ones and tap 2sw at 3.549 ns; with 0 the first global route of run 31a's tree database kept
-# both in the trunk row, with no overflow and 4% less wire (4.04 against 4.20 m; record of run 32)
+# both in the trunk row, with no overflow and 4% less wire (4.04 against 4.20 m), but the stage's
+# routes after its repairs still sent the half net 220 um south (run 32a), until the control repeater
+# moved off the row (flow/clock_trunk.tcl; record of run 32)
 set_global_routing_layer_adjustment met3 0
