@@ -20,13 +20,15 @@ needs = ["build/flow/results/sky130hd/fcip/base/3_place.odb", "build/checks_dev/
 release = true
 
 # clock check in shift mode: the control registers clocked late behind the ctl_clk gate in the routed
-# database, timed on the sign-off's extraction, which leaves the new stages without wire parasitics
+# database, timed on the flow's extraction, which leaves the new stages without wire parasitics; the
+# sign-off's extraction under build/signoff was missing from the command's copies of the project
+# although needs named it (runs 31a and 32b), and the flow's is in the copy (record of run 32)
 [[fault]]
 name = "late_control_clock"
 build = "openroad -threads 2 -no_splash -exit tests/faults/late_control_clock.tcl"
-command = "env MODE=shift DATABASE=build/flow/results/sky130hd/fcip/base/6_final.odb SPEF=build/signoff/extraction/parasitics/ss_100C_1v60.spef openroad -threads 2 -no_splash -exit scripts/check_clocks.tcl"
+command = "env MODE=shift DATABASE=build/flow/results/sky130hd/fcip/base/6_final.odb SPEF=build/flow/results/sky130hd/fcip/base/6_final.spef openroad -threads 2 -no_splash -exit scripts/check_clocks.tcl"
 says = "check_clocks: FAIL core_clk insertion in shift mode"
-needs = ["build/flow/results/sky130hd/fcip/base/6_final.odb", "build/signoff/extraction/parasitics/ss_100C_1v60.spef"]
+needs = ["build/flow/results/sky130hd/fcip/base/6_final.odb", "build/flow/results/sky130hd/fcip/base/6_final.spef"]
 
 # floorplan: a reorder bank turned over in the placed database
 [[fault]]
