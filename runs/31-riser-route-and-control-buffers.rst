@@ -97,7 +97,7 @@ control repeater 12 rows lower                 0            248 to 296          
 both                                           0            276 to 296                276 to 296
 ============================================== ============ ========================= =========================
 
-Either change keeps the west trunk in its row on the first route. Neither is in the flow yet: each changes the layout that run 31a signs off, and was not run past global routing.
+Either change keeps the west trunk in its row on the first route of the tree database as it is; the stage's own first route comes after its repeaters and differs (record of run 32). Neither is in the flow yet: each changes the layout that run 31a signs off, and was not run past global routing.
 
 ECO stage
 ---------
@@ -170,7 +170,7 @@ The sign-off command on run 31a ended::
 
     SIGNOFF FAIL fcip (not signed off): 24 passed; failed: routing, drc, lvs, slack, electrical; open: rebuilt, faults; not applicable: frozen, levels, record
 
-Each of the five failed groups failed only on a row of ``signoff/pending`` that run 30 had left and under which nothing failed any more ("nothing fails under the pending row ... remove the row"): the AXI4-Lite output slew and the ctl_clk gate's capacitance (electrical), setup at ss (slack), the shorts and spacing markers at the riser ends (routing, LVS, DRC). Every other item of those groups passed. The rebuilt group compared the clone's views, release 1.3's, with run 31a's and stayed open under its row; the views are committed with this record. The faults group stayed open on ``late_control_clock``, whose clean run fails the clock check by the insertion alone. The lock group compared the locked limits and passed. The pending list committed with this record drops the rows under which nothing failed, and the rebuilt row.
+Each of the five failed groups failed only on a row of ``signoff/pending`` that run 30 had left and under which nothing failed any more ("nothing fails under the pending row ... remove the row"): the AXI4-Lite output slew and the ctl_clk gate's capacitance (electrical), setup at ss (slack), the shorts and spacing markers at the riser ends (routing, LVS, DRC). Every other item of those groups passed. The rebuilt group compared the clone's views, release 1.3's, with run 31a's and stayed open under its row; the views are committed with this record. The faults group stayed open on ``late_control_clock``; its clean run failed the clock check, not on the insertion, as this record first said, but because the command's copy of the project held no sign-off extraction at the path it named (corrected in the record of run 32). The lock group compared the locked limits and passed. The pending list committed with this record drops the rows under which nothing failed, and the rebuilt row.
 
 =================================== ============================== ============================== ==============================
 item                                run 27                         run 30                         run 31a

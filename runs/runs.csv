@@ -31,3 +31,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 30-control-gate-signoff,1b54848 (reusing its first start's stages to the tree),signoff,-0.03,-0.05,0.02,62,13,443010,43762
 31-riser-route-and-control-buffers,5531847 (run 31a; stages to placement from run 30),signoff,0.10,0.00,0.02,7,0,435600,43762
 31-riser-route-and-control-buffers,59a1734 (run 31b; stopped after its route),route (stopped),,,,0,,,
+32-west-trunk-route,c1f6d4f (run 32a; stages to the tree from run 31a; stopped after its global route),global route (stopped),,,,0,,,
+32-west-trunk-route,3fa6972 in its clone (run 32b; 4c385e8 on the main line; stages to placement from run 31a),signoff,0.12,0.00,0.02,0,0,433464,43762
