@@ -5,7 +5,7 @@ The block ``fcip`` is the FCIP tunnel framing engine of one 2GFC port. The chip 
 
 Run 27 is ``make signoff`` from a clean checkout, the release 1.3 build (the release document gives its commits): the flow to GDS with the core_clk network of the floorplan document (section Clock trees), the ECO stage on the routed layout with its clock balance on the sign-off's extraction, the whole sign-off command, which ended in SIGNOFF PASS, and the project's own checks, which all passed.
 
-The figures in this document are those of release 1.3, whose views stand at its commit (1aeda2a). Release 1.3 made ctl_clk with a divider of core_clk and a test multiplexer, which gave the same edges in func mode and selected core_clk in shift mode. The current RTL makes it with the clock gate described under Clocks. The views committed at the current commit are those of run 31a, the gate's flow, which is not signed off (README, Since release 1.3), so no release carries the gate yet. Their pins and pin order are those of release 1.3.
+The figures in this document are those of release 1.3, whose views stand at its commit (1aeda2a). Release 1.3 made ctl_clk with a divider of core_clk and a test multiplexer, which gave the same edges in func mode and selected core_clk in shift mode. The current RTL makes it with the clock gate described under Clocks. The views committed at the current commit are those of run 32b, the gate's flow, which is not signed off (README, Since release 1.3), so no release carries the gate yet. Their pins and pin order are those of release 1.3.
 
 Views
 -----

@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is the last release. The current commit rebuilds the control clock as a core_clk gate, and neither run 30 nor run 31a of it is signed off (README, Since release 1.3), so no later release has been made. The views committed at the current commit are run 31a's; those of release 1.3 stand at its commit.
+Release 1.3 is the last release. The current commit rebuilds the control clock as a core_clk gate, and none of runs 30, 31a and 32b of it is signed off, and none was a clean run (README, Since release 1.3), so no later release has been made. The views committed at the current commit are run 32b's; those of release 1.3 stand at its commit.
 
 Release 1.3 of the block ``fcip`` is the routed layout of run 27 with its hand-off views, the RTL, the constraints, the flow and the sign-off configuration that built and judged it. Run 27 is ``make signoff`` from a clean checkout: the flow to GDS with the core_clk network of the floorplan document (section Clock trees), the ECO stage on the routed layout with its clock balance on the sign-off's extraction, the whole sign-off command and the project's own checks. It was started from commit afbd65a, and its checkout was moved forward to aebfadd before the ECO stage and to 34ac03d, which commits the views and the emptied pending list, before the sign-off command; the flow stages read none of the files that these commits changed. Releases 1.2, 1.1 and 1.0 were the routed layouts of runs 24, 20 and 15. Run 27 has the same outline, pins, abstract and interfaces as run 24, and meets the core_clk insertion and skew that run 24 missed.
 

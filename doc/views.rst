@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-The block is handed to the chip as a hard macro. Its views are written from the routed database and from the parasitics that sign-off extracts from it, by ``make views``. The abstract LEF, the timing models and the pin order file are committed under ``views/``. The netlists, parasitics and integration constraints are large or follow each build, so they stay in ``build/views/`` and are never committed. The figures below are those of run 27 (release 1.3), built from the database ``6_final.odb`` of that run and the parasitics of its sign-off extraction, unless they name another run. The views committed at the current commit were built the same way from run 31a, which is not a release; their figures were not written into this document.
+The block is handed to the chip as a hard macro. Its views are written from the routed database and from the parasitics that sign-off extracts from it, by ``make views``. The abstract LEF, the timing models and the pin order file are committed under ``views/``. The netlists, parasitics and integration constraints are large or follow each build, so they stay in ``build/views/`` and are never committed. The figures below are those of run 27 (release 1.3), built from the database ``6_final.odb`` of that run and the parasitics of its sign-off extraction, unless they name another run. The views committed at the current commit were built the same way from run 32b, which is not a release; their figures were not written into this document.
 
 ============================================ =========== ===================================================================
 file                                         committed   contents

@@ -4,9 +4,9 @@ Headcorn-FCIP is the FCIP tunnel framing engine of one 2GFC port of a SAN extens
 
 ![routed layout](doc/fcip_routed.png)
 
-The picture is the routed database of run 31a (after the ECO stage), without fill cells: the macro row in the middle, the reorder manager (blue) in the south band under the reorder banks with its read side along their north edge, the hunter and decapsulator (red) north of the reorder and egress banks, the transmit lanes (purple) at their north pins, the receive lanes (orange) over the ingress macros, the encapsulator (green) under and over the ingress macros, the control registers (brown) at the west end, and buffers and taps in grey. `doc/fcip_clock_tree.png` shows the core_clk network of the same run, each cell coloured by its level below the pin, with each leaf group's mean insertion in ns, counting register and SRAM clock pins only.
+The picture is the routed database of run 32b (after the ECO stage), without fill cells: the macro row in the middle, the reorder manager (blue) in the south band under the reorder banks with its read side along their north edge, the hunter and decapsulator (red) north of the reorder and egress banks, the transmit lanes (purple) at their north pins, the receive lanes (orange) over the ingress macros, the encapsulator (green) under and over the ingress macros, the control registers (brown) at the west end, and buffers and taps in grey. `doc/fcip_clock_tree.png` shows the core_clk network of the same run, each cell coloured by its level below the pin, with each leaf group's mean insertion in ns, counting register and SRAM clock pins only.
 
-**Status: the last signed-off design is release 1.3 (run 27, commit 1aeda2a); the current commit is not signed off.** Release 1.3 passed the sign-off command and every project check, with the core_clk tree at 3.484 ns of insertion and 0.487 ns of skew in func mode. In shift mode its control registers took core_clk at up to 3.812 ns with 0.815 ns of skew, past 3.5 and 0.6 ns, so the core_clk target was met in func mode only. Since then the control clock has been rebuilt as a core_clk gate (see Since release 1.3), which changed the RTL. Run 31a, the flow of the current commit, brings the core_clk tree to 3.552 ns of insertion and 0.493 ns of skew in both modes, with the control registers inside the core_clk window (0.233 ns before the latest core_clk register) and one hold cell between the two clocks; the insertion is 0.052 ns over its target. Its sign-off command ended in SIGNOFF FAIL only on rows that run 30 had left in `signoff/pending` and under which nothing failed any more, on the views, which were release 1.3's in that run and are now committed, and on the planted clock fault, whose clean run fails on the insertion. `signoff/pending` lists what is open. The committed views are those of run 31a, which was not a clean run, so they are not a release.
+**Status: the last signed-off design is release 1.3 (run 27, commit 1aeda2a); the current commit is not signed off.** Release 1.3 passed the sign-off command and every project check, with the core_clk tree at 3.484 ns of insertion and 0.487 ns of skew in func mode. In shift mode its control registers took core_clk at up to 3.812 ns with 0.815 ns of skew, past 3.5 and 0.6 ns, so the core_clk target was met in func mode only. Since then the control clock has been rebuilt as a core_clk gate (see Since release 1.3), which changed the RTL. Run 32b, the flow of the current commit, meets the core_clk tree in both modes, 3.412 ns of insertion and 0.398 ns of skew, with the control registers inside the core_clk window (0.101 ns before the latest core_clk register) and one hold cell between the two clocks. Its sign-off command ended in SIGNOFF FAIL on two groups only: the views, which were run 31a's in that run and are now run 32b's, and the planted clock fault, whose clean run found no parasitics file in the command's copy of the project and which now reads the flow's extraction. `signoff/pending` is empty. Run 32b was not a clean run (its stages to placement came from run 31a's build), so it is not a release: release 1.4 needs `make signoff` from a clean checkout of the current commit and `signoff run signoff/fcip.toml --release` on that build.
 
 ## Targets and results
 
@@ -84,7 +84,7 @@ The project needs these tools as installed on the build machine: the `signoff` c
 
 ```
 make ci          # the landing checks, as CI runs them (about 15 minutes)
-make signoff     # the flow to GDS, the ECO stage, the sign-off command and the project's own checks (about two hours)
+make signoff     # the flow to GDS, the ECO stage, the sign-off command and the project's own checks (run 31a: 4 h 41 min from the tree at 7 threads)
 make bench       # top-level testbench on the RTL
 make unit        # unit testbenches
 make latency     # in-order latency test
@@ -105,32 +105,35 @@ The test command is `make ci`. It runs the lint, the unit testbenches, the laten
 
 ## Since release 1.3
 
-The control clock was rebuilt as a core_clk gate so that the control registers are one gated branch of the core_clk tree in both modes (floorplan document, section Control clock). Runs 28 to 30 built it. Run 29, with the reorder change, did not get through global routing in time, and the change was taken back. Run 30 went to the end and missed the clock targets by about 1 ns. Run 31a corrected three causes that run 30 showed: riser 2n's detour (met4's global routing adjustment, which left the stage's first route 194 tracks over), the ctl_clk gate's load (a buffer beside it), and the flow's two-corner hold repair of core_clk to ctl_clk paths, which the ECO stage's one-corner sessions now repair; and the ECO stage keeps new cells off the kept trunk wires. Figures on the sign-off's extraction at ss_100C_1v60 (records of runs 30 and 31):
+The control clock was rebuilt as a core_clk gate so that the control registers are one gated branch of the core_clk tree in both modes (floorplan document, section Control clock). Runs 28 to 30 built it. Run 29, with the reorder change, did not get through global routing in time, and the change was taken back. Run 30 went to the end and missed the clock targets by about 1 ns. Run 31a corrected three causes that run 30 showed: riser 2n's detour (met4's global routing adjustment, which left the stage's first route 194 tracks over), the ctl_clk gate's load (a buffer beside it), and the flow's two-corner hold repair of core_clk to ctl_clk paths, which the ECO stage's one-corner sessions now repair; and the ECO stage keeps new cells off the kept trunk wires. It missed the insertion by 0.052 ns because the west trunk's half and branch nets left the trunk row, where the control feed's stem ran beside them. Run 32b took met3's global routing adjustment to 0 and moved the control repeater 13 rows below the trunk row, so that the stem no longer runs in it; the west trunk stayed in its row and every route of the global routing stage ended with no overflow (met3's adjustment alone, run 32a, still sent the west half net 220 um south, and that run was stopped after global routing). Figures on the sign-off's extraction at ss_100C_1v60 (records of runs 30, 31 and 32):
 
-| target | specification | release 1.3 (run 27) | run 30 | run 31a |
-|---|---|---|---|---|
-| core_clk insertion and skew, func | 3.5 ns, 0.6 ns | 3.484, 0.487 ns | 4.479, 0.851 ns | 3.552, 0.493 ns |
-| core_clk insertion and skew, shift | 3.5 ns, 0.6 ns | 3.812, 0.815 ns | 4.567, 0.939 ns | 3.552, 0.493 ns |
-| ctl_clk offset from core_clk, func | figure | 1.965 ns | 0.087 ns | -0.233 ns |
-| hold cells, core_clk to ctl_clk | figure | 362 (3,804 um2) | 524 (5,323 um2) | 1 (10 um2) |
-| setup WNS at ss | 0 | +0.122 ns | -0.032 ns | +0.104 ns |
-| power, func, tt | figure | 101.97 mW | 103.32 mW | 102.87 mW |
-| verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL (stale pending rows, views, the clock fault) |
+| target | specification | release 1.3 (run 27) | run 30 | run 31a | run 32b |
+|---|---|---|---|---|---|
+| core_clk insertion and skew, func | 3.5 ns, 0.6 ns | 3.484, 0.487 ns | 4.479, 0.851 ns | 3.552, 0.493 ns | 3.412, 0.398 ns |
+| core_clk insertion and skew, shift | 3.5 ns, 0.6 ns | 3.812, 0.815 ns | 4.567, 0.939 ns | 3.552, 0.493 ns | 3.412, 0.398 ns |
+| ctl_clk offset from core_clk, func | figure | 1.965 ns | 0.087 ns | -0.233 ns | -0.101 ns |
+| hold cells, core_clk to ctl_clk | figure | 362 (3,804 um2) | 524 (5,323 um2) | 1 (10 um2) | 1 (10 um2) |
+| setup WNS at ss | 0 | +0.122 ns | -0.032 ns | +0.104 ns | +0.121 ns |
+| hold WNS, worst of both modes | 0 | +0.019 ns | +0.022 ns | +0.022 ns | +0.019 ns |
+| lane insertion | 1.5 ns | 1.114, 1.193, 1.086 ns | 1.121, 1.193, 0.934 ns | 1.121, 1.194, 0.934 ns | 1.118, 1.197, 0.924 ns |
+| utilization | 46% plus or minus 2 points | 46.84% | 47.00% | 46.87% | 46.84% |
+| power, func, tt | figure | 101.97 mW | 103.32 mW | 102.87 mW | 102.08 mW |
+| verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL (stale pending rows, views, the clock fault) | SIGNOFF FAIL (views, the clock fault's parasitics) |
 
-The insertion is now set by the west half of the trunk: its half and branch nets leave the trunk row, which carries the control feed's wide net beside them, and dip up to 250 um south, so the west branch inverters switch 0.2 ns after the east ones, and tap 2sw, whose delay cell hangs on a riser net that the ECO balance does not edit, ends at 3.549 ns. Global route trials keep the west trunk in its row with met3's adjustment at 0 or with the control repeater moved 12 rows below the trunk row; neither was run further. Release 1.4 was not made.
+In run 32b the lane report, the scan shift test, the four-state reset simulation and the latency test passed, and every group of the sign-off command but the views and the faults passed. The ECO stage's balance kept the branches at 3.051 to 3.379 ns, and its setup repair gave four reorder capture registers a later clock, up to 3.412 ns on the sign-off's extraction, 0.088 ns under the target. Release 1.4 was not made: it needs a clean run of the current commit.
 
 ## Open items
 
-Items that are not met stand in `signoff/pending` with their figures: the core_clk insertion in both modes and what follows from it. `tb/pending` is empty. The landing checks run every item and report a listed miss as open rather than passed. The design is one flat level, so flat timing across a hierarchy does not apply.
+Items that are not met stand in `signoff/pending` with their figures; it is empty at the current commit, since under run 32b nothing failed but the views, now committed, and the clock fault's parasitics path, now changed. Neither change was run through the sign-off command in full after it was made; the fault was tried alone with `--only faults` on run 32b's build. `tb/pending` is empty. The landing checks run every item and report a listed miss as open rather than passed. The design is one flat level, so flat timing across a hierarchy does not apply.
 
 The ECO stage (`flow/eco.tcl`, `make eco`, run by `make signoff` after the first extraction) first balances the core_clk branches on the sign-off's extraction (`flow/eco_clock.tcl`), then times the routed layout one corner a session, repairs the modes that miss, and routes every signal net again from the global routes, while the clock nets keep their wires and the wide-rule trunk keeps its wires through `flow/trunk_wires.tcl`; new cells are legalized off those wires' met1. These weaknesses stay:
 
-* The west trunk nets leave the trunk row in global routing and make the west half 0.2 ns late (record of run 31); the two changes that kept them in their row in global route trials are not in the flow.
-* A delay cell whose input is a wide-rule trunk net is never edited by the ECO balance, so the branch behind it (tap 2sw in run 31a) can stay past the insertion target.
-* Global routing of the current placement still ends with a few tracks of overflow after the stage's repairs (7 in run 31a), which the stage lets through up to 200 tracks; the detailed route ended with no violation.
+* The west trunk stays in its row through the control repeater's place and met3's adjustment (run 32b), not through a rule that the router must keep; its half net still wanders 20 um about the row, and another placement may push it out again. The trunk's wires are not drawn by the flow.
+* A delay cell whose input is a wide-rule trunk net is never edited by the ECO balance, so the branch behind it (tap 2sw in run 31a) can stay past the insertion target; in run 32b no such branch lay outside the window.
+* The global routing stage lets overflow through up to 200 tracks; run 32b's routes ended with none, run 31a's with 7.
 * The flow leaves hold from core_clk to ctl_clk to the ECO stage (`flow/flow_hold.tcl`), because the flow's two-corner sessions read ctl_clk's latency up to its gate at the slow corner at the fast one too; a path that the ECO stage cannot repair would reach sign-off unrepaired.
-* The reorder path `op_insert` to `hole_waiting` still rests on the ECO stage's capture clock moves (five registers in run 31a, at most 3.486 ns).
-* The check script `scripts/check_clocks.tcl` prints STA warnings about a NULL object on the extractions of runs 30 and 31; its judgements were complete, and the cause was not traced.
-* The trunk's wires are not drawn by the flow.
+* The reorder path from the table's match logic to `hole_waiting` still rests on the ECO stage's capture clock moves (four registers in run 32b, at most 3.412 ns, 0.088 ns under the insertion target; five in run 31a, at most 3.486 ns). Its delay is in 36 cells of logic (record of run 32); no fix was tried after the RTL change of runs 28 and 29 was taken back.
+* The sign-off command's copies of the project, in which it plants the faults, held no file under `build/signoff` although a fault's `needs` named it (runs 31a and 32b), so the clock fault reads the flow's extraction rather than the sign-off's.
+* The planted clock fault was seen to fail once on a bad input with the flow's extraction in a `--only faults` run on run 32b's build; a whole sign-off run has not yet run it.
 
 The checks that `signoff` makes are not repeated by the project's scripts; the scripts cover the clock targets, the receive capture spread, the per-lane skew report, utilization, the scan chains, four-state reset and the in-order latency, and each of them has a planted fault in `signoff/fcip.faults.toml`.
