@@ -161,3 +161,8 @@ The clock check's warnings
 --------------------------
 
 ``scripts/check_clocks.tcl`` printed 174 pairs of STA-0101 and STA-0361 warnings about an object named NULL on the extractions of runs 30 and 31a. A session on run 31a's final layout listed the drivers that the annotation report names: unused input ports (``axi_araddr[1:0]``, ``axi_awaddr[1:0]``) and the outputs of the tree's load cells (``clkload*``), none of them on a net, for which ``get_nets`` returns the string NULL, which the check then passed to ``get_pins``. The check got the right answer (such a driver counted -1 loads, so it was never taken for an unannotated loaded net). Commit b4b0d22 skips a driver on no net, as ``scripts/lane_report.tcl`` does, and stops the check if the annotation report has no count line. On run 31a's final layout and extraction the new script printed no such warning and every judgement line equal to the old one's.
+
+Clean placement
+---------------
+
+A clean clone of commit d7c76f5, whose flow files equal run 32b's but for comments, ran ``make -C flow place`` at 7 threads on CPUs 0 to 6 (12:34 to 12:53 UTC). Its synthesis, floorplan and every placement database had the same SHA-1 as run 32b's (``1_synth.odb`` 12b893ce..., ``3_place.odb`` 37c8a91f...), so the stages that run 32b took from run 31a's build are those that a clean run at this thread count builds. The stages after placement were not run in that clone.
