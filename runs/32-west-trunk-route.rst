@@ -165,4 +165,4 @@ The clock check's warnings
 Clean placement
 ---------------
 
-A clean clone of commit d7c76f5, whose flow files equal run 32b's but for comments, ran ``make -C flow place`` at 7 threads on CPUs 0 to 6 (12:34 to 12:53 UTC). Its synthesis, floorplan and every placement database had the same SHA-1 as run 32b's (``1_synth.odb`` 12b893ce..., ``3_place.odb`` 37c8a91f...), so the stages that run 32b took from run 31a's build are those that a clean run at this thread count builds. The stages after placement were not run in that clone.
+A clean clone of commit d7c76f5, whose flow files equal run 32b's but for comments, ran ``make -C flow place`` at 7 threads on CPUs 0 to 6 (12:25 to 12:41 UTC). Its synthesis, floorplan and every placement database had the same SHA-1 as run 32b's (``1_synth.odb`` 12b893ce..., ``3_place.odb`` 37c8a91f...), so the stages that run 32b took from run 31a's build are those that a clean run at this thread count builds. The stages after placement were not run in that clone.
