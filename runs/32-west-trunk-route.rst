@@ -165,4 +165,4 @@ The clock check's warnings
 Clean placement
 ---------------
 
-A clean clone of commit d7c76f5, whose flow files equal run 32b's but for comments, ran ``make -C flow place`` at 7 threads on CPUs 0 to 6 (12:25 to 12:41 UTC). Its synthesis, floorplan and every placement database had the same SHA-1 as run 32b's (``1_synth.odb`` 12b893ce..., ``3_place.odb`` 37c8a91f...), so the stages that run 32b took from run 31a's build are those that a clean run at this thread count builds. The same clone then ran ``make -C flow grt`` at 7 threads (12:45 to 13:10 UTC): ``4_1_cts.odb`` and ``4_cts.odb`` had run 32b's SHA-1 too, and of the global route stage the guides (``route.guide``) and the DEF written from ``5_1_grt.odb`` were equal to run 32b's, while the two ``5_1_grt.odb`` files differ in some bytes, for a reason not traced. The stages after global routing were not run in that clone.
+A clean clone of commit d7c76f5, whose flow files equal run 32b's but for comments, ran ``make -C flow place`` at 7 threads on CPUs 0 to 6 (12:25 to 12:41 UTC). Its synthesis, floorplan and every placement database had the same SHA-1 as run 32b's (``1_synth.odb`` 12b893ce..., ``3_place.odb`` 37c8a91f...), so the stages that run 32b took from run 31a's build are those that a clean run at this thread count builds. The same clone then ran ``make -C flow grt`` at 7 threads (12:44 to 13:03 UTC): ``4_1_cts.odb`` and ``4_cts.odb`` had run 32b's SHA-1 too, and of the global route stage the guides (``route.guide``) and the DEF written from ``5_1_grt.odb`` were equal to run 32b's, while the two ``5_1_grt.odb`` files differ in size by 20 bytes, for a reason not traced. The stages after global routing were not run in that clone.
