@@ -144,7 +144,7 @@ fc_txclk       port                                             18.823 ns  async
 fc_tx0_clk/1   generated on the output ports                    18.823 ns  fc_txclk inverted
 ============== ================================================ ========== ===========================================
 
-Every crossing between fc_rxclk0, fc_rxclk1, fc_txclk and core_clk passes through a Gray-pointer FIFO or a two-flop synchroniser behind a wrapper. ctl_clk and core_clk are one domain for crossings, because ctl_clk is divided from core_clk in the block. The gate opens on the core_clk edge that ends a cycle in which ``ctl_phase`` is high, and test_mode holds it open.
+Every crossing between fc_rxclk0, fc_rxclk1, fc_txclk and core_clk passes through a Gray-pointer FIFO or a two-flop synchroniser behind a wrapper. ctl_clk and core_clk are one domain for crossings, because ctl_clk is core_clk gated open in every other cycle inside the block. The gate opens on the core_clk edge that ends a cycle in which ``ctl_phase`` is high, and test_mode holds it open.
 
 Resets
 ------

@@ -60,7 +60,7 @@ In-order latency
 Scan shift
 ----------
 
-The sign-off command does not trace scan chains, so ``tests/scan/run.sh NETLIST`` shifts them in a gate-level simulation (Icarus Verilog, the kit's cell models with a unit delay, the SRAM model of ``tb/``). It first counts each chain's scan flops by following the scan inputs through the netlist and fails if a scan flop lies on no chain. With ``test_mode`` and ``scan_en`` high, each clock domain is shifted at 20 MHz while the other clocks are stopped: a fill of zeros, a single one whose delay must equal the counted length, and a random pattern that must come out bit for bit with no unknown value. On the placed netlist of run 07 the eleven chains measured 623 to 624 flops (chains 0 to 7), 180, 180 and 60, equal to the stitch report. ``tests/scan/bad_input.sh`` breaks a chain in two ways (a scan enable tied low, a scan input tied low) and the test fails on both. With zero cell delay, flops behind a clock gate or the ctl_clk multiplexer took their neighbour's new value in the same cycle, so the models run with a unit delay.
+The sign-off command does not trace scan chains, so ``tests/scan/run.sh NETLIST`` shifts them in a gate-level simulation (Icarus Verilog, the kit's cell models with a unit delay, the SRAM model of ``tb/``). It first counts each chain's scan flops by following the scan inputs through the netlist and fails if a scan flop lies on no chain. With ``test_mode`` and ``scan_en`` high, each clock domain is shifted at 20 MHz while the other clocks are stopped: a fill of zeros, a single one whose delay must equal the counted length, and a random pattern that must come out bit for bit with no unknown value. On the placed netlist of run 07 the eleven chains measured 623 to 624 flops (chains 0 to 7), 180, 180 and 60, equal to the stitch report. ``tests/scan/bad_input.sh`` breaks a chain in two ways (a scan enable tied low, a scan input tied low) and the test fails on both. With zero cell delay, flops behind a clock gate, or behind the ctl_clk multiplexer of release 1.3 and earlier, took their neighbour's new value in the same cycle, so the models run with a unit delay.
 
 Four-state reset
 ----------------
