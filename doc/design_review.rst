@@ -38,7 +38,7 @@ First review
    * - R5
      - high
      - core_rst_n alone stopped ctl_clk while AXI4-Lite stayed live, so a handshake was lost or a response repeated.
-     - The divider and ctl_phase are reset by axi_rst_n only, and ctl_clk runs through a core reset.
+     - ctl_phase, and with it the ctl_clk gate (the divider until release 1.3), is reset by axi_rst_n only, and ctl_clk runs through a core reset.
      - bench run with core_rst_n during AXI4-Lite traffic and an access in the first cycle after release
    * - R6
      - high
@@ -201,13 +201,13 @@ The revised core_clk plan of the floorplan document (sections Budget, Balance an
    * - K1
      - high
      - In shift mode the control registers take core_clk through the multiplexer. Their branches without delay cells arrive at 3.625 to 3.811 ns (run 24), past the 3.5 ns insertion, and up to 0.77 ns after the latest core_clk register.
-     - Met in run 32b, to be confirmed by a clean run. The ctl_clk gate (Control clock review) makes the control registers one gated branch of the core_clk tree in both modes, and the clock check judges shift mode too. In run 30 they lay at 4.496 to 4.567 ns in shift mode, with 0.939 ns of skew, because the gate's output net and a detoured riser made the whole west half late. In run 31a, with both corrected, the shift-mode figures equal the func-mode ones: the control registers at 3.252 to 3.426 ns, skew 0.493 ns (met), insertion 3.552 ns at a west core_clk register, 0.052 ns over, because the west trunk left its row. In run 32b, with the control repeater off the trunk row, both modes read 3.412 ns of insertion and 0.398 ns of skew, the control registers at 3.186 to 3.310 ns. Met in run 32b, which was not a clean run; the row left ``signoff/pending``, and a clean run of the current commit is still to confirm it.
-     - shift-mode clock checks of runs 30, 31a and 32b
+     - Closed at release 1.4 (run 33). The ctl_clk gate (Control clock review) makes the control registers one gated branch of the core_clk tree in both modes, and the clock check judges shift mode too. In run 30 they lay at 4.496 to 4.567 ns in shift mode, with 0.939 ns of skew, because the gate's output net and a detoured riser made the whole west half late. In run 31a, with both corrected, the shift-mode figures equal the func-mode ones: the control registers at 3.252 to 3.426 ns, skew 0.493 ns (met), insertion 3.552 ns at a west core_clk register, 0.052 ns over, because the west trunk left its row. In run 32b, with the control repeater off the trunk row, both modes read 3.412 ns of insertion and 0.398 ns of skew, the control registers at 3.186 to 3.310 ns. Run 33, ``make signoff`` from a clean checkout of the same flow, gave the same figures in both modes and ended in SIGNOFF PASS. Closed.
+     - shift-mode clock checks of runs 30, 31a, 32b and 33
    * - K2
      - high
      - In func mode the ctl_clk registers lie 2.64 to 2.73 ns after the core_clk registers, 1.27 ns of it in the divider feed's delay cells, and the plan gave no figure for the offset.
-     - The clock check reports the offset as a figure and judges the union of both clocks' registers. With the ctl_clk gate the offset fell from 1.965 ns (run 27) to 0.087 ns (run 30) and to -0.233 ns in run 31a and -0.101 ns in run 32b, where the ctl_clk registers lie inside the core_clk span and the union is the core_clk skew (0.493 and 0.398 ns), and the crossing takes one hold cell (run 27: 362). Closed.
-     - clock check and hold cells of runs 27, 30, 31a and 32b
+     - The clock check reports the offset as a figure and judges the union of both clocks' registers. With the ctl_clk gate the offset fell from 1.965 ns (run 27) to 0.087 ns (run 30) and to -0.233 ns in run 31a and -0.101 ns in runs 32b and 33, where the ctl_clk registers lie inside the core_clk span and the union is the core_clk skew (0.493 and 0.398 ns), and the crossing takes one hold cell (run 27: 362). Closed.
+     - clock check and hold cells of runs 27, 30, 31a, 32b and 33
    * - K3
      - high
      - The plan states only the 150 ps clock-pin limit at tt, while the ss figures show 0.40 to 0.48 ns of input slew at the west branch inverters and the egress queue feed.
@@ -287,7 +287,7 @@ The control clock plan of the floorplan document (section Control clock, with ru
      - low
      - The control feed leaves the trunk at the pin's net, so a path between ctl_clk and a west core_clk register shares about 0.3 ns of clock path, and the derates leave about 0.3 ns of hold pessimism at ss, where the plan claimed no more hold delay than inside core_clk.
      - The claim is corrected in the Control clock section. The hold cells on these paths are counted before and after.
-     - crossing reports of runs 27, 30, 31a and 32b (362, 524, 1 and 1 hold cells)
+     - crossing reports of runs 27, 30, 31a, 32b and 33 (362, 524, 1, 1 and 1 hold cells)
    * - G4
      - low
      - The Balance section capped the ECO stage's capture clock move at the latest core_clk register, while the Timing repair section allowed 3.48 ns.

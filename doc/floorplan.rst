@@ -277,7 +277,7 @@ The control gates therefore lie about 0.1 to 0.45 ns ahead of the window and tak
 
 Run 30 built this structure and measured it on the sign-off's extraction at ss (``scripts/control_branch.tcl``), with the same figures in both modes: control feed 1.827 ns, ctl_clk gate output 3.300 ns, band buffers 4.187 and 4.248 ns, ctl_clk registers 4.496 to 4.567 ns, configuration registers 3.881 to 3.900 ns and timestamp registers 4.005 to 4.027 ns, the last two behind four delay cells each. The gate took 1.47 ns instead of the planned 0.5 to 0.6 ns, because placement left it beside the south band buffer and it drives both band buffers, 540 um apart, over 0.35 pF. The ctl_clk registers then lay 0.087 ns after the latest core_clk register (run 27: 1.965 ns), but the core_clk tree itself was late by about 1 ns in columns 2 and 3 north, where riser 2n detoured 740 um east before climbing its macro channel (run 30 record, whose trial shows the detour even with the egress queue gates' north feed moved off the branch net). The gate needs a buffer of its own beside it or a place between its band buffers, and the riser's detour needs its cause found, before the targets can hold in either mode.
 
-Run 31a (record of run 31) took three corrections of that build. A ``clkbuf_16`` beside the ctl_clk gate drives both band buffers, so the gate drives one input. met4's global routing adjustment of 0 lets the first global route find riser 2n a straight path up its channel (with 0.15 the route overflowed by 194 tracks before the stage's repairs and the riser took the next channel, 740 um east, and kept that detour through the incremental routes). The flow's two-corner repairs leave hold from core_clk to ctl_clk to the ECO stage's one-corner sessions. On the first extraction of run 31a the ctl_clk registers lay at 3.251 to 3.322 ns, inside the core_clk window, and after the ECO stage's balance at 3.247 to 3.318 ns against core_clk branches at 3.220 to 3.549 ns. The control branch no longer sets the insertion. The west half of the trunk does: its half and branch nets leave the trunk row, where a third wide-rule net, the control feed's stem net, runs beside them, and dip 180 to 250 um south, which makes the west branch inverters 0.2 ns later than the east ones. Tap 2sw, whose delay cell hangs on the riser net and is not edited by the balance, ends at 3.549 ns. Global routes of run 31a's tree database kept the west trunk in its row with met3's adjustment at 0 or with the control repeater 12 rows below the trunk row. In the stage's own routes, which come after its repeaters, met3's adjustment alone still sent the west half net 220 um south (run 32a); with the repeater 13 rows below the trunk row as well, the stem reaches it along the core's south edge and up the first branch channel, the west trunk stays in its row, and the west branch inverters switch 0.08 ns after the east ones (run 32b, record of run 32). The repeater's move changed the control branch by 6 ps on the estimate. On run 32b's sign-off extraction the ctl_clk registers lay at 3.259 to 3.310 ns and the core_clk registers and SRAM clock pins at 3.014 to 3.412 ns in both modes, within 3.5 ns of insertion and 0.6 ns of skew, with one hold cell on the paths between the two clocks.
+Run 31a (record of run 31) took three corrections of that build. A ``clkbuf_16`` beside the ctl_clk gate drives both band buffers, so the gate drives one input. met4's global routing adjustment of 0 lets the first global route find riser 2n a straight path up its channel (with 0.15 the route overflowed by 194 tracks before the stage's repairs and the riser took the next channel, 740 um east, and kept that detour through the incremental routes). The flow's two-corner repairs leave hold from core_clk to ctl_clk to the ECO stage's one-corner sessions. On the first extraction of run 31a the ctl_clk registers lay at 3.251 to 3.322 ns, inside the core_clk window, and after the ECO stage's balance at 3.247 to 3.318 ns against core_clk branches at 3.220 to 3.549 ns. The control branch no longer sets the insertion. The west half of the trunk does: its half and branch nets leave the trunk row, where a third wide-rule net, the control feed's stem net, runs beside them, and dip 180 to 250 um south, which makes the west branch inverters 0.2 ns later than the east ones. Tap 2sw, whose delay cell hangs on the riser net and is not edited by the balance, ends at 3.549 ns. Global routes of run 31a's tree database kept the west trunk in its row with met3's adjustment at 0 or with the control repeater 12 rows below the trunk row. In the stage's own routes, which come after its repeaters, met3's adjustment alone still sent the west half net 220 um south (run 32a); with the repeater 13 rows below the trunk row as well, the stem reaches it along the core's south edge and up the first branch channel, the west trunk stays in its row, and the west branch inverters switch 0.08 ns after the east ones (run 32b, record of run 32). The repeater's move changed the control branch by 6 ps on the estimate. On run 32b's sign-off extraction the ctl_clk registers lay at 3.259 to 3.310 ns and the core_clk registers and SRAM clock pins at 3.014 to 3.412 ns in both modes, within 3.5 ns of insertion and 0.6 ns of skew, with one hold cell on the paths between the two clocks. Run 33, ``make signoff`` from a clean checkout of the same flow (release 1.4), gave the same figures (record of run 33).
 
 The latest and the earliest core_clk sinks of run 24 take these paths:
 

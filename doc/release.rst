@@ -1,11 +1,11 @@
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 is the last release. The current commit rebuilds the control clock as a core_clk gate, and none of runs 30, 31a and 32b of it is signed off, and none was a clean run (README, Since release 1.3), so no later release has been made. The views committed at the current commit are run 32b's; those of release 1.3 stand at its commit.
+Release 1.4 is the last release. It is the routed layout of run 33 with its hand-off views, the RTL, the constraints, the flow and the sign-off configuration of commit 5b502a7 that built and judged it. The commit that records the release changes only documents and run records. Run 33 is ``make signoff`` from a clean checkout of commit 5b502a7, not moved during the run, in a folder beside the locked limits so that the lock group compared them: the flow to GDS with the core_clk network of the floorplan document (section Clock trees), the ECO stage on the routed layout with its clock balance on the sign-off's extraction, the whole sign-off command and the project's own checks. The views committed at 5b502a7 are those of run 32b, the same flow run from reused stages, and the rebuilt group found run 33's views equal to them.
 
-Release 1.3 of the block ``fcip`` is the routed layout of run 27 with its hand-off views, the RTL, the constraints, the flow and the sign-off configuration that built and judged it. Run 27 is ``make signoff`` from a clean checkout: the flow to GDS with the core_clk network of the floorplan document (section Clock trees), the ECO stage on the routed layout with its clock balance on the sign-off's extraction, the whole sign-off command and the project's own checks. It was started from commit afbd65a, and its checkout was moved forward to aebfadd before the ECO stage and to 34ac03d, which commits the views and the emptied pending list, before the sign-off command; the flow stages read none of the files that these commits changed. Releases 1.2, 1.1 and 1.0 were the routed layouts of runs 24, 20 and 15. Run 27 has the same outline, pins, abstract and interfaces as run 24, and meets the core_clk insertion and skew that run 24 missed.
+Release 1.4 differs from release 1.3 (run 27, commit 1aeda2a) in its control clock: ctl_clk is core_clk gated open in every other cycle and held open by test_mode, in place of a divider and a test multiplexer, so that the control registers are one gated branch of the core_clk tree in both modes (floorplan document, section Control clock; RTL changes ebc7028 and e953438). It has the same outline, pins, pin order and interfaces as releases 1.0 to 1.3, which were the routed layouts of runs 15, 20, 24 and 27. Release 1.3 met the core_clk insertion and skew in func mode only; release 1.4 meets them in both modes.
 
-The sign-off command ended run 27 in SIGNOFF PASS, and every project check passed. ``signoff run signoff/fcip.toml --release`` on the same build ended in SIGNOFF PASS (Sign-off verdict). Every figure that rests on the SRAM's typical-only views is an estimate (see Estimates).
+The sign-off command ended run 33 in SIGNOFF PASS, and every project check passed. ``signoff run signoff/fcip.toml --release`` on the same build ended in SIGNOFF PASS (Sign-off verdict). Every figure that rests on the SRAM's typical-only views is an estimate (see Estimates).
 
 Contents
 --------
@@ -23,7 +23,8 @@ parasitics                       ``build/views/fcip_rcmin.spef``,          sign-
                                  ``fcip_rcmax.spef``                       by ``make views``
 integration constraints          ``build/views/fcip_func.sdc``,            one file for each mode, built by ``make views``
                                  ``fcip_shift.sdc``
-RTL                              ``rtl/``                                  frozen at commit 46c7ab1, unchanged since
+RTL                              ``rtl/``                                  frozen at commit 46c7ab1, with the changes that the README's
+                                                                           RTL freeze section lists
 constraints                      ``constraints/``                          func and shift modes, common clocks and ports, crossings
 flow                             ``flow/``, ``scripts/``                   OpenROAD-flow-scripts settings and hooks by stage, checks,
                                                                            reports and the view scripts
@@ -40,37 +41,41 @@ The Hand-off views document describes each view and its generator, and the Integ
 Rebuilding
 ----------
 
-``make signoff`` rebuilds the release from a checkout. It runs the flow to GDS (``make -C flow finish``), writes the final netlist, runs the extraction of the sign-off command into ``build/signoff/extraction``, runs the ECO stage on the routed layout (``make -C flow eco``), which balances the clock branches and repairs timing, and, when it changed a cell, the finish, the netlist and the extraction again, builds the views from it (``make views SPEF_DIR=build/signoff/extraction/parasitics``), runs the whole sign-off command into ``build/signoff/full``, and then the project's own checks: the clock check, the lane report, the scan shift test, the four-state reset simulation and the latency test. The verdict is the last line of ``build/signoff_logs/signoff.log``. The committed views are refreshed by copying ``fcip.lef``, ``fcip.pins`` and the six models from ``build/views/`` to ``views/``, and the ``[[rebuilt]]`` entries of the sign-off configuration then compare the two.
+``make signoff`` rebuilds the release from a checkout. It runs the flow to GDS (``make -C flow finish``), writes the final netlist, runs the extraction of the sign-off command into ``build/signoff/extraction``, runs the ECO stage on the routed layout (``make -C flow eco``), which balances the clock branches and repairs timing, and, when it changed a cell, the finish, the netlist and the extraction again, builds the views from it (``make views SPEF_DIR=build/signoff/extraction/parasitics``), runs the whole sign-off command into ``build/signoff/full``, and then the project's own checks: the clock check in func and in shift mode, the lane report, the scan shift test, the four-state reset simulation and the latency test. The verdict is the last line of ``build/signoff_logs/signoff.log``. The committed views are refreshed by copying ``fcip.lef``, ``fcip.pins`` and the six models from ``build/views/`` to ``views/``, and the ``[[rebuilt]]`` entries of the sign-off configuration then compare the two. Run 33 took 2 h 28 min at 7 threads (``FLOW_CORES=7``). Its flow databases, final layout and views equal those of run 32b, the same flow at 7 threads from reused stages, byte for byte, the global route database aside, which differs by 20 bytes without a change in the layout (record of run 33).
 
-Figures of run 27
+Figures of run 33
 -----------------
 
-The slacks are those of the sign-off command of run 27 on its own extraction, with the derates of the timing constraints document (section On-chip variation), worst over every endpoint of the mode at each corner.
+The slacks are those of the sign-off command of run 33 on its own extraction, with the derates of the timing constraints document (section On-chip variation), worst over every endpoint of the mode at each corner.
 
 ====== ============== =========== ===========
 mode   corner         setup (ns)  hold (ns)
 ====== ============== =========== ===========
-func   ss_100C_1v60   0.122       0.307
-func   tt_025C_1v80   0.812       0.155
-func   ff_n40C_1v95   1.013       0.061
-shift  ss_100C_1v60   6.996       0.206
-shift  tt_025C_1v80   10.256      0.065
-shift  ff_n40C_1v95   11.457      0.019
+func   ss_100C_1v60   0.121       0.048
+func   tt_025C_1v80   0.728       0.045
+func   ff_n40C_1v95   0.954       0.049
+shift  ss_100C_1v60   6.660       0.206
+shift  tt_025C_1v80   10.117      0.064
+shift  ff_n40C_1v95   11.380      0.019
 ====== ============== =========== ===========
 
-The other figures of run 27 are these. The clock and lane figures come from ``scripts/check_clocks.tcl`` on the sign-off command's extraction at ss_100C_1v60 and from ``make lanes`` on the same extraction at ss_100C_1v60 and ff_n40C_1v95, the scan and reset figures from ``tests/scan`` and ``tests/reset_x`` on the routed netlist, and the rest from the sign-off command.
+The other figures of run 33 are these. The clock and lane figures come from ``scripts/check_clocks.tcl`` in each mode on the sign-off command's extraction at ss_100C_1v60 and from ``make lanes`` on the same extraction at ss_100C_1v60 and ff_n40C_1v95, the scan and reset figures from ``tests/scan`` and ``tests/reset_x`` on the routed netlist, and the rest from the sign-off command.
 
 =============================== ========================================== ========================
-figure                          run 27                                     target
+figure                          run 33                                     target
 =============================== ========================================== ========================
-core_clk insertion              3.484 ns                                   3.5 ns
-core_clk skew                   0.487 ns                                   0.6 ns
-ctl_clk offset from core_clk    1.965 ns (func mode)                       none
-lane clock insertion            1.114, 1.193 and 1.086 ns                  1.5 ns
-receive capture spread          0.102 ns (lane 0), 0.160 ns (lane 1)       0.6 ns
-clock slew at tt_025C_1v80      134.8 ps                                   150 ps
+core_clk insertion, func        3.412 ns                                   3.5 ns
+core_clk skew, func             0.398 ns                                   0.6 ns
+core_clk insertion, shift       3.412 ns                                   3.5 ns
+core_clk skew, shift            0.398 ns                                   0.6 ns
+ctl_clk insertion, func         3.310 ns (registers at 3.259 to 3.310 ns)  3.5 ns
+core_clk and ctl_clk skew, func 0.398 ns                                   0.6 ns
+ctl_clk offset from core_clk    -0.101 ns (func mode)                      none
+lane clock insertion            1.118, 1.197 and 0.924 ns                  1.5 ns
+receive capture spread          0.108 ns (lane 0), 0.108 ns (lane 1)       0.6 ns
+clock slew at tt_025C_1v80      129.2 ps                                   150 ps
 utilization                     46.84%                                     44% to 48%
-power, func, tt_025C_1v80       102.0 mW (65.3 mW in the SRAMs)            none
+power, func, tt_025C_1v80       102.1 mW (65.3 mW in the SRAMs)            none
 static IR drop                  15.7 mV (0.87%)                            3% of the supply
 DRC                             passed, no marker                          no marker
 LVS                             passed                                     clean
@@ -78,32 +83,35 @@ antenna, detailed route         passed, 0 violations                       0
 slew and capacitance            met at every corner                        cells' limits
 equivalence, bench, coverage,   passed                                     pass
 mutants, crossings
-cells                           44,375 synthesized, 52,122 placed,         74,000 locked
-                                5,557 registers
-cell area, wire                 0.434 mm2 of cells, 3.39 m of wire         none
+cells                           43,762 synthesized, 52,521 placed,         74,000 locked
+                                5,556 registers
+cell area, wire                 0.433 mm2 of cells, 3.31 m of wire         none
+hold cells, core_clk to ctl_clk 1 (10.0 um2)                               none
 scan chains                     11 chains shift at their traced lengths    every chain shifts
 four-state reset                every checked output defined               no unknown output
 =============================== ========================================== ========================
 
+The worst reorder path, from the table's match logic to ``hole_waiting``, is met through the ECO stage's capture clock moves: four reorder registers take their clock later, and the latest of them, ``hole_waiting``, sets the core_clk insertion at 3.412 ns, 0.088 ns under the target (record of run 33).
+
 Sign-off verdict
 ----------------
 
-The sign-off command of run 27 (``signoff run signoff/fcip.toml --out build/signoff/full --record``, within ``make signoff``) ended as follows::
+The sign-off command of run 33 (``signoff run signoff/fcip.toml --out build/signoff/full --record``, within ``make signoff``) ended as follows::
 
-    SIGNOFF PASS fcip: 30 passed; not applicable: lock, frozen, levels, record
+    SIGNOFF PASS fcip: 31 passed; not applicable: frozen, levels, record
 
-The lock group found no lock to compare, because the run was made from a clone outside the work folder, and the record group does not apply to a run that records. The committed views were those that run 26, a trial of the same ECO stage on run 24's flow layout, had built, and the rebuilt group found the views of run 27 equal to them. Of the project's own checks in ``make signoff``, the clock check, the lane report, the scan shift test, the four-state reset simulation and the latency test passed.
+The lock group compared the locked limits with the copy in ``signoff/`` and passed, and the record group does not apply to a run that records. The rebuilt group found the views of run 33 equal to the committed ones, those of run 32b, and the faults group passed with every planted fault. Of the project's own checks in ``make signoff``, the clock check in both modes, the lane report, the scan shift test, the four-state reset simulation and the latency test passed.
 
-``signoff run signoff/fcip.toml --release --out build/signoff/release`` on the same build, after the run had recorded its figures in ``runs/signoff.csv``, ended as follows::
+``signoff run signoff/fcip.toml --release --out build/signoff/release`` on the same build ended as follows::
 
-    SIGNOFF PASS fcip: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS fcip: 32 passed; not applicable: frozen, levels
 
-The release run adds the record group, which found the run's figures within 2% of those recorded, and the planted faults marked for release.
+The release run adds the record group, which found the run's figures within 2% of those in ``runs/signoff.csv``, and the fault planted only at a release. It ran on the same build beside the sign-off command of ``make signoff``, once the views step had passed.
 
 Open items
 ----------
 
-No item is open: ``signoff/pending`` and ``tb/pending`` are empty. ``runs/signoff.csv`` holds the figures that run 27 recorded. The README lists the weaknesses that stay, among them the control registers' core_clk insertion in shift mode and the ctl_clk offset in func mode.
+No item is open: ``signoff/pending`` is empty, and the testbench keeps no pending list (``tb/pending`` is absent). ``runs/signoff.csv`` holds the figures that run 33 recorded. The README lists the weaknesses that stay, among them the reorder path's rest on capture clock moves and the west trunk's hold on its row through placement and a routing adjustment rather than drawn wires.
 
 Estimates
 ---------
