@@ -1,7 +1,7 @@
 Make signoff of release 1.4
 ===========================
 
-Run 33 is ``make signoff`` from a clean clone of commit 5b502a7 in the work folder, beside the locked limits, with a build folder that started empty, at 7 threads (``FLOW_CORES=7``, CPUs 8 to 14) and ``SIGNOFF_ARGS=--record``. The clone was not moved during the run. It started at 13:51 UTC and ended at 16:20 UTC, 2 h 28 min in all: the flow 68 minutes (synthesis to placement 13, the tree and global route 17, detailed route 35), the first netlist and extraction 3, the ECO stage 34, the finish, netlist and extraction after it 6, the views 9, the sign-off command 25 and the project's checks 3. Nothing else ran on the machine until the views step had passed; then ``signoff run signoff/fcip.toml --release --out build/signoff/release`` was started on the same build at 15:52 on CPUs 0 to 6, beside the sign-off command of ``make signoff``, and ended at 16:19, and the reports below (``scripts/control_branch.tcl``, ``scripts/crossing_hold.tcl``, ``scripts/clock_tree.tcl``, the pictures and ``scripts/flow_timing.tcl``) ran on CPU 7 from the extraction in ``build/signoff/extraction``. Excerpts of the logs are in ``33-excerpts.txt``.
+Run 33 is ``make signoff`` from a clean clone of commit 5b502a7 in the work folder, beside the locked limits, with a build folder that started empty, at 7 threads (``FLOW_CORES=7``, CPUs 8 to 14) and ``SIGNOFF_ARGS=--record``. The clone was not moved during the run. It started at 13:51 UTC and ended at 16:20 UTC, 2 h 28 min in all: the flow 68 minutes (synthesis to placement 13, the tree and global route 17, detailed route 35), the first netlist and extraction 3, the ECO stage 34, the finish, netlist and extraction after it 6, the views 9, the sign-off command 25 and the project's checks 3. Until the views step had passed, only short timing and database sessions ran beside it, on CPUs 0 to 3; then ``signoff run signoff/fcip.toml --release --out build/signoff/release`` was started on the same build at 15:52 on CPUs 0 to 6, beside the sign-off command of ``make signoff``, and ended at 16:19, and the reports below (``scripts/control_branch.tcl``, ``scripts/crossing_hold.tcl``, ``scripts/clock_tree.tcl``, the pictures and ``scripts/flow_timing.tcl``) ran on CPU 7 from the extraction in ``build/signoff/extraction``. Excerpts of the logs are in ``33-excerpts.txt``.
 
 Why
 ---
