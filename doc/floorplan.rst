@@ -140,6 +140,67 @@ chain        domain                       scan_in, scan_out bit
 10           fc_txclk                     10
 ============ ============================ ======================
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a functional fix after tape-out can change metal and vias alone. The fixes that this block can need are of a few kinds: a counter or status bit, an enable or next-state term, an inversion, a register, and a buffer on a long net. ``flow/spares.tcl`` inserts the spares in clusters after global placement and the scan stitch, so that they are placed and legalized with the rest of the design before the clock tree, and writes their count by kind and cluster to ``spares.rpt`` in the flow's placement reports.
+
+Each cluster holds the same mix:
+
+============ ===== ========== ==================================================
+cell         count area (um2) use
+============ ===== ========== ==================================================
+nand2_1      2     3.75       enable and next-state terms
+nor2_1       2     3.75       enable and next-state terms
+nand3_1      1     5.01       three-input terms
+nor3_1       1     5.01       three-input terms
+a21oi_1      1     5.01       and-or terms of a status or counter bit
+o21ai_1      1     5.01       or-and terms
+a22oi_1      1     7.51       two-way select of a next state
+o22ai_1      1     6.26       or-and terms
+xor2_1       1     8.76       counter bit, parity, a controlled inversion
+xnor2_1      1     8.76       counter bit, parity, a controlled inversion
+mux2_1       1     11.26      select or hold of a register input
+inv_2        1     3.75       inversion
+inv_4        1     6.26       inversion with drive
+buf_2        1     5.00       buffer on a net of moderate length
+buf_4        1     7.51       buffer on a long net
+sdfrtp_1     1     31.28      register with asynchronous reset
+sdfxtp_1     1     26.28      register without reset
+conb_1       1     3.75       tie cell of the cluster
+============ ===== ========== ==================================================
+
+A cluster holds 19 spares and its tie cell in 161.4 um2. Every register of the block is a scan flop, so the spare flops are scan flops too. With SCE and SCD tied they work as plain flops, and a fixed register that must stay testable is cut into a chain by metal. A register with an enable is made from ``sdfxtp_1`` and ``mux2_1``.
+
+Reach
+~~~~~
+
+A fix pays for the wire to a spare and back. At ss, ``nand2_1`` takes 0.22 ns with 5 fF of load and 11.7 ps for each further fF, with 0.3 ns of input slew. At the flow's 0.17 fF per um of met1, a drive-1 spare therefore takes about 2 ps for each um of wire it drives, and the cell that feeds it about as much again, so a spare d um from the logic it joins adds about 0.22 ns plus 4 ps per um of d to the path. The reach is set at 170 um, where the wire costs about 0.7 ns and a gate added in series about 0.9 ns. On run 33's sign-off extraction, 53 of the 6,811 data and enable pins of the core_clk and ctl_clk registers (0.78%) had less than 1.0 ns of setup slack at ss in func mode, and 13 had less than 0.5 ns. A path with less slack needs a fix that takes a spare in place of one of its own gates, or a fix in the base layers.
+
+Place
+~~~~~
+
+The clusters are placed by query from the floorplan's regions:
+
+==================== ======== ===============================================================================
+region               clusters place
+==================== ======== ===============================================================================
+south band           70       two rows at a quarter of the band's height (290.68 um) from each edge, 35 columns
+north band           68       two rows at a quarter of the band's height (285.58 um) from each edge, 34 columns
+channel mouths       14       the middle of each of the seven channels, 10 um into each band
+control registers    2        the middle of the control registers (``u_regs``) in each band, at the west end
+lane logic           3        the middle of each lane's registers, at its pins on the north edge
+==================== ======== ===============================================================================
+
+The columns are spaced so that no point of a band lies more than 160 um from a row of clusters, which leaves 10 um of the reach for legalization. The 157 clusters hold 2,983 spares and 157 tie cells, 3,140 cells in 25,341 um2, which is 0.43% of the core. Run 33's placement came out at 45.88%, so the placed design with its spares is expected at about 46.3%, inside the band of 46% plus or minus 2 points. The cells of a cluster are set down in rows of about 40 um beside its place, and detailed placement legalizes them with the rest.
+
+Hold
+~~~~
+
+Every input of a spare, the clock, reset and scan pins of the flops among them, is tied to the LO output of its cluster's own ``conb_1``, so that a metal fix cuts the tie wire at the pin and connects the new net there. Outputs are open. The flops are thus held in reset with their clock low, never switch, and read 0 in simulation. They are in no scan chain, because the chains are stitched before the spares go in, and in no clock tree, because their clock pins are tied. The gates, tie cells and tie nets are marked dont_touch, so that the flow's repairs neither size, buffer nor remove them. The flops stay free, because a dont_touch flop stops the tree builder, and no repair touches a flop that is on no timing path. ``global_connect`` passes over dont_touch cells, so the script connects the supplies before marking them. The tie cells keep their padding of one site on each side.
+
+``scripts/check_floorplan.tcl`` holds the placed design to this plan in CI: 157 clusters, each with exactly the mix above, every spare input on its cluster's tie net and no output on a net, every cell of a cluster within 60 um of the cluster's middle, every register within 170 um of a cluster's middle, and the utilization within 44% to 48%. The project's fault ``missing_spare_cluster`` takes one cluster out of the placed database, and the check then fails. ``scripts/check_flow.tcl`` passes over the clock pins of spare flops on their tie net, which the timer reports as unclocked.
+
 Clock trees
 -----------
 
@@ -341,9 +402,22 @@ The ECO stage's later setup move, which delays a capture register's clock throug
 ECO route
 ~~~~~~~~~
 
-When the ECO stage has changed a cell, every signal net but the clock nets loses its wire and the layout is routed again from its global routes, as the flow's own route does. The clock nets keep their wires, encoded again as fixed, and the trunk nets keep theirs through ``flow/trunk_wires.tcl``. The detailed router reads a wire back from the database without its non-default rule, so the 0.6 um trunk wires read as 0.3 um wires whose jogs and pin stubs drew spacing markers that no iteration cleared (1,157 markers on run 24's routed layout, 907 of them at met3 jogs). ``keep_trunk`` marks each trunk wire fixed, so the router neither checks nor rewrites it, and lays a patch of its true outline over each wide segment, so that other nets keep their spacing to the real shapes. ``restore_trunk`` puts the wire back unchanged after the route. On run 24's layout, with 21 nets released, the route ended with no violation and the trunk's DEF routing unchanged byte for byte. A trunk net whose pins the balance changed has no wire left and is routed again with the wide rule, in the same session, which reads it right.
+When the ECO stage has changed a cell, only the nets that its edits rewired are routed again, so that a late fix changes only the wires it needs. The slow and fast sessions take the wire of every net with a changed pin, or with a pin on a new, moved or resized cell, and give it an incremental global route. The route step then routes the nets without wires from those global routes, round every other wire:
 
-A route of only the released nets round every other wire was tried on the ECO stage's edits of run 24's layout. It ended with no violation in seven iterations, but the released nets took detours: a reorder net that the setup repair had rebuffered reached 0.75 ns of slew, and the worst setup slack, +0.10 ns in the ECO session, was -0.31 ns at sign-off (trials of run 25). The data nets are therefore routed again in full.
+========================== ================================================================================
+nets                       wires in the route step
+========================== ================================================================================
+rewired by an edit         routed again from their global routes
+clock nets                 kept, encoded again as fixed, so that the router neither rips up nor reroutes them
+trunk nets (wide rule)     kept through ``flow/trunk_wires.tcl``
+every other signal net     kept as routed, so that the router may still move one that blocks a new cell's pin
+========================== ================================================================================
+
+Kept but not fixed, 141 clock nets were rerouted (record of run 19), so the clock nets stay fixed. The signal nets are not fixed, because a new cell can land under a kept met1 wire that blocks its pins, and only the router can move that wire. ``flow/route_compare.py`` compares every net's DEF routing before and after the step and writes ``route_compare.rpt``: the nets routed again, the kept nets that the router moved, and any kept net that lost its wire, which stops the stage. The sign-off configuration's ``[frozen]`` table, with the routed database before the stage (``5_route_before_eco.odb``) as its start, counts the nets whose wires differ from the flow's route (``nets_rerouted``) and holds the ports, pins, outline and logic to that start.
+
+The detailed router reads a wire back from the database without its non-default rule, so the 0.6 um trunk wires read as 0.3 um wires whose jogs and pin stubs drew spacing markers that no iteration cleared (1,157 markers on run 24's routed layout, 907 of them at met3 jogs). ``keep_trunk`` marks each trunk wire fixed, so the router neither checks nor rewrites it, and lays a patch of its true outline over each wide segment, so that other nets keep their spacing to the real shapes. ``restore_trunk`` puts the wire back unchanged after the route. A trunk net whose pins the balance changed has no wire left and is routed again with the wide rule, in the same session, which reads it right.
+
+A net routed round kept wires can take a detour. In the trial of run 25 such a route ended with no violation, but a reorder net that the setup repair had rebuffered reached 0.75 ns of slew and the worst setup path fell from +0.10 ns in the session to -0.31 ns at sign-off, with a trunk edit that the balance no longer makes. The route step therefore extracts its own layout with the flow's extraction rules, and two check sessions time it at ss and ff in both modes. A setup, hold, slew or capacitance miss there, or a route that ends with violations, sends the stage to its fallback: every signal net loses its wire and is routed again from its global routes (``ECO_ROUTE=full``), as the stage did up to release 1.4, with the clock and trunk wires kept as above. ``build/flow/eco/route_kind`` names the route that the stage kept, and the make log gives its time. The fallback's result goes on to sign-off whatever its own check says, since sign-off judges it. The antenna repair after the route runs up to three rounds without a ratio margin, and a kept clock wire that the repair takes is put back before the next route (record of run 19).
 
 Lane clocks
 ~~~~~~~~~~~
