@@ -21,7 +21,7 @@ RTL = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard $(FCIP_ROOT)/rtl/
 SDC = $(wildcard $(FCIP_ROOT)/constraints/*.sdc)
 SYNTH_INPUTS = $(RTL) $(SDC) $(addprefix $(FCIP_ROOT)/flow/,config.mk synth.mk)
 FLOORPLAN_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,floorplan.mk floorplan.tcl scan_replace.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl)
-PLACE_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,place.mk scan_stitch.tcl side_pins.tcl padding.tcl global_connect.tcl)
+PLACE_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,place.mk post_global_place.tcl scan_stitch.tcl spares.tcl side_pins.tcl padding.tcl global_connect.tcl)
 CTS_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,cts.mk clock_trunk.tcl clock_balance.tcl padding.tcl post_cts.tcl flow_hold.tcl timing_repair.tcl)
 ROUTE_INPUTS = $(addprefix $(FCIP_ROOT)/flow/,route.mk padding.tcl global_route.tcl routing_layers.tcl flow_hold.tcl antennas.tcl)
 
@@ -86,34 +86,56 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(PIN_CORES) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed database, from the sign-off's parasitics of its layout in ECO_PARASITICS: each
-# corner's session repairs what misses there (flow/eco.tcl), and if either changed a cell the whole
-# layout is routed again and replaces 5_route.odb, the routed database before it kept as
-# 5_route_before_eco.odb; make finish then takes it to GDS
+# corner's session repairs what misses there (flow/eco.tcl), and if either changed a cell the nets that
+# the edits rewired are routed again round every other wire, the route is extracted and timed at ss and
+# ff, and a route that leaves violations or misses there gives way to a route of every signal net. The
+# result replaces 5_route.odb, the routed database before the stage kept as 5_route_before_eco.odb;
+# make finish then takes it to GDS
 ECO_DIR = $(WORK)/eco
 ECO_PARASITICS ?= $(FCIP_ROOT)/build/signoff/extraction/parasitics
 ECO = cd $(FCIP_ROOT) && $(PIN_CORES) env FCIP_ROOT=$(FCIP_ROOT) FCIP_VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
   PDK_ROOT=$(PDK_ROOT) ECO_REPORTS=$(ECO_DIR) ECO_WORK=$(ECO_DIR) ECO_PARASITICS=$(abspath $(ECO_PARASITICS))
+ECO_SESSION = openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl
 .PHONY: eco
 eco: $(RESULTS)/5_route.odb
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)
 	test -f $(ECO_PARASITICS)/ss_100C_1v60.spef && test -f $(ECO_PARASITICS)/ff_n40C_1v95.spef
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
 	$(ECO) ECO_STEP=slow ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(ECO_DIR)/slow.odb \
-	  openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl > $(ECO_DIR)/slow.log 2>&1 || (tail -20 $(ECO_DIR)/slow.log; exit 1)
+	  $(ECO_SESSION) > $(ECO_DIR)/slow.log 2>&1 || (tail -20 $(ECO_DIR)/slow.log; exit 1)
 	$(ECO) ECO_STEP=fast ECO_INPUT=$(ECO_DIR)/slow.odb ECO_OUTPUT=$(ECO_DIR)/fast.odb \
-	  openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl > $(ECO_DIR)/fast.log 2>&1 || (tail -20 $(ECO_DIR)/fast.log; exit 1)
+	  $(ECO_SESSION) > $(ECO_DIR)/fast.log 2>&1 || (tail -20 $(ECO_DIR)/fast.log; exit 1)
 	grep -h 'eco: ' $(ECO_DIR)/slow.log $(ECO_DIR)/fast.log
 	if [ "$$(cat $(ECO_DIR)/changed_slow)" = 0 ] && [ "$$(cat $(ECO_DIR)/changed_fast)" = 0 ]; then \
 	  echo "eco: no miss on the routed layout, which stays as it is"; \
-	else \
-	  $(ECO) ECO_STEP=route ECO_INPUT=$(ECO_DIR)/fast.odb ECO_OUTPUT=$(ECO_DIR)/route.odb \
-	    openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl > $(ECO_DIR)/route.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/route.log; exit 1; }; \
-	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb && \
-	  cp $(ECO_DIR)/route.odb $(RESULTS)/5_route.odb && \
-	  touch $(ECO_DIR)/routed && \
-	  echo "eco: the routed layout of the ECO replaces 5_route.odb"; \
-	fi
+	  exit 0; \
+	fi; \
+	start=$$(date +%s); \
+	for route in incremental full; do \
+	  closed=1; \
+	  $(ECO) ECO_STEP=route ECO_ROUTE=$$route ECO_INPUT=$(ECO_DIR)/fast.odb ECO_OUTPUT=$(ECO_DIR)/route.odb \
+	    $(ECO_SESSION) > $(ECO_DIR)/route_$$route.log 2>&1 || { tail -20 $(ECO_DIR)/route_$$route.log; closed=0; }; \
+	  if [ $$closed = 1 ]; then \
+	    for corner in slow fast; do \
+	      $(ECO) ECO_STEP=check_$$corner ECO_INPUT=$(ECO_DIR)/route.odb \
+	        $(ECO_SESSION) > $(ECO_DIR)/check_$${route}_$$corner.log 2>&1 || closed=0; \
+	      grep -h 'eco: \|FLW-0938' $(ECO_DIR)/check_$${route}_$$corner.log; \
+	    done; \
+	  fi; \
+	  grep -h 'eco: ' $(ECO_DIR)/route_$$route.log; \
+	  if [ $$closed = 1 ] || [ $$route = full ]; then break; fi; \
+	  echo "eco: the incremental route did not close, so every signal net is routed again"; \
+	  rm -f $(ECO_DIR)/route.odb; \
+	done; \
+	test -f $(ECO_DIR)/route.odb || exit 1; \
+	echo "eco: $$route route in $$(( $$(date +%s) - start )) s, closed $$closed"; \
+	echo $$route > $(ECO_DIR)/route_kind; \
+	python3 $(FCIP_ROOT)/flow/route_compare.py $(ECO_DIR)/route_before.def $(ECO_DIR)/route_after.def \
+	  $(ECO_DIR)/route_compare.rpt || exit 1; \
+	cp $(ECO_DIR)/route.odb $(RESULTS)/5_route.odb && \
+	touch $(ECO_DIR)/routed && \
+	echo "eco: the routed layout of the ECO replaces 5_route.odb"
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(PIN_CORES) $(ORFS) do-finish

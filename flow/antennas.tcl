@@ -36,14 +36,17 @@ report_check_types -max_slew -max_capacitance -violators -max_count 10
 check_placement -verbose
 check_antennas
 
-# overflow left by the global routes of this stage, for the detailed router: cells one track short at
-# the channel mouths and in the west end gap (4 and 109 in the congestion reports of run 28's last two
-# starts) are routed round, as the ECO stage's incremental route leaves such cells to the detailed
-# route, while more than 200 tracks after any route of the stage, the restoring routes
-# after the diodes included, stop the flow; flow/global_route.tcl keeps each route's figure
+# overflow left by the global routes of this stage: an intermediate route may end with cells one track
+# short at the channel mouths and in the west end gap (4 and 109 in the congestion reports of run 28's
+# last two starts), which the repairs and incremental routes after it take up, and more than 200 tracks
+# after any route of the stage stop the flow. The last route, whose guides the detailed route follows,
+# must end with none. flow/global_route.tcl keeps each route's figure.
 if {![info exists ::fcip_route_overflow] || ![llength $::fcip_route_overflow]} {
   utl::error FLW 953 "no global route overflow was kept; flow/global_route.tcl did not wrap global_route"
 }
 set overflow [tcl::mathfunc::max {*}$::fcip_route_overflow]
 utl::report "global route: overflow [join $::fcip_route_overflow {, }] in the routes of this stage"
 if {$overflow > 200} { utl::error FLW 951 "global route left an overflow of $overflow, more than the detailed route is trusted with" }
+if {[lindex $::fcip_route_overflow end] > 0} {
+  utl::error FLW 954 "the last global route left an overflow of [lindex $::fcip_route_overflow end], and the detailed route starts only from a route without overflow"
+}

@@ -1,6 +1,6 @@
 set step $::env(ECO_STEP)
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
-set corner [dict get {slow ss_100C_1v60 fast ff_n40C_1v95 route {}} $step]
+set corner [dict get {slow ss_100C_1v60 fast ff_n40C_1v95 route {} check_slow ss_100C_1v60 check_fast ff_n40C_1v95} $step]
 
 # one corner a session, because with two the divided ctl_clk takes the slow corner's latency at the
 # fast one too, and func mode then reads -4.1 ns of hold where one corner reads +0.004 ns
@@ -157,27 +157,35 @@ proc restore_wires {} {
 }
 
 if {$step eq "route"} {
-  # Every signal net but the clock nets loses its wire and the layout is routed again from its global
-  # routes. Routed round the wires that the other nets kept, the nets that the edits released took
-  # detours: on run 24's layout such a route ended with no violation, but a reorder net that the setup
-  # repair had rebuffered reached 0.75 ns of slew, and the worst setup slack, +0.10 ns in the session,
-  # was -0.31 ns at sign-off (trial of run 25). The clock nets keep their wires, encoded again as fixed, since kept but
-  # not fixed the router still rerouted 141 of them (record of run 19). The trunk's wide-rule wires are
-  # held by keep_trunk, so that the trunk that the balance measured is the trunk that is signed off;
-  # until run 24 they were routed again here, which moved the core_clk insertion from 3.680 to 3.711 ns.
+  # Only the nets that the edits rewired, whose wires the sessions took, are routed again, from their
+  # global routes. Every other net keeps its wire, so that a late fix changes only the wires it needs.
+  # The clock nets keep theirs encoded again as fixed, since kept but not fixed the router rerouted 141
+  # of them (record of run 19); the signal nets keep theirs as routed, so that the router may still
+  # move one that blocks a new cell's pin, and the stage counts every such net. The trunk's wide-rule
+  # wires are held by keep_trunk, so that the trunk that the balance measured is the trunk that is
+  # signed off. With ECO_ROUTE=full every signal net loses its wire and is routed again, the stage's
+  # fallback when the route that keeps the wires cannot close (ECO route).
+  set full [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"}]
+  write_def $::env(ECO_WORK)/route_before.def
   set released 0
   set kept {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial]} continue
+    if {[$net getWire] eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr released }
+      continue
+    }
     if {[$net getSigType] eq "CLOCK"} {
       if {[$net getNonDefaultRule] eq "NULL"} { lappend kept [$net getName] }
       continue
     }
-    odb::dbWire_destroy [$net getWire]
-    incr released
+    if {$full} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
   }
   fix_wires $kept $::env(ECO_WORK)/route_in.def
-  utl::report "eco: $released nets lose their wires and are routed again, [llength $kept] clock nets keep theirs, fixed"
+  utl::report "eco: [expr {$full ? "full" : "incremental"}] route, $released nets without wires are routed, [llength $kept] clock nets keep theirs, fixed"
   route
 
   # each new diode costs another detailed route, so the repair stops after three rounds. The repair
@@ -227,8 +235,17 @@ if {$step eq "route"} {
     utl::error FLW 931 "detailed route left $violations violations"
   }
   write_db $::env(ECO_OUTPUT)
+  write_def $::env(ECO_WORK)/route_after.def
+
+  # the stage's own extraction, which the check sessions time
+  file mkdir $::env(ECO_WORK)/route_parasitics
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+  write_spef $::env(ECO_WORK)/route_parasitics/ss_100C_1v60.spef
+  file copy -force $::env(ECO_WORK)/route_parasitics/ss_100C_1v60.spef $::env(ECO_WORK)/route_parasitics/ff_n40C_1v95.spef
   exit
 }
+
 
 # cells and nets as read, so that only new, moved or rewired ones are routed again
 remove_fillers
@@ -559,6 +576,21 @@ proc close_endpoints {limit room} {
 proc misses {} {
   expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
         || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}
+}
+
+# The check sessions time the routed layout of the stage on its own extraction, in both modes, so that
+# a released net that the route took round a detour is caught before sign-off; a miss sends the stage
+# to its full route.
+if {$step in {check_slow check_fast}} {
+  set ::env(ECO_PARASITICS) $::env(ECO_WORK)/route_parasitics
+  set missed {}
+  foreach mode {func shift} {
+    load_mode $mode
+    if {[misses]} { lappend missed $mode }
+  }
+  if {[llength $missed]} { utl::error FLW 938 "eco: the route misses in [join $missed { and }] mode at $corner" }
+  utl::report "eco: the route meets setup, hold, slew and capacitance in both modes at $corner"
+  exit
 }
 
 # clock branches at the slow corner, before the timing repair that their arrivals move

@@ -1,6 +1,7 @@
 export MIN_ROUTING_LAYER = met1
 
-# the global route may end with a small overflow, which flow/antennas.tcl bounds
+# an intermediate global route may end with a small overflow, which flow/antennas.tcl bounds, and the
+# last one must end with none
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FCIP_ROOT)/flow/global_route.tcl

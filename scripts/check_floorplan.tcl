@@ -298,6 +298,83 @@ if {$stitched} {
   puts "chains: [dict values $lengths]"
 }
 
+# spare cells: the plan's clusters, each with the whole mix on its own tie cell and close together,
+# outside the scan chains and the clock tree, and a cluster within the reach of every register
+set spare_mix {
+  nand2_1 2 nor2_1 2 nand3_1 1 nor3_1 1 a21oi_1 1 o21ai_1 1 a22oi_1 1 o22ai_1 1 xor2_1 1 xnor2_1 1
+  mux2_1 1 inv_2 1 inv_4 1 buf_2 1 buf_4 1 sdfrtp_1 1 sdfxtp_1 1 conb_1 1
+}
+set spare_clusters 157
+set spare_reach 170.0
+set spare_spread 60.0
+set clusters {}
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set cluster ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [regexp {^spare_(.+)_tie_lo$} [[$iterm getNet] getName] -> cluster]} break
+  }
+  if {$cluster eq ""} {
+    fail "spare [$inst getName] is on no tie net"
+    continue
+  }
+  set master [$inst getMaster]
+  regsub {^sky130_fd_sc_hd__} [$master getName] {} kind
+  dict update clusters $cluster entry { dict incr entry $kind }
+  lassign [$inst getLocation] x y
+  dict lappend places $cluster [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "spare_${cluster}_tie_lo")} {
+      fail "spare [$inst getName] pin [[$iterm getMTerm] getName] is not on its tie net"
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getName] ne "spare_${cluster}_tie_lo"} {
+      fail "spare [$inst getName] drives [$net getName]"
+    }
+  }
+}
+if {[dict size $clusters] != $spare_clusters} { fail "[dict size $clusters] spare clusters, not $spare_clusters" }
+set centres {}
+dict for {cluster kinds} $clusters {
+  foreach {kind count} $spare_mix {
+    set found [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+    if {$found != $count} { fail "spare cluster $cluster has $found $kind, not $count" }
+  }
+  if {[dict size $kinds] != [dict size $spare_mix]} { fail "spare cluster $cluster has kinds outside the mix: [dict keys $kinds]" }
+  set xs [lmap place [dict get $places $cluster] { lindex $place 0 }]
+  set ys [lmap place [dict get $places $cluster] { lindex $place 1 }]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  foreach place [dict get $places $cluster] {
+    if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) > $spare_spread} {
+      fail [format "spare cluster %s spreads past %.0f um of its middle" $cluster $spare_spread]
+      break
+    }
+  }
+  lappend centres [list $x $y]
+}
+set farthest 0.0
+set far_register ""
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  set x [expr {$x / $dbu}]
+  set y [expr {$y / $dbu}]
+  set nearest 1e9
+  foreach centre $centres {
+    set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set far_register [$inst getName]
+  }
+}
+if {$farthest > $spare_reach} { fail [format "register %s lies %.1f um from the nearest spare cluster, past %.0f um" $far_register $farthest $spare_reach] }
+puts [format "spares: %d clusters, %.1f um2, farthest register %.1f um from a cluster (%s)" [dict size $clusters] $spare_area $farthest $far_register]
+
 puts [format "utilization %.2f%%, core %.2f x %.2f um, channels and end gaps %s um, scan flops %d, stitched %d" \
   $utilization $core_width $core_height [lmap space $spaces { format %.2f $space }] [dict size $domain] $stitched]
 if {[llength $failures]} {

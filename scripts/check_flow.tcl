@@ -27,6 +27,16 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   }]
 }
 
+# a pin of a spare cell on its cluster's tie net
+proc spare_tied {name} {
+  if {![regexp {^(spare_[^/]*)/([^/]+)$} $name -> inst_name pin_name]} { return 0 }
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} { return 0 }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  string match spare_*_tie_lo [[$iterm getNet] getName]
+}
+
 # each mode's constraints on the placed design
 foreach mode $modes {
   set ::empty {}
@@ -51,6 +61,8 @@ foreach mode $modes {
     if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> heading]} continue
     set item [string trim $line]
     if {$item eq "" || $heading eq "" || $item in $sources} continue
+    # a spare flop's clock pin is tied low, so that the flop stays out of the tree until a fix uses it
+    if {[string match "unclocked*" $heading] && [spare_tied $item]} continue
     lappend findings($heading) $item
   }
   foreach heading [array names findings] {

@@ -13,10 +13,11 @@ definition = open(globals()["def"]).read()
 scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
 die = [float(value) / scale for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", definition).groups()]
 
-# one colour for each unit, grey for repair and tree buffers, taps and ties; fill cells are left out
+# one colour for each unit and for the spare cells, grey for repair and tree buffers, taps and ties; fill
+# cells are left out
 units = [
     ("u_reorder", "#1f77b4"), ("u_decap", "#d62728"), ("u_encap", "#2ca02c"), ("u_rx_lane", "#ff7f0e"),
-    ("u_tx_lane", "#9467bd"), ("u_regs", "#8c564b"), ("u_clk_rst", "#e377c2"), ("other", "#b0b0b0"),
+    ("u_tx_lane", "#9467bd"), ("u_regs", "#8c564b"), ("u_clk_rst", "#e377c2"), ("spare_", "#00e5e5"), ("other", "#b0b0b0"),
     ("macro", "#404040"), ("blockage", "#e8c840"), ("outline", "#000000"),
 ]
 picture = pya.Layout()
@@ -33,7 +34,7 @@ for name, master, x, y in re.findall(r"-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXE
     if master.startswith("sky130_sram"):
         unit = "macro"
     else:
-        unit = next((key for key, colour in units[:7] if name.startswith(key)), "other")
+        unit = next((key for key, colour in units[:8] if name.startswith(key)), "other")
     canvas.shapes(layers[unit]).insert(pya.DBox(x, y, x + width, y + height))
 
 if "BLOCKAGES" in definition:

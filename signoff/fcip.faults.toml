@@ -38,6 +38,14 @@ command = "env DATABASE=build/flow/results/sky130hd/fcip/base/3_place.odb openro
 says = "REO0 is MX, not R0"
 needs = ["build/flow/results/sky130hd/fcip/base/3_place.odb"]
 
+# floorplan: one spare cluster taken out of the placed database
+[[fault]]
+name = "missing_spare_cluster"
+build = "openroad -threads 2 -no_splash -exit tests/faults/missing_spare_cluster.tcl"
+command = "env DATABASE=build/flow/results/sky130hd/fcip/base/3_place.odb openroad -threads 2 -no_splash -exit scripts/check_floorplan.tcl"
+says = "156 spare clusters, not 157"
+needs = ["build/flow/results/sky130hd/fcip/base/3_place.odb"]
+
 # scan shift: the scan enable of a flop in the middle of chain 3 tied low in the signed-off netlist,
 # which make signoff writes only after the sign-off run, so a copy without it writes it first
 [[fault]]

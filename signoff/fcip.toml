@@ -15,6 +15,12 @@ built = "build/views/*.lef"
 committed = "views/*.lib"
 built = "build/views/*.lib"
 
+# the ECO stage's edits, against the routed layout before it
+[frozen]
+start = "build/flow/results/sky130hd/fcip/base/5_route_before_eco.odb"
+keep = ["ports", "logic", "pins", "outline"]
+reason = "the ECO stage sizes, buffers and delays cells of the routed layout and routes again only the nets that its edits rewired; its clock edits change the tree, so the tree is not kept"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fcip_func.sdc"]

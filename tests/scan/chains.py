@@ -88,7 +88,11 @@ def main():
     if len(sys.argv) != 3:
         sys.exit("usage: chains.py NETLIST CHAINS")
     cells, loads, aliases = read_netlist(sys.argv[1])
-    scan_flops = {name for name, (cell, pins) in cells.items() if "SCD" in pins}
+    # spare flops have their scan input on their cluster's tie net and belong to no chain
+    spares = {name for name, (cell, pins) in cells.items()
+              if "SCD" in pins and re.fullmatch(r"spare_\S+_tie_lo", pins["SCD"])}
+    scan_flops = {name for name, (cell, pins) in cells.items() if "SCD" in pins} - spares
+    print(f"{len(spares)} spare flops on their tie nets")
 
     failed = False
     chained = set()
