@@ -87,8 +87,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 # ECO on the routed database, from the sign-off's parasitics of its layout in ECO_PARASITICS: each
 # corner's session repairs what misses there (flow/eco.tcl), and if either changed a cell the nets that
-# the edits rewired are routed again round every other wire, the route is extracted and timed at ss and
-# ff, and a route that leaves violations or misses there gives way to a route of every signal net. The
+# the edits rewired are routed again round every other wire, the route is extracted, timed at ss and
+# ff and its clocks checked, and a route that leaves violations or misses there gives way to a route of
+# every signal net. The
 # result replaces 5_route.odb, the routed database before the stage kept as 5_route_before_eco.odb;
 # make finish then takes it to GDS
 ECO_DIR = $(WORK)/eco
@@ -121,6 +122,12 @@ eco: $(RESULTS)/5_route.odb
 	      $(ECO) ECO_STEP=check_$$corner ECO_INPUT=$(ECO_DIR)/route.odb \
 	        $(ECO_SESSION) > $(ECO_DIR)/check_$${route}_$$corner.log 2>&1 || closed=0; \
 	      grep -h 'eco: \|FLW-0938' $(ECO_DIR)/check_$${route}_$$corner.log; \
+	    done; \
+	    for mode in func shift; do \
+	      $(ECO) MODE=$$mode DATABASE=$(ECO_DIR)/route.odb SPEF=$(ECO_DIR)/route_parasitics/ss_100C_1v60.spef \
+	        openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_clocks.tcl \
+	        > $(ECO_DIR)/clocks_$${route}_$$mode.log 2>&1 || closed=0; \
+	      echo "eco: $$mode mode clocks on the route's extraction: $$(tail -1 $(ECO_DIR)/clocks_$${route}_$$mode.log)"; \
 	    done; \
 	  fi; \
 	  grep -h 'eco: ' $(ECO_DIR)/route_$$route.log; \

@@ -58,14 +58,16 @@ foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
 
 # control registers at the west end, a cluster at their middle in each band, and the lane logic at its pins
 proc register_middle {pattern low high} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set xs {}
   set ys {}
-  foreach inst [$::block getInsts] {
+  foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
     lassign [$inst getLocation] x y
-    set y [expr {$y / $::dbu}]
+    set y [expr {$y / $dbu}]
     if {$y < $low || $y > $high} continue
-    lappend xs [expr {$x / $::dbu}]
+    lappend xs [expr {$x / $dbu}]
     lappend ys $y
   }
   if {![llength $xs]} { utl::error FLW 961 "spares: no register of $pattern between $low and $high um" }
