@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it. Each fault found is listed with the case that shows it, its severity, the fix taken into the specification, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, and rows S1 to S5 from a second one.
+The plan was reviewed against the requirements by working concrete cases through it. Each fault found is listed with the case that shows it, its severity, the fix taken into the specification, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, and rows S1 to S5 from a second one. Later sections review parts of the floorplan document.
 
 First review
 ------------
@@ -308,3 +308,63 @@ The control clock plan of the floorplan document (section Control clock, with ru
      - The specification and the interface still described the divider (the control reset holding it, core_clk divided by two, scan_en as every gate's test enable).
      - Corrected: the control reset holds ``ctl_phase`` low and so the gate closed, ctl_clk is core_clk gated open every other cycle, and the ctl_clk gate's test enable is test_mode.
      - documents at commit 8499f92
+
+Spare cells and ECO route review
+--------------------------------
+
+The Spare cells section of the floorplan document and its ECO route subsection were reviewed against the requirements alone, with the cell libraries and the LEF for figures, by working these cases through them: a fix that adds a gate to a reorder path with 0.2 ns of setup slack at the far end of a band, a counter bit added in the control bank, a spare flip-flop against the scan chains and the clock tree, the spares' area against the utilization and the tie cells' padding, an ECO route beside the kept trunk wires, and a rerouted net that detours round the macro row. Rows SP1 to SP9 list what the review found. The delays in them are estimates from the Liberty tables. The area case found no fault: 157 clusters take 25,341 um2, 0.43% of the core, which brings 45.88% to about 46.3%, and the tie cells' padding adds 393 um2 outside the utilization count. Neither did the tie load (48 pins against the tie cell's 1.92 pF), the grid (no point of a band further than 159.0 um from a cluster) or the counter bit's logic and timing (about 1.85 ns against the 26.67 ns ctl_clk period).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - SP1
+     - high
+     - The spares serve a fix after tape-out that changes metal and vias alone, but the plan's only ECO flow is the ECO stage, which adds, sizes and moves cells and adds diodes, and its ``[frozen]`` table holds ports, pins, outline and logic, so a base-layer change would pass unnoticed.
+     - The floorplan document (Spare cells, Hold) now says that the ECO stage is for use before tape-out, and that a fix after it has its own sign-off configuration whose ``[frozen]`` table keeps ``base_layers`` with the released database as its start. No such stage or configuration is built. Open.
+     - nothing yet
+   * - SP2
+     - medium
+     - On a path with 0.2 ns of slack an added ``nand2_1`` fits only within about 13 um of a cluster, and a spare in place of one of the path's gates within about 33 um. At the far point of a band the path ends at about -0.8 ns. The reorder path into ``hole_waiting`` is such a path.
+     - The Reach section states both limits and that a fix on such a path needs the base layers. Clusters of their own beside the reorder state registers were not added, since they change the placement of the release. Open.
+     - slack count of run 33's sign-off (run 34)
+   * - SP3
+     - medium
+     - The reach model keeps 0.3 ns of input slew and a 0.22 ns gate, while at 170 um an added gate costs 1.09 to 1.85 ns by kind, ``xnor2_1`` drives at most 40 fF, and a cluster's cell can lie about 40 um past its middle.
+     - The Reach section gives the cost by kind and the spread. The check still measures the reach to the cluster's middle.
+     - floorplan check in CI and in runs 35 and 36
+   * - SP4
+     - medium
+     - Nothing says which clock leaf a spare flop joins, scan insertion was optional although the block is fully scanned, and a new scan hop between registers below different risers misses hold at ff by about 0.02 ns.
+     - The Hold section now gives the procedure: the leaf, reset and chain of the nearest functional register of the same clock, chain insertion required, and the fix's sign-off judging the leaf's slew, the hop's hold at ff and the four-state reset. No leaf keeps a free place. Open for a fix's own sign-off.
+     - nothing yet
+   * - SP5
+     - low
+     - The database refuses to connect or disconnect a pin of a dont_touch cell or net, and the plan marks the spare gates, tie cells and tie nets.
+     - The Hold section says that a fix lifts the mark from what it uses and marks the tie net again. The fault ``missing_spare_cluster`` does the same before it removes a cluster.
+     - fault ``missing_spare_cluster`` in the sign-off of runs 35 and 36
+   * - SP6
+     - medium
+     - The kept trunk wires hold only the default 0.3 um to new neighbours, not the rule's 0.6 um, and about 400 um of new neighbour takes the last 0.02 ns of insertion. The route step's check did not measure insertion or skew.
+     - The route step now runs ``scripts/check_clocks.tcl`` on its own extraction in both modes, and a miss sends it to the full route. No blockage holds the rule's spacing beside the trunk. Open.
+     - ECO stage and clock check of runs 35 and 36
+   * - SP7
+     - medium
+     - The fallback routes from the same global routes, so a detour round the macro row survives it. A rewired net from the west control bank that finds the west gap full detours about 1,460 um, to about 350 fF, which only ``buf_4`` and ``inv_4`` can drive, and a metal-only fix cannot add antenna diodes.
+     - The ECO route subsection states it. The stage's global route was not changed. Open.
+     - ECO route report of runs 35 and 36
+   * - SP8
+     - low
+     - ``sdfxtp_1`` has no reset, so it stays unknown in a four-state simulation, not 0 as the Hold section said.
+     - Corrected, with the rule for a register without reset.
+     - four-state reset simulation of runs 35 and 36
+   * - SP9
+     - low
+     - The Timing repair section still said that every signal net is routed again, and that the route keeps every clock wire, while the route step routes the rewired clock leaf nets again.
+     - Both statements are corrected.
+     - ECO route report of runs 35 and 36

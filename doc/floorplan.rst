@@ -175,7 +175,21 @@ A cluster holds 19 spares and its tie cell in 161.4 um2. Every register of the b
 Reach
 ~~~~~
 
-A fix pays for the wire to a spare and back. At ss, ``nand2_1`` takes 0.22 ns with 5 fF of load and 11.7 ps for each further fF, with 0.3 ns of input slew. At the flow's 0.17 fF per um of met1, a drive-1 spare therefore takes about 2 ps for each um of wire it drives, and the cell that feeds it about as much again, so a spare d um from the logic it joins adds about 0.22 ns plus 4 ps per um of d to the path. The reach is set at 170 um, where the wire costs about 0.7 ns and a gate added in series about 0.9 ns. On run 33's sign-off extraction, 53 of the 6,811 data and enable pins of the core_clk and ctl_clk registers (0.78%) had less than 1.0 ns of setup slack at ss in func mode, and 13 had less than 0.5 ns. A path with less slack needs a fix that takes a spare in place of one of its own gates, or a fix in the base layers.
+A fix pays for the wire to a spare and back. At ss, ``nand2_1`` takes 0.22 ns with 5 fF of load and 11.7 ps for each further fF, with 0.3 ns of input slew. At the flow's 0.17 fF per um of met1, a drive-1 spare therefore takes about 2 ps for each um of wire it drives, and the cell that feeds it about as much again, so a spare d um from the logic it joins adds about 0.22 ns plus 4 ps per um of d to the path. The reach is set at 170 um, where this model gives about 0.7 ns of wire and 0.9 ns for a gate added in series.
+
+The model leaves out the spare's own output slew, which reaches 0.55 ns at 170 um. With it, the Liberty tables give these estimates for a gate added in series:
+
+============ ========== ========== ==========
+spare        0 um       100 um     170 um
+============ ========== ========== ==========
+nand2_1      0.12 ns    0.70 ns    1.09 ns
+nor2_1       0.24 ns    1.04 ns    1.55 ns
+mux2_1       0.65 ns    1.20 ns    1.54 ns
+a22oi_1      0.38 ns    1.22 ns    1.78 ns
+xnor2_1      0.39 ns    1.27 ns    1.85 ns
+============ ========== ========== ==========
+
+On run 33's sign-off extraction, 53 of the 6,811 data and enable pins of the core_clk and ctl_clk registers (0.78%) had less than 1.0 ns of setup slack at ss in func mode, 13 had less than 0.5 ns and 328 (4.8%) less than 2.0 ns. A fix from the farthest cluster therefore fits on about 95% of these pins. On a path with 0.2 ns of slack an added ``nand2_1`` fits only within about 13 um of a cluster, and a spare in place of one of the path's own gates within about 33 um. The reorder path from ``op_insert`` to ``hole_waiting`` (+0.121 ns in release 1.4) is such a path, and a fix there needs the base layers. ``xnor2_1`` drives at most 40 fF at ss, about 237 um of wire. The reach counts to a cluster's middle, and the cell that a fix needs can lie up to about 40 um further.
 
 Place
 ~~~~~
@@ -197,9 +211,11 @@ The columns are spaced so that no point of a band lies more than 160 um from a r
 Hold
 ~~~~
 
-Every input of a spare, the clock, reset and scan pins of the flops among them, is tied to the LO output of its cluster's own ``conb_1``, so that a metal fix cuts the tie wire at the pin and connects the new net there. Outputs are open. The flops are thus held in reset with their clock low, never switch, and read 0 in simulation. They are in no scan chain, because the chains are stitched before the spares go in, and in no clock tree, because their clock pins are tied. The gates, tie cells and tie nets are marked dont_touch, so that the flow's repairs neither size, buffer nor remove them. The flops stay free, because a dont_touch flop stops the tree builder, and no repair touches a flop that is on no timing path. ``global_connect`` passes over dont_touch cells, so the script connects the supplies before marking them. The tie cells keep their padding of one site on each side.
+Every input of a spare, the clock, reset and scan pins of the flops among them, is tied to the LO output of its cluster's own ``conb_1``, so that a metal fix cuts the tie wire at the pin and connects the new net there. Outputs are open. The flops thus never switch. ``sdfrtp_1`` is held in reset and reads 0 in simulation, and ``sdfxtp_1``, which has no reset, stays unknown in a four-state simulation, where its open output reaches nothing. A fix that makes it a register with a defined start puts a reset term on its D input (an ``a21oi_1`` or ``nor2_1`` spare). They are in no scan chain, because the chains are stitched before the spares go in, and in no clock tree, because their clock pins are tied. The gates, tie cells and tie nets are marked dont_touch, so that the flow's repairs neither size, buffer nor remove them. The flops stay free, because a dont_touch flop stops the tree builder, and no repair touches a flop that is on no timing path. ``global_connect`` passes over dont_touch cells, so the script connects the supplies before marking them. The tie cells keep their padding of one site on each side.
 
-``scripts/check_floorplan.tcl`` holds the placed design to this plan in CI: 157 clusters, each with exactly the mix above, every spare input on its cluster's tie net and no output on a net, every cell of a cluster within 60 um of the cluster's middle, every register within 170 um of a cluster's middle, and the utilization within 44% to 48%. The project's fault ``missing_spare_cluster`` takes one cluster out of the placed database, and the check then fails. ``scripts/check_flow.tcl`` passes over the clock pins of spare flops on their tie net, which the timer reports as unclocked.
+A fix takes a spare as follows. It lifts the dont_touch mark from the cells and the tie net that it uses, because the database refuses to connect or disconnect a pin of a marked cell or net, cuts the tie wire at each input it needs, wires the new nets, and marks the tie net again. A spare flop that becomes a register takes the clock leaf of the nearest functional register of its clock and that register's reset net, and is cut into that register's chain beside it, with ``scan_en`` on its scan enable, since the block is fully scanned. The chain list of the scan test and the hand-off views follow the fix. The fix's own sign-off configuration holds the base layers with a ``[frozen]`` table (``keep`` with ``base_layers``) whose start is the released database, and judges the new leaf's clock slew, the hold of the new scan hop at ff and the four-state reset simulation. No such fix has been made, and the flow has no stage for one: the ECO stage of the flow adds, sizes and moves cells and is for use before tape-out.
+
+``scripts/check_floorplan.tcl`` holds the placed design to this plan in CI: 157 clusters, each with exactly the mix above, every spare input on its cluster's tie net and no output on a net, every cell of a cluster within 40 um of the cluster's middle (33.1 um at most on the placement of commit 9589422 in CI), every register within 170 um of a cluster's middle, and the utilization within 44% to 48%. The project's fault ``missing_spare_cluster`` takes one cluster out of the placed database, and the check then fails. ``scripts/check_flow.tcl`` passes over the clock pins of spare flops on their tie net, which the timer reports as unclocked.
 
 Clock trees
 -----------
@@ -417,7 +433,9 @@ Kept but not fixed, 141 clock nets were rerouted (record of run 19), so the cloc
 
 The detailed router reads a wire back from the database without its non-default rule, so the 0.6 um trunk wires read as 0.3 um wires whose jogs and pin stubs drew spacing markers that no iteration cleared (1,157 markers on run 24's routed layout, 907 of them at met3 jogs). ``keep_trunk`` marks each trunk wire fixed, so the router neither checks nor rewrites it, and lays a patch of its true outline over each wide segment, so that other nets keep their spacing to the real shapes. ``restore_trunk`` puts the wire back unchanged after the route. A trunk net whose pins the balance changed has no wire left and is routed again with the wide rule, in the same session, which reads it right.
 
-A net routed round kept wires can take a detour. In the trial of run 25 such a route ended with no violation, but a reorder net that the setup repair had rebuffered reached 0.75 ns of slew and the worst setup path fell from +0.10 ns in the session to -0.31 ns at sign-off, with a trunk edit that the balance no longer makes. The route step therefore extracts its own layout with the flow's extraction rules, and two check sessions time it at ss and ff in both modes. A setup, hold, slew or capacitance miss there, or a route that ends with violations, sends the stage to its fallback: every signal net loses its wire and is routed again from its global routes (``ECO_ROUTE=full``), as the stage did up to release 1.4, with the clock and trunk wires kept as above. ``build/flow/eco/route_kind`` names the route that the stage kept, and the make log gives its time. The fallback's result goes on to sign-off whatever its own check says, since sign-off judges it. The antenna repair after the route runs up to three rounds without a ratio margin, and a kept clock wire that the repair takes is put back before the next route (record of run 19).
+A net routed round kept wires can take a detour. In the trial of run 25 such a route ended with no violation, but a reorder net that the setup repair had rebuffered reached 0.75 ns of slew and the worst setup path fell from +0.10 ns in the session to -0.31 ns at sign-off, with a trunk edit that the balance no longer makes. The route step therefore extracts its own layout with the flow's extraction rules, two check sessions time it at ss and ff in both modes, and ``scripts/check_clocks.tcl`` judges its clocks in both modes on that extraction. A setup, hold, slew, capacitance or clock miss there, or a route that ends with violations, sends the stage to its fallback: every signal net loses its wire and is routed again from its global routes (``ECO_ROUTE=full``), as the stage did up to release 1.4, with the clock and trunk wires kept as above. ``build/flow/eco/route_kind`` names the route that the stage kept, and the make log gives its time. The fallback's result goes on to sign-off whatever its own check says, since sign-off judges it. The flow's extraction reads the clocks faster than the sign-off's: on run 34's incremental route it gave 3.294 ns of core_clk insertion, where the sign-off's extraction of run 33's full route, with the same clock wires, gave 3.412 ns, so the clock check of the route step catches a gross detour, not a loss of a few ps.
+
+Two weaknesses remain. The trunk's kept wires hold only the default spacing of 0.3 um to the wires routed beside them, not their rule's 0.6 um, and each um of new neighbour adds about 0.05 fF to the trunk, so about 400 um of it would take the 0.02 ns of insertion that the capture clock bound leaves (an estimate). The fallback routes from the same global routes as the incremental route, so a detour round the macro row that the stage's global route chose survives it. The antenna repair after the route runs up to three rounds without a ratio margin, and a kept clock wire that the repair takes is put back before the next route (record of run 19).
 
 Lane clocks
 ~~~~~~~~~~~
@@ -431,6 +449,6 @@ Timing repair
 
 After the tree the flow reads the constraints again, so that the port budgets count from the clock arrival on the built tree, and repairs setup and hold in func mode at ss and ff. It then clears the timer, reads the shift constraints alone and repairs hold again, because in shift mode the AXI4-Lite inputs count from core_clk's mean arrival, and reads the func constraints again for the later stages. A session of its own (``flow/timing_repair.tcl``) then repairs setup once more at ss under the func constraints as sign-off reads them, test_mode and scan_en held low, with a margin of 0.3 ns. The flow's sessions load both corners and leave test_mode and scan_en free, and there the worst reorder path read -1.93 ns where sign-off read -0.21 ns (run 15), so their repair spent its moves on paths that sign-off meets; the margin covers the 0.31 ns by which run 15's worst reorder path fell from placement parasitics to sign-off's extraction (record of run 16). The shift pass leaves the FC receive capture paths alone, because their shift-mode minimum input delay of 0 lies 2.5 ns below the func window's; on run 12 it put 0.5 ns of hold delay on 17 of lane 1's 18 bits and spread the lane's capture by 1.1 ns, while their shift hold was met by 0.09 ns at ff without it. Before global routing, nets longer than 500 um take repeaters, since a net across the macro row, routed round the macros, took 42 antenna diodes at its far end and missed the slew limit on them (run 12). After global routing the repair keeps a margin of 20% under the slew and capacitance limits, and after antenna repair slew and capacitance are repaired again on global-route parasitics, because the diodes load the nets they protect and only the global routes show the detours round the macro row (run 15: a net of 470 um between its pins routed 2,039 um long). A placement estimate comes first, because the diodes leave nets that the global-route estimate does not clear, and on them the repair stopped with EST-0104 (runs 11 and 15).
 
-After the first extraction ``make signoff`` runs the ECO stage (``flow/eco.tcl``, ``make eco``) on the routed layout. Its slow session first balances the clock branches (Balance). It times the layout one corner a session, ss and ff, in both modes, on the sign-off's extraction, with the data nets that an edit rewired on their global routes, and repairs only a mode that misses: slew, capacitance and setup at ss, with a setup margin of 0.2 ns, and hold at both corners, the receive capture paths left out of the shift pass as above. The slow session also repairs setup below the route allowance of 0.3 ns when nothing misses, since the balance can leave the worst path just above zero, where the route after the stage took it below (trial of run 25). With the branches balanced, a margin of 0.2 ns left the worst path at +0.18 ns in the session and 0.3 ns left it at +0.11 ns (run 26), so the margin is 0.2 ns. New cells are legalized around the others with the tie-cell padding. When a cell changed, every signal net but the clock nets loses its wire and the layout is routed again from its global routes, with up to three rounds of antenna repair without a ratio margin, because routing round the kept wires left violations that stopped falling (runs 10 and 16); the finish and the extraction then run again. The clock nets keep their wires, encoded again as fixed so that the router leaves them as the flow routed them, and a kept wire that the antenna repair takes is put back before the next route: on run 17's layout, the stage's route of every clock net opened one antenna and one clock slew item (record of run 18), and kept but not fixed, 141 clock nets were rerouted and the same antenna item came back (record of run 19). In run 20 this route kept all 759 clock nets as the flow routed them and closed both clock items, and one reorder setup endpoint ended at -0.061 ns, which the ECO's session had read at +0.114 ns (record of run 20). Until run 24 the trunk nets with the wide rule were routed again too, because read back in a new session their wires drew spacing markers that the router could not clear (records of runs 16, 18 and 19). They now keep their wires through ``keep_trunk`` (ECO route).
+After the first extraction ``make signoff`` runs the ECO stage (``flow/eco.tcl``, ``make eco``) on the routed layout. Its slow session first balances the clock branches (Balance). It times the layout one corner a session, ss and ff, in both modes, on the sign-off's extraction, with the data nets that an edit rewired on their global routes, and repairs only a mode that misses: slew, capacitance and setup at ss, with a setup margin of 0.2 ns, and hold at both corners, the receive capture paths left out of the shift pass as above. The slow session also repairs setup below the route allowance of 0.3 ns when nothing misses, since the balance can leave the worst path just above zero, where the route after the stage took it below (trial of run 25). With the branches balanced, a margin of 0.2 ns left the worst path at +0.18 ns in the session and 0.3 ns left it at +0.11 ns (run 26), so the margin is 0.2 ns. New cells are legalized around the others with the tie-cell padding. When a cell changed, the nets that the edits rewired are routed again round every other wire, and a route that does not close falls back to a route of every signal net (ECO route). Either route takes up to three rounds of antenna repair without a ratio margin, and the finish and the extraction then run again. Up to release 1.4 the stage routed every signal net again, because routing round the kept wires had left violations that stopped falling (runs 10 and 16). The clock nets keep their wires, encoded again as fixed so that the router leaves them as the flow routed them, and a kept wire that the antenna repair takes is put back before the next route: on run 17's layout, the stage's route of every clock net opened one antenna and one clock slew item (record of run 18), and kept but not fixed, 141 clock nets were rerouted and the same antenna item came back (record of run 19). In run 20 this route kept all 759 clock nets as the flow routed them and closed both clock items, and one reorder setup endpoint ended at -0.061 ns, which the ECO's session had read at +0.114 ns (record of run 20). Until run 24 the trunk nets with the wide rule were routed again too, because read back in a new session their wires drew spacing markers that the router could not clear (records of runs 16, 18 and 19). They now keep their wires through ``keep_trunk`` (ECO route).
 
-The setup repair has no move on the registers themselves. On run 20's layout it stopped at about +0.10 ns on the reorder path from ``op_insert`` to ``hole_waiting``, and the route and extraction after the stage took 0.15 to 0.19 ns from that path (runs 18, 20 and 21). Endpoints left below 0.3 ns after the repair therefore get two more moves in the slow session. The register that launches the path is sized up where the endpoint gains and the worst slack does not fall. The register that captures it takes its clock later through ``clkbuf_1`` stages at its clock pin (0.16 ns each at ss), at most three, while its own setup paths and the hold of its other pins keep 0.5 ns of room and its clock arrives no later than the latest register of its clock, or for core_clk no later than 3.48 ns, a stage judged there at its measured 0.16 ns. With the latest register as the bound, the balanced tree left the capture register of the worst path at 3.314 ns against a latest register of 3.463 ns, so it could take no stage, and the path, +0.18 ns in the session, missed by 0.0001 ns at sign-off (run 26). The 0.02 ns left to 3.5 ns covers the route, which keeps every clock wire there. Registers on port paths keep the tree's arrival, which the port budgets count from, and the hold passes that follow repair what the later clocks take at ff. The clock leaf nets that an edit rewired are routed again with the signal nets. In run 22 the step sized up two launch registers and gave six capture registers one stage each, and the endpoint ended at +0.117 ns on the sign-off's extraction (record of run 22); run 24, from a clean checkout, repeated it and ended in SIGNOFF PASS.
+The setup repair has no move on the registers themselves. On run 20's layout it stopped at about +0.10 ns on the reorder path from ``op_insert`` to ``hole_waiting``, and the route and extraction after the stage took 0.15 to 0.19 ns from that path (runs 18, 20 and 21). Endpoints left below 0.3 ns after the repair therefore get two more moves in the slow session. The register that launches the path is sized up where the endpoint gains and the worst slack does not fall. The register that captures it takes its clock later through ``clkbuf_1`` stages at its clock pin (0.16 ns each at ss), at most three, while its own setup paths and the hold of its other pins keep 0.5 ns of room and its clock arrives no later than the latest register of its clock, or for core_clk no later than 3.48 ns, a stage judged there at its measured 0.16 ns. With the latest register as the bound, the balanced tree left the capture register of the worst path at 3.314 ns against a latest register of 3.463 ns, so it could take no stage, and the path, +0.18 ns in the session, missed by 0.0001 ns at sign-off (run 26). The 0.02 ns left to 3.5 ns covers the route, which keeps every clock wire but the leaf nets that an edit rewired, such as the clock pin net of a resized launch register or of a capture register that took a stage. The route step's clock check on its own extraction measures them. Registers on port paths keep the tree's arrival, which the port budgets count from, and the hold passes that follow repair what the later clocks take at ff. The clock leaf nets that an edit rewired are routed again with the signal nets. In run 22 the step sized up two launch registers and gave six capture registers one stage each, and the endpoint ended at +0.117 ns on the sign-off's extraction (record of run 22); run 24, from a clean checkout, repeated it and ended in SIGNOFF PASS.

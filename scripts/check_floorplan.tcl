@@ -306,7 +306,7 @@ set spare_mix {
 }
 set spare_clusters 157
 set spare_reach 170.0
-set spare_spread 60.0
+set spare_spread 40.0
 set clusters {}
 set spare_area 0.0
 foreach inst [$block getInsts] {
