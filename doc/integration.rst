@@ -163,6 +163,31 @@ The lengths were traced from ``scan_in`` to ``scan_out`` in the routed netlist o
 
 In shift mode the chip drives ``test_mode`` and ``scan_en`` high, holds all reset inputs high and runs all clock inputs at 20 MHz (50 ns). ``test_mode`` holds the ctl_clk gate open, so that the control registers take every core_clk edge, and holds the synchronised resets inactive. ``scan_en`` is also the test enable of every clock gate but the ctl_clk gate, whose test enable is ``test_mode``. In functional mode both are low. The test pins are on met3 at the east edge, 13.6 um apart, and each scan port has a ``sky130_fd_sc_hd__buf_4`` beside its pin. In shift mode each port has a budget of 0 to 20 ns each way against the mean arrival of its domain's clock, and the setup uncertainty is 1.5 ns. In functional mode the scan ports have 0 to 6.0 ns against core_clk (bits 0 to 7) or their lane clock (bits 8 to 10).
 
+Spare cells
+-----------
+
+The base layers hold 157 clusters of spare cells for functional fixes that change metal and vias only (the floorplan document, section Spare cells). Each cluster has two each of ``nand2_1`` and ``nor2_1``, one each of ``nand3_1``, ``nor3_1``, ``a21oi_1``, ``o21ai_1``, ``a22oi_1``, ``o22ai_1``, ``xor2_1``, ``xnor2_1``, ``mux2_1``, ``inv_2``, ``inv_4``, ``buf_2``, ``buf_4``, ``sdfrtp_1`` and ``sdfxtp_1``, and a ``conb_1`` tie cell. The cells are named ``spare_CLUSTER_CELL_N`` and the tie cell ``spare_CLUSTER_tie``. The place of each cluster is written to ``spares.rpt`` among the flow's placement reports, and the cells' places are in the final DEF.
+
+======================= ======== =====================================================================
+clusters                count    place, die frame (um)
+======================= ======== =====================================================================
+``south0_*``            35       y 83.6, x 95.2 to 5882.0 every 170.2
+``south1_*``            35       y 228.9, x 95.2 to 5882.0 every 170.2
+``north0_*``            34       y 789.5, x 97.7 to 5879.5 every 175.2
+``north1_*``            34       y 932.3, x 97.7 to 5879.5 every 175.2
+``channelN_south``      7        y 291.6, at the middle of each channel (x 759.9 to 5217.3)
+``channelN_north``      7        y 728.1, at the middle of each channel
+``control_south``       1        x 203.7, y 240.0, among the control registers
+``control_north``       1        x 151.9, y 818.0, among the control registers
+``rx_lane0``            1        x 4907.3, y 936.9, among lane 0's receive registers
+``rx_lane1``            1        x 5463.9, y 925.6, among lane 1's receive registers
+``tx_lane``             1        x 3696.3, y 863.9, among the transmit lane's registers
+======================= ======== =====================================================================
+
+A cluster's cells lie in rows of about 40 um beginning 20 um west of its place. Every register of the block lies within 170 um of a cluster's middle. Every input of a spare, the clock, reset, scan enable and scan input of the flops among them, is on the LO output of its cluster's tie cell (net ``spare_CLUSTER_tie_lo``), and every output is open. The spare flops are therefore held in reset with their clock low, are in no scan chain and take no clock.
+
+A metal fix cuts the tie net's wire at each spare input that it uses and wires the new nets there, and wires the spare's output. A spare flop that becomes a register takes its clock from the nearest leaf buffer of its domain, its reset from the domain's synchronised reset net, and ``scan_en`` on its scan enable. To stay testable it is cut into the nearest chain of its domain between two neighbouring flops, which lengthens that chain by one. A fix on a path of its own domain costs about 0.22 ns for a drive-1 gate at ss plus about 4 ps for each um of distance to the cluster, and fits where the path's setup slack allows. The gates and tie cells are marked dont_touch in the database, and the flops are not. The spares add 25,341 um2 of cells and no power beyond their leakage.
+
 Power
 -----
 
