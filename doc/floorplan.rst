@@ -435,7 +435,14 @@ The detailed router reads a wire back from the database without its non-default 
 
 A net routed round kept wires can take a detour. In the trial of run 25 such a route ended with no violation, but a reorder net that the setup repair had rebuffered reached 0.75 ns of slew and the worst setup path fell from +0.10 ns in the session to -0.31 ns at sign-off, with a trunk edit that the balance no longer makes. The route step therefore extracts its own layout with the flow's extraction rules, two check sessions time it at ss and ff in both modes, and ``scripts/check_clocks.tcl`` judges its clocks in both modes on that extraction. A setup, hold, slew, capacitance or clock miss there, or a route that ends with violations, sends the stage to its fallback: every signal net loses its wire and is routed again from its global routes (``ECO_ROUTE=full``), as the stage did up to release 1.4, with the clock and trunk wires kept as above. ``build/flow/eco/route_kind`` names the route that the stage kept, and the make log gives its time. The fallback's result goes on to sign-off whatever its own check says, since sign-off judges it. The flow's extraction reads the clocks faster than the sign-off's: on run 34's incremental route it gave 3.294 ns of core_clk insertion, where the sign-off's extraction of run 33's full route, with the same clock wires, gave 3.412 ns, so the clock check of the route step catches a gross detour, not a loss of a few ps.
 
+A route that ends with markers first takes up to two corrections: the signal nets that the markers name lose their wires too and are routed again round the rest. On run 35's layout neither closed it (Incremental route on run 35). The ECO stage then kept its full route, as in release 1.4.
+
 Two weaknesses remain. The trunk's kept wires hold only the default spacing of 0.3 um to the wires routed beside them, not their rule's 0.6 um, and each um of new neighbour adds about 0.05 fF to the trunk, so about 400 um of it would take the 0.02 ns of insertion that the capture clock bound leaves (an estimate). The fallback routes from the same global routes as the incremental route, so a detour round the macro row that the stage's global route chose survives it. The antenna repair after the route runs up to three rounds without a ratio margin, and a kept clock wire that the repair takes is put back before the next route (record of run 19).
+
+Incremental route on run 35
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On run 35's layout the slow session changed 50 cells and the fast one none, and the route step found 160 nets without wires. After one restart for a new cell's pin without access (``u_reorder/read1_valid``, DRT-1231), the route went 1,979, 928 and 916 violations and then stayed at 779 for 60 iterations: 672 shorts, 106 spacing markers and one cut short, 339 of them on met1, 175 on met2, 190 on met3 and 74 on met4. The markers named 336 signal nets with wires, 27 clock nets and both supplies. Only 62 of them lay within 5 um of the 52 changed cells. They follow released nets, most of them repeater nets of the flow, such as ``net13419``, which runs down the west end gap on met4 at x 40 um and shorts against kept control nets, and others that short against the supply vias on met3. Both corrections released the 336 signal nets and routed them again, and both ended at the same 779 markers, so the stage fell back to its full route. A released net keeps to the global route that the ECO sessions gave it, and that route crossed routing cells where the kept wires and the supply vias leave it no track. A new global route of the released nets in the route step, with the kept wires as blockages, was not tried.
 
 Lane clocks
 ~~~~~~~~~~~

@@ -188,6 +188,27 @@ if {$step eq "route"} {
   utl::report "eco: [expr {$full ? "full" : "incremental"}] route, $released nets without wires are routed, [llength $kept] clock nets keep theirs, fixed"
   route
 
+  # A released net whose global route crosses kept wires with no free track can end in markers that no
+  # iteration clears: on run 35's layout a repeater net through the west end gap kept 779 shorts and
+  # spacing markers against kept control nets for 60 iterations. The signal nets that the markers name
+  # then lose their wires too and are routed again from their global routes, at most twice, before the
+  # stage falls back to the full route.
+  for {set correction 1} {!$full && $correction <= 2} {incr correction} {
+    set report [open $::env(ECO_REPORTS)/5_eco_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+    close $report
+    set blocked 0
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr blocked
+    }
+    if {![llength $names]} break
+    utl::report "eco: correction $correction, [llength $names] nets in the route's markers, $blocked of them lose their wires"
+    route
+  }
+
   # each new diode costs another detailed route, so the repair stops after three rounds. The repair
   # runs without a ratio margin, so that it takes only nets over their ratio: with a margin of 30% it
   # also took the wires of 24 kept clock nets, and the router, holding them as fixed, left them
