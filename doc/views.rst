@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-The block is handed to the chip as a hard macro. Its views are written from the routed database and from the parasitics that sign-off extracts from it, by ``make views``. The abstract LEF, the timing models and the pin order file are committed under ``views/``. The netlists, parasitics and integration constraints are large or follow each build, so they stay in ``build/views/`` and are never committed. The figures below are those of run 33 (release 1.4), built from the database ``6_final.odb`` of that run and the parasitics of its sign-off extraction, unless they name another run. The committed views were built the same way from run 32b, the same flow from reused stages, and the sign-off command's rebuilt group found run 33's equal to them.
+The block is handed to the chip as a hard macro. Its views are written from the routed database and from the parasitics that sign-off extracts from it, by ``make views``. The abstract LEF, the timing models and the pin order file are committed under ``views/``. The netlists, parasitics and integration constraints are large or follow each build, so they stay in ``build/views/`` and are never committed. The figures below are those of run 36 (release 1.5), built from the database ``6_final.odb`` of that run and the parasitics of its sign-off extraction, unless they name another run. The committed views were built the same way from run 35, the same flow from a clean checkout of 9589422, and the sign-off command's rebuilt group found run 36's equal to them.
 
 ============================================ =========== ===================================================================
 file                                         committed   contents
@@ -24,16 +24,16 @@ Abstract LEF
 ``write_abstract_lef -bloat_occupied_layers`` gives the outline, the pins and one obstruction over the whole block on each occupied layer. Those obstructions also cover the pins, so a router can't reach them, and they take in met5, where only the supply straps are. ``scripts/views/lef.py`` therefore replaces them. The block is obstructed in full on li1 and met1 to met4, less a clearance of one routing pitch around each pin on the pin's own layer. Met5 carries no obstruction. The export script lists the layers used by signal wires, supply wires and the cells inside, and the LEF script fails if anything other than the supply straps uses a layer that is not obstructed.
 
 =============================== ============================================================================
-item                            run 33
+item                            run 36
 =============================== ============================================================================
 size                            5977.24 by 1014.56 um
 signal pins                     395 (230 inputs, 165 outputs), each one rectangle on met2 or met3
 supply pins                     ``VDD`` and ``VSS``, the met5 straps of 1.6 um at a pitch of 27.2 um
 ``ANTENNAGATEAREA``             226 pins
-``ANTENNADIFFAREA``             194 pins
+``ANTENNADIFFAREA``             184 pins
 =============================== ============================================================================
 
-The antenna figures are sums over the cell and macro pins on the pin's net, taken from the kit's cell LEF and the SRAM LEF that the flow reads. A pin gets the gate area of every pin on its net that has one, and the diffusion area of every driver and antenna diode on its net. An input therefore carries diffusion area where the router placed a diode on it (31 inputs in run 33, 27 in runs 20, 24 and 27, 29 in run 15, 34 in run 12 and 15 in run 08). Four address inputs are read by nothing (``axi_araddr[1:0]``, ``axi_awaddr[1:0]``) and carry no figure. The outputs ``axi_bresp[0]`` and ``axi_rresp[0]`` are driven by a tie cell whose LEF gives no diffusion area, so they carry none. The antenna area of the block's own wiring to a pin is not given.
+The antenna figures are sums over the cell and macro pins on the pin's net, taken from the kit's cell LEF and the SRAM LEF that the flow reads. A pin gets the gate area of every pin on its net that has one, and the diffusion area of every driver and antenna diode on its net. An input therefore carries diffusion area where the router placed a diode on it (21 inputs in run 36, 31 in run 33, 27 in runs 20, 24 and 27, 29 in run 15, 34 in run 12 and 15 in run 08). Four address inputs are read by nothing (``axi_araddr[1:0]``, ``axi_awaddr[1:0]``) and carry no figure. The outputs ``axi_bresp[0]`` and ``axi_rresp[0]`` are driven by a tie cell whose LEF gives no diffusion area, so they carry none. The antenna area of the block's own wiring to a pin is not given.
 
 Timing models
 -------------
