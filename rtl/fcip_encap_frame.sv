@@ -32,6 +32,7 @@ module fcip_encap_frame (
   typedef enum logic [1:0] {
     FRAME_IDLE,
     FRAME_OPEN,
+    FRAME_REST,
     FRAME_SKIP
   } frame_state_t;
 
@@ -68,6 +69,8 @@ module fcip_encap_frame (
   assign no_room = ~target_half & (target_distance >= 10'd512);
 
   // frame checks
+  // the rest of a dropped or unstored frame ends at its own EOF word, while a word with no frame open
+  // starts a discard that lasts up to the next SOF
   always_comb begin
     frame_next = frame_state;
     store = 1'b0;
@@ -79,7 +82,7 @@ module fcip_encap_frame (
     end else if (sof) begin
       drop = frame_open | (cfg_enable & no_room);
       store = cfg_enable & ~no_room;
-      frame_next = store ? FRAME_OPEN : FRAME_SKIP;
+      frame_next = store ? FRAME_OPEN : FRAME_REST;
     end else if (mid || eof) begin
       case (frame_state)
         FRAME_OPEN: begin
@@ -90,15 +93,20 @@ module fcip_encap_frame (
           end
           store = ~drop;
           record_push = eof & ~drop;
-          if (drop) begin
-            frame_next = FRAME_SKIP;
-          end else if (eof) begin
+          if (eof) begin
             frame_next = FRAME_IDLE;
+          end else if (drop) begin
+            frame_next = FRAME_REST;
           end
         end
         FRAME_IDLE: begin
           drop = 1'b1;
           frame_next = FRAME_SKIP;
+        end
+        FRAME_REST: begin
+          if (eof) begin
+            frame_next = FRAME_IDLE;
+          end
         end
         default: begin
           frame_next = FRAME_SKIP;
