@@ -54,8 +54,9 @@ module fcip_encap_lanes (
   // lane skew and synchroniser delay account for at most two discards in front of a matching SOF
   assign discard0 = rx0_valid & resync0 & ~sof0;
   assign discard1 = rx1_valid & resync1 & ~sof1;
-  assign waiting0 = ~resync0 & resync1 & ~flush;
-  assign waiting1 = ~resync1 & resync0 & ~flush;
+  // a lane in resync that shows its SOF holds it from the disagreeing pair on, so it waits already
+  assign waiting0 = (~resync0 | (rx0_valid & sof0)) & resync1 & ~flush;
+  assign waiting1 = (~resync1 | (rx1_valid & sof1)) & resync0 & ~flush;
   assign give_up0 = waiting0 & discard1 & (wait_discards == 2'd2);
   assign give_up1 = waiting1 & discard0 & (wait_discards == 2'd2);
 
