@@ -191,7 +191,9 @@ module fcip_reorder #(
   logic [31:0] delivery_pointer;
   logic [31:0] read_pointer;
   logic [31:0] issue_pointer;
-  logic [23:0] hole_remaining;
+  logic        hole_waiting;
+  logic [23:0] hole_waited;
+  logic        hole_due;
 
   // word decode
   logic [15:0] loss_length;
@@ -313,6 +315,7 @@ module fcip_reorder #(
     .grow_here(grow_here),
     .new_entry(op_new_entry),
     .word_start(slot_start_low),
+    .word_lost({slot_lost[1], slot_lost[0]}),
     .end_sum(slot_end_sum),
     .end_carry(slot_end_carry),
     .head(head),
@@ -371,14 +374,15 @@ module fcip_reorder #(
   assign word_loss_at_delivery = word_fits & word_loss & at_delivery;
   assign word_loss_jump = word_loss_at_delivery & read_at_delivery;
   assign word_ahead = word_fits & !at_delivery;
-  assign word_grow = word_ahead & word_data & (|end_match);
+  assign word_grow = word_ahead & (|end_match);
   assign word_needs_entry = word_ahead & !word_grow;
   assign word_insert = word_needs_entry & !table_full;
   assign word_table_wait = word_needs_entry & table_full;
-  assign word_wait = word_beyond | (word_loss_at_delivery & !read_at_delivery) | word_table_wait | (word_sync & !read_at_delivery);
+  assign word_wait = word_beyond | (word_loss_at_delivery & !read_at_delivery) | word_table_wait | (word_sync & !sync_apply);
 
-  // a synchronise transfer waits until every in-order byte accepted before it has been read
-  assign sync_apply = word_sync & read_at_delivery;
+  // a synchronise transfer waits until every in-order byte accepted before it has been read and no entry
+  // starts at D, so that a lost range or a held entry at D is passed first
+  assign sync_apply = word_sync & read_at_delivery & !head_at_delivery;
 
   // head of the table and hole skip
   logic timeout_expired;
@@ -390,10 +394,12 @@ module fcip_reorder #(
   logic hole_skip;
   logic empty_skip;
 
-  assign timeout_expired = at_hole & (cfg_hole_timeout != 24'd0) & (hole_remaining == 24'd0);
+  assign timeout_expired = at_hole & hole_waiting & hole_due;
   assign head_allowed = !sync_apply & !word_first;
-  assign absorb = head_allowed & head_at_delivery & !head_lost;
-  assign lost_jump = head_allowed & head_at_delivery & head_lost & read_at_delivery;
+
+  // a synchronise transfer never applies while an entry starts at D, so these leave it out
+  assign absorb = !word_first & head_at_delivery & !head_lost;
+  assign lost_jump = !word_first & head_at_delivery & head_lost & read_at_delivery;
   assign grow_head = word_grow & end_match[0];
   assign hole_filled = word_in_order | word_loss_jump | (word_insert & !below[0]);
   assign hole_skip = head_allowed & at_hole & (timeout_expired | word_beyond | word_table_wait) & !hole_filled;
@@ -428,10 +434,10 @@ module fcip_reorder #(
   // the table results are left out, because a word that fits before the head fills the hole instead
   assign skip_to_word = word_placed & !behind & (beyond | (head_clearance >= 0)) & near & (head_lead < 0);
   assign head_target = (!head_valid | skip_to_word) ? input_seq : (head_at_delivery ? head_end_position : head_start_position);
-  assign head_move = (absorb & !grow_head) | lost_jump | hole_skip | empty_skip;
+  assign head_move = ((absorb | lost_jump) & !grow_head) | hole_skip | empty_skip;
   assign word_read_target = (!synced & !input_lost) ? input_seq : word_target;
   assign write_word = word_data & (word_first | word_in_order | word_grow | word_insert);
-  assign grow_entry = word_grow & !(grow_head & absorb);
+  assign grow_entry = word_grow & !(grow_head & (absorb | lost_jump));
 
   // byte rotation into two rows
   logic [127:0] rotated_data;
@@ -502,18 +508,19 @@ module fcip_reorder #(
   assign write_enable[3] = |op_mask1[7:4];
 
   // hole timeout, restarted whenever the delivery pointer moves; the count follows a cycle behind
-  logic hole_waiting;
-
+  // the cycles waited are compared with HOLE_TIMEOUT as it stands, so a write during a wait applies to it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hole_waiting <= 1'b0;
-      hole_remaining <= 24'd0;
+      hole_waited <= 24'd0;
+      hole_due <= 1'b0;
     end else begin
       hole_waiting <= at_hole & !d_load;
+      hole_due <= hole_waiting & (cfg_hole_timeout != 24'd0) & ({1'b0, hole_waited} + 25'd1 >= {1'b0, cfg_hole_timeout});
       if (!hole_waiting) begin
-        hole_remaining <= cfg_hole_timeout;
-      end else if (hole_remaining != 24'd0) begin
-        hole_remaining <= hole_remaining - 24'd1;
+        hole_waited <= 24'd0;
+      end else if (hole_waited != 24'hffffff) begin
+        hole_waited <= hole_waited + 24'd1;
       end
     end
   end

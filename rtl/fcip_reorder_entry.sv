@@ -14,6 +14,7 @@ module fcip_reorder_entry (
   output logic [31:0]     inserted,
   output logic [31:0]     view,
   input  logic [1:0][14:0] word_start,
+  input  logic [1:0]      word_lost,
   input  logic [1:0][14:0] end_sum,
   input  logic [1:0][14:0] end_carry,
   input  logic [1:0]      new_below,
@@ -62,6 +63,7 @@ module fcip_reorder_entry (
   end
 
   // word facts of the stored entry, {overlap, end match, below} per slot
+  // a word matches the end of an entry of its own kind only, so a loss grows a lost entry
   // every held position lies within 8,192 bytes of the read pointer, so 15-bit differences keep their sign
   logic signed [14:0] start_distance [2];
   logic [14:0]        end_partial [2];
@@ -86,12 +88,12 @@ module fcip_reorder_entry (
   end
 
   assign stored_facts = {{2{entry[31]}} & ~stored_below & start_before,
-                         {2{entry[31] & !entry[30]}} & stored_end_equal,
+                         {2{entry[31]}} & ~(word_lost ^ {2{entry[30]}}) & stored_end_equal,
                          {2{entry[31]}} & stored_below};
 
   // a grown entry keeps its start and takes the end of the new entry
   assign growth_facts = {{2{entry[31]}} & ~new_below & start_before,
-                         {2{entry[31] & !entry[30]}} & new_end_equal,
+                         {2{entry[31]}} & ~(word_lost ^ {2{entry[30]}}) & new_end_equal,
                          {2{entry[31]}} & new_below};
 
   // the facts follow the entry through the same selects as its value

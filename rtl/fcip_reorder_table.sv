@@ -11,6 +11,7 @@ module fcip_reorder_table #(
   input  logic [ENTRIES-1:0]      grow_here,
   input  logic [31:0]             new_entry,
   input  logic [1:0][14:0]        word_start,
+  input  logic [1:0]              word_lost,
   input  logic [1:0][14:0]        end_sum,
   input  logic [1:0][14:0]        end_carry,
   output logic [31:0]             head,
@@ -54,7 +55,7 @@ module fcip_reorder_table #(
   end
 
   assign new_facts = {~new_below & new_start_before,
-                      {2{!new_entry[30]}} & new_end_equal,
+                      ~(word_lost ^ {2{new_entry[30]}}) & new_end_equal,
                       new_below};
 
   // entries are kept sorted by start, valid ones first
@@ -91,6 +92,7 @@ module fcip_reorder_table #(
       .inserted(inserted[i]),
       .view(view[i]),
       .word_start(word_start),
+      .word_lost(word_lost),
       .end_sum(end_sum),
       .end_carry(end_carry),
       .new_below(new_below),
