@@ -80,10 +80,11 @@ reset           clocks that must run               effect of this reset alone
 =============== ================================== ==================================================================================
 core_rst_n      core_clk, fc_rxclk0, fc_rxclk1,    Clears every core pipeline, buffer pointer and table. Delivery is left
                 fc_txclk                           unsynchronised and the decapsulator unlocked. Every lane FIFO is flushed on both
-                                                   sides, and a frame on the FC transmit lanes ends with an invalid EOF word.
-                                                   Registers and counters keep their values, and ctl_clk and ``ctl_phase`` keep
-                                                   running. ``tcp_rx_ready`` is low during the reset and for eight core_clk cycles
-                                                   after it.
+                                                   sides, and a frame on the FC transmit lanes ends with an invalid EOF word. None
+                                                   of the frames that it clears is counted. Registers and counters keep their
+                                                   values, and ctl_clk and ``ctl_phase`` keep running. ``tcp_rx_ready`` is low
+                                                   during the reset and for ten core_clk cycles after it (two to synchronise the
+                                                   release, then eight).
 axi_rst_n       core_clk                           Sets the registers and counters to their reset values, stops ctl_clk, holds
                                                    ``ctl_phase`` low, which keeps the ctl_clk gate closed. The AXI4-Lite ready outputs are low
                                                    during the reset and for four ctl_clk cycles after it.
@@ -91,7 +92,8 @@ fc_rx0_rst_n    core_clk, fc_rxclk0                Clears the lane 0 capture and
                                                    drops the frame in progress.
 fc_rx1_rst_n    core_clk, fc_rxclk1                As fc_rx0_rst_n, for lane 1.
 fc_tx_rst_n     fc_txclk, core_clk                 Clears the transmit lanes and flushes their FIFO on both sides. The egress read
-                                                   side drops the frame in progress and resumes at the next whole frame.
+                                                   side drops the frame in progress and resumes at the next whole frame. The
+                                                   frames that it drops are not counted.
 =============== ================================== ==================================================================================
 
 The reset inputs carry an input delay of 6.0 ns (against core_clk, and against fc_txclk for ``fc_tx_rst_n``) and a 13.3 ns bound to their first synchroniser stage, which leaves 7.3 ns inside the block. In run 12 the tightest of them, ``core_rst_n``, met the bound by 1.85 ns at ss_100C_1v60, and run 36's sign-off found every bound met. In shift mode the chip holds the reset inputs high, and ``test_mode`` also holds the synchronised resets inactive.

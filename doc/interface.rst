@@ -115,7 +115,7 @@ dlm    name       meaning
 
 A frame is one SOF word, 7 to 535 MID words and one EOF word, from 36 to 2,148 bytes. The MID words are the FC frame header, the payload and the CRC field. The CRC field is the last MID word and holds CRC-32 (IEEE 802.3 polynomial, reflected, initial value all ones, complemented) of the frame header and payload, least significant byte first. Running the same CRC over the frame header, payload and CRC field, without the final complement, leaves the residue 0xDEBB20E3.
 
-On transmit, at least six IDLE words separate the EOF word of one frame from the SOF word of the next. An invalid EOF word has the bytes 0x49, 0x49, 0xB6, 0xB6.
+On transmit, at least six IDLE words separate the EOF word of one frame from the SOF word of the next. Received frames need no IDLE words between them. An invalid EOF word has the bytes 0x49, 0x49, 0xB6, 0xB6.
 
 Encapsulation header
 --------------------
@@ -153,7 +153,7 @@ tcp_rx_lost   tcp_rx_data[15:0]      meaning
 1             0                      synchronise: the next stream byte is tcp_rx_seq
 ============= ====================== ===============================================================
 
-For data, ``tcp_rx_keep`` is 0x01, 0x03, 0x07 and so on up to 0xFF. A data transfer with keep 0, or a loss with N above 8,192, is accepted and ignored. Sequence numbers count bytes modulo 2^32. Segments may arrive in any order, but the engine never sends a byte twice and never sends a byte that it has declared lost. A loss declaration is sent in stream order with the data, so it is never overtaken.
+For data, ``tcp_rx_keep`` is 0x01, 0x03, 0x07 and so on up to 0xFF. A data transfer with keep 0, or a loss with N above 8,192, is accepted and ignored. Sequence numbers count bytes modulo 2^32. Segments may arrive in any order, but the engine never sends a byte twice and never sends a byte that it has declared lost. Loss declarations arrive in ascending stream order among themselves; data on either side of a lost range may arrive before or after its declaration.
 
 The engine sends a synchronise transfer after a reset of the block and at the start of each connection. After ``core_rst_n``, if the first accepted transfer is data, its ``tcp_rx_seq`` is taken as the next stream byte instead.
 
@@ -162,7 +162,7 @@ Flow control at the ports
 
 ``tcp_rx_ready`` is high whenever the block can take a transfer. It is lowered for these reasons only:
 
-* core_rst_n is asserted, or was released less than eight core_clk cycles ago,
+* core_rst_n is asserted, or was released less than ten core_clk cycles ago (two to synchronise the release, then eight),
 * CTRL.DEC_EN is 0,
 * an accepted transfer waits, because it lies beyond the window, needs a table entry while the table is full, or is a loss declaration or synchronise transfer that waits for the bytes before it to be read,
 * an out-of-order data word starts at a byte other than 0 of a buffer row directly behind another segment's partial last row, which may cost one cycle.
@@ -200,10 +200,10 @@ address   name          type  reset        fields
 Any other address answers SLVERR, with read data 0, and a write there changes nothing. Every access to a listed address answers OKAY.
 
 CTRL
-  ENC_EN enables encapsulation. A frame whose SOF word arrives while ENC_EN is 0 is discarded whole, without a count. DEC_EN enables decapsulation. While it is 0, ``tcp_rx_ready`` is low, and transfers already accepted are still processed. TS_EN lets the timestamp count.
+  ENC_EN enables encapsulation. A frame whose SOF word arrives while ENC_EN is 0 is discarded whole, without a count. A frame whose SOF word arrived while ENC_EN was 1 is completed. A MID or EOF word with no frame open is counted in ENC_DROP whatever ENC_EN is. DEC_EN enables decapsulation. While it is 0, ``tcp_rx_ready`` is low, and transfers already accepted are still processed. The hole timeout and hole skips go on while DEC_EN is 0. TS_EN lets the timestamp count.
 
 HOLE_TIMEOUT
-  The number of core_clk cycles that delivery waits at a hole before it skips it.
+  The number of core_clk cycles that delivery waits at a hole before it skips it. The value as it stands applies to a wait in progress: a hole is skipped once it has waited as many core_clk cycles as HOLE_TIMEOUT holds, at once if it already has, and never while it is 0.
 
 STATUS
   SYNCED is 1 once the delivery pointer has been loaded after a core reset. LOCKED is 1 while the decapsulator is locked to the header sequence.
@@ -250,11 +250,11 @@ Every reset is asserted low and may change at any time. Each must stay low for a
 =================== =================================================================================================
 reset               effect of this reset alone
 =================== =================================================================================================
-core_rst_n          clears every core pipeline, buffer pointer and table, leaves delivery unsynchronised and the decapsulator unlocked, flushes every lane FIFO on both sides, registers and counters keep their values, ctl_clk and ctl_phase keep running
+core_rst_n          clears every core pipeline, buffer pointer and table, leaves delivery unsynchronised and the decapsulator unlocked, flushes every lane FIFO on both sides and counts none of the frames that it clears, registers and counters keep their values, ctl_clk and ctl_phase keep running
 axi_rst_n           sets the registers and counters to their reset values and holds ``ctl_phase`` low, ctl_clk stops while it is asserted
 fc_rx0_rst_n        clears lane 0 capture and flushes its FIFO on both sides, the encapsulator drops the frame in progress
 fc_rx1_rst_n        as fc_rx0_rst_n for lane 1
-fc_tx_rst_n         clears the transmit lanes and flushes their FIFO on both sides, the egress read side drops the frame in progress and resumes at the next whole frame
+fc_tx_rst_n         clears the transmit lanes and flushes their FIFO on both sides, the egress read side drops the frame in progress and resumes at the next whole frame, the frames that it drops are not counted
 =================== =================================================================================================
 
 No port accepts a transfer while the logic behind it is in reset, and an access may be presented in the first cycle after a reset is released. It is then accepted once the block is ready.

@@ -32,7 +32,7 @@ Encapsulation
 Receive lanes
 ~~~~~~~~~~~~~
 
-Each lane captures its data and delimiter in flops at the pins on the rising edge of its clock. Half-words with a delimiter other than IDLE are written into the lane's FIFO, which crosses to core_clk through Gray pointers. The core reads the two FIFOs in step. A pair whose delimiters differ is counted in LANE_ERR, and the frame in progress is dropped. After a lane FIFO is flushed, each lane is read and discarded up to its next SOF half-word, so the two lanes pair up again at a frame start. While either lane FIFO is in reset on either side, both lanes discard every half-word, and the flush is held until the FIFO's write side is out of reset. A lane that holds its SOF half-word while the other lane discards three further half-words gives that SOF up, because the other lane has lost it.
+Each lane captures its data and delimiter in flops at the pins on the rising edge of its clock. Half-words with a delimiter other than IDLE are written into the lane's FIFO, which crosses to core_clk through Gray pointers. The core reads the two FIFOs in step. A pair whose delimiters differ is counted in LANE_ERR, and the frame in progress is dropped. Each lane then discards up to its next SOF half-word; a lane whose half of that pair is an SOF keeps it, and gives it up once the other lane has discarded three further half-words after that pair. After a lane FIFO is flushed, each lane is read and discarded up to its next SOF half-word, so the two lanes pair up again at a frame start. While either lane FIFO is in reset on either side, both lanes discard every half-word, and the flush is held until the FIFO's write side is out of reset. A lane that holds its SOF half-word in any other case gives it up in the same way, because the other lane has lost that frame's SOF.
 
 Frame checks
 ~~~~~~~~~~~~
@@ -45,12 +45,12 @@ The encapsulator writes each frame into the ingress buffer, two FC words to a ro
 * it does not fit in the free part of the ingress buffer, or the frame queue is full,
 * a lane FIFO is flushed while it is open.
 
-A dropped frame returns the write pointer to its SOF row, so stored frames are never overwritten. A frame whose CRC residue is wrong is kept, its EOF word is replaced by an invalid EOF word, and it is counted in ENC_CRC_ERR.
+A dropped frame returns the write pointer to its SOF row, so stored frames are never overwritten. The rest of a dropped frame, and of a frame whose SOF word arrived while ENC_EN was 0, is discarded up to the frame's own EOF word, so a MID or EOF word after that EOF word has no frame open. A frame whose CRC residue is wrong is kept, its EOF word is replaced by an invalid EOF word, and it is counted in ENC_CRC_ERR.
 
 Header and transmit
 ~~~~~~~~~~~~~~~~~~~
 
-Each complete frame enters a queue of 16 frame records with its start row, its length and its CRC result. The transmit side reads the frame at one row a cycle and sends the 28-byte header followed by the frame, shifted by four bytes, one 64-bit word a cycle while ``tcp_tx_ready`` is high. A maximum frame of 2,148 bytes with its header is 272 words. The ingress buffer of 4 KB holds a maximum frame while the previous one is sent.
+Each complete frame enters a queue of 16 frame records with its start row, its length and its CRC result. A frame leaves the queue when the transmit side starts to read it, so up to 17 frames are held while ``tcp_tx_ready`` is low. The transmit side reads the frame at one row a cycle and sends the 28-byte header followed by the frame, shifted by four bytes, one 64-bit word a cycle while ``tcp_tx_ready`` is high. A maximum frame of 2,148 bytes with its header is 272 words. The ingress buffer of 4 KB holds a maximum frame while the previous one is sent.
 
 Decapsulation
 -------------
@@ -80,9 +80,9 @@ A loss declaration covers [Q, Q + N) and is handled like a data word with no byt
 
 A hole is skipped when delivery waits at it and any of these holds: it has waited HOLE_TIMEOUT cycles (the count restarts whenever D moves, and the skip takes effect two cycles after the count is reached), an accepted word lies beyond the window, or a word needs an entry while the table is full. D and R then move to the start of the first entry, or to the start of the waiting word where that comes earlier, the skip is counted in REO_SKIP, and the hunter is told. Transfers are handled in handshake order, so a word that was accepted behind the waiting word is judged after the skip. A word that fills the hole in the cycle in which the timeout expires wins.
 
-A synchronise transfer waits until R equals D, so every in-order byte accepted before it is delivered first. It then discards every entry, loads D and R from its sequence number and tells the hunter of a skip. A synchronise transfer, and the first data word after a core reset, are not counted in REO_SKIP. A loss that is the first transfer after a core reset loads D and R from its start and is then skipped and counted.
+A synchronise transfer waits until R equals D and no table entry starts at D, so a lost range at D is skipped, held entries at D are passed, and every in-order byte accepted before it is delivered first. It then discards every entry, loads D and R from its sequence number and tells the hunter of a skip. A synchronise transfer, and the first data word after a core reset, are not counted in REO_SKIP. A loss that is the first transfer after a core reset loads D and R from its start and is then skipped and counted.
 
-Sequence numbers are compared as serial numbers, so a word more than 2^31 bytes ahead of D is taken as old and dropped. A loss waits while its end lies beyond the window, like a data word.
+Sequence numbers are compared as serial numbers, so a word 2^31 or more bytes ahead of D is taken as old and dropped. A loss waits while its end lies beyond the window, like a data word.
 
 The read side passes bytes from R to D to the hunter in order, at most eight a cycle. While the egress buffer cannot take more, it stops, and the window then fills behind it until ``tcp_rx_ready`` falls.
 
@@ -105,7 +105,7 @@ edge   stage
 
 An in-order word is forwarded from the write stage to the read stage in the cycle in which it is written to the buffer. That is the one bypass of the pipeline. The table is read in stage 1 and written in stage 2, and a word in stage 1 sees the stage-2 result through a forwarding multiplexer, so the pipeline never stalls on the table. A word that must wait is held in the input register and a skid register behind it while ``tcp_rx_ready`` falls, because ready is a register output. Besides the word, the input register holds its length and minus its end (modulo 2^15) in carry-save form, formed from the pins by a few gates, so that the table compare, the window check and the head clearance in stage 1 start from registers and add only three operands.
 
-The buffer is interleaved by row, even rows in one pair of macros and odd rows in the other, and each word is written with byte masks. A word that starts at any byte of a row therefore needs at most one write to each macro, and the one-cycle stall that the interface allows at a misaligned discontinuity never occurs. The input and skid registers form a two-entry queue. A waiting transfer keeps its register, the next transfer is still accepted into the other, and ``tcp_rx_ready`` then falls. It stays low for eight cycles after a core reset is released.
+The buffer is interleaved by row, even rows in one pair of macros and odd rows in the other, and each word is written with byte masks. A word that starts at any byte of a row therefore needs at most one write to each macro, and the one-cycle stall that the interface allows at a misaligned discontinuity never occurs. The input and skid registers form a two-entry queue. A waiting transfer keeps its register, the next transfer is still accepted into the other, and ``tcp_rx_ready`` then falls. It stays low for ten cycles after a core reset is released (two to synchronise the release, then eight).
 
 Hunter
 ~~~~~~
