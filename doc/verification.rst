@@ -27,6 +27,11 @@ testmode            first in func mode, minimum frames while the timestamp count
 resets              each reset alone in mid-traffic with an access in the first cycle after it, lane re-pairing
 sweep +seed=1, 2    the resets at their minimum length, alone and together, across the cycles of a transfer
 model               the five counterexamples of the Murphi models
+lone_words          a lone MID or EOF word after a frame dropped at its EOF word, dropped as too long, refused for room or a full frame queue, or begun with ENC_EN 0, each counted in ENC_DROP
+sof_give_up         32 frames in which one lane alone shows an SOF three words before the end, alternating lanes, each at a new lane 1 clock phase, with the next good frame delivered
+loss_join           adjacent loss declarations beyond D joined into one lost entry, and a loss that grows the lost entry at D at 20 delays around the cycle in which that entry is passed
+timeout_write       HOLE_TIMEOUT written during a wait (from 0, to 0, below and above the cycles already waited) and axi_rst_n during a wait, each fill placed clear of the due cycle, and the count restarted when D moves
+sync_wait           a synchronise transfer 5 to 600 cycles after a forced skip leaves a lost range at D while R reads 374 rows, with the frame behind the range delivered first
 =================== ===============================================================================================
 
 The workload run prints ``FIGURE tx_frame_cycles``, ``FIGURE rx_frame_cycles`` and ``FIGURE decap_cycles_per_frame``. The last run of the sign-off command gave 272, 272 and 766.

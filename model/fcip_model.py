@@ -162,7 +162,11 @@ class Encapsulator:
             if self.state == "open":
                 self._drop()
             self.open = None
-            self.state = "idle"
+            self.state = "resync"
+            found = (dlm0 == SOF, dlm1 == SOF)
+            self.held_lane = found.index(True) if any(found) else None
+            self.partner_discards = 0
+            self.quiet_words = 0
             return
         dlm = dlm0
         if dlm == SOF:
@@ -224,10 +228,11 @@ class Encapsulator:
         self.held_lane = None
         self.quiet_words = 0
 
-    # after a flush each lane discards up to its own SOF half-word, and a lane holding its SOF gives it up
-    # once the other lane has discarded three further half-words. the lanes run on their own clocks, so a
-    # stimulus that would pair SOF half-words of different words, or bring an SOF while a lane that gave up
-    # still drains its fifo, has no single outcome and is refused
+    # after a flush or a disagreeing pair each lane discards up to its own SOF half-word, and a lane holding
+    # its SOF gives it up once the other lane has discarded three further half-words. the lanes run on their
+    # own clocks, so a stimulus that would pair SOF half-words of different words, or bring an SOF while a
+    # lane that gave up still drains its fifo, has no single outcome and is refused. idle words count as
+    # drain time
     def _lanes_meet(self, dlm0, dlm1):
         found = (dlm0 == SOF, dlm1 == SOF)
         if self.quiet_words:
@@ -247,6 +252,9 @@ class Encapsulator:
             self.held_lane = None
             self.quiet_words = 8
         return False
+
+    def idle(self, words):
+        self.quiet_words = max(0, self.quiet_words - words)
 
     def hold(self):
         # tcp_tx_ready held low, so every frame stays in the ingress buffer
@@ -431,12 +439,11 @@ class Decapsulator:
                     self.hunter.bytes_in(data, index)
                 self._advance(index)
                 return
-            if data is not None:
-                grown = next((e for e in self.entries if not e.lost and e.end == start), None)
-                if grown is not None:
-                    grown.end = end
-                    grown.data += data
-                    return
+            grown = next((e for e in self.entries if e.lost == (data is None) and e.end == start), None)
+            if grown is not None:
+                grown.end = end
+                grown.data += data or b""
+                return
             if len(self.entries) < REORDER_ENTRIES:
                 self.entries.append(Entry(start, end, data is None, bytearray(data or b"")))
                 return

@@ -31,6 +31,7 @@ VERIFY = 5
 MARK = 6
 READY_LOW = 7
 TIMEOUT = 8
+PHASE = 9
 
 READY_HIGH = 0
 READY_HELD_LOW = 1
@@ -69,6 +70,7 @@ class Run:
         self.timestamped = {}
         self.extra_tx = {}
         self.drop_slack = 0
+        self.skip_slack = 0
         self.optional_sources = set()
         self.checks = 0
         self.sequence = 0
@@ -91,6 +93,10 @@ class Run:
 
     def fc_idle(self, count=6):
         self.records.append(record(FC_IN, WAIT, index=count))
+        self.encap.idle(count)
+
+    def fc_phase(self, picoseconds):
+        self.records.append(record(FC_IN, PHASE, aux=picoseconds))
 
     def fc_frame(self, mid_words=None, body=None, bad_crc=False, idles=6, eof_lane_error=False, sof_lost_lane=None):
         frame = self.frame(mid_words, body, bad_crc)
@@ -171,8 +177,8 @@ class Run:
         self.records.append(record(TCP_RX, LOST, aux=gap, index=bounded(wait), payload=payload))
         self.decap.transfer(1, seq & 0xFFFFFFFF, 0, count)
 
-    def rx_sync(self, seq, wait=None):
-        self.rx_loss(seq, 0, wait=wait)
+    def rx_sync(self, seq, wait=None, gap=0):
+        self.rx_loss(seq, 0, gap=gap, wait=wait)
 
     def rx_segment(self, seq, data, width=8, gap=0, wait=None):
         for i in range(0, len(data), width):
@@ -200,15 +206,16 @@ class Run:
     def rx_ready_low(self, cycles):
         self.records.append(record(TCP_RX, READY_LOW, aux=cycles))
 
-    def rx_mark(self, ident, hold=False):
-        self.records.append(record(TCP_RX, MARK, aux=ident, flags=int(hold)))
+    def rx_mark(self, ident, hold=False, register_reset=False):
+        self.records.append(record(TCP_RX, MARK, aux=ident, flags=int(hold) | int(register_reset) << 1))
 
     def rx_check(self, names=DECAP_COUNTERS, status=True):
         assert self.decap.holes() == 0 or self.hole_timeout == 0
         self.checks += 1
         self.records.append(record(TCP_RX, VERIFY, aux=self.checks, index=len(self.decap.frames)))
         for name in names:
-            self.expect(self.checks, name, self.counters[name])
+            low = self.counters[name] - self.skip_slack if name == "REO_SKIP" else self.counters[name]
+            self.expect(self.checks, name, low, self.counters[name])
         if status:
             self.expect(self.checks, "STATUS", self.decap.status)
 
@@ -925,10 +932,244 @@ def model_cases():
     return run
 
 
+# lone words after frames that were dropped or not stored, each counted as a frame with no SOF
+def lone_words():
+    run = Run("lone_words", 18)
+    for _ in range(4):
+        run.fc_frame(3)
+        run.fc_word(EOF, run.payload(4))
+        run.fc_idle(6)
+        run.fc_frame(9)
+    run.fc_check()
+
+    run.fc_frame(540)
+    run.fc_word(EOF, run.payload(4))
+    run.fc_idle(6)
+    run.fc_frame(9)
+    run.fc_word(MID, run.payload(4))
+    run.fc_idle(6)
+    run.fc_frame(9)
+    run.fc_check()
+
+    for lone, idles in ((MID, 15), (EOF, 15), (MID, 350), (EOF, 350)):
+        run.fc_write("CTRL", CTRL_DEC_EN)
+        run.fc_frame(20)
+        run.fc_write("CTRL", CTRL_DEC_EN | CTRL_ENC_EN)
+        run.fc_idle(idles)
+        run.fc_word(lone, run.payload(4))
+        run.fc_idle(6)
+        run.fc_frame(9)
+    run.fc_check()
+
+    run.tx_ready(READY_HELD_LOW)
+    run.fc_frame(535)
+    run.fc_frame(535)
+    run.fc_word(MID, run.payload(4))
+    run.fc_idle(200)
+    run.tx_ready(READY_HIGH)
+    run.fc_frame(7)
+    run.fc_check()
+
+    run.tx_ready(READY_HELD_LOW)
+    for _ in range(16):
+        run.fc_frame(7)
+    spare = run.fc_frame(7)
+    spare_source = run.encap.source
+    run.fc_frame(7)
+    run.fc_frame(7)
+    run.fc_word(MID, run.payload(4))
+    run.fc_idle(200)
+    run.tx_ready(READY_HIGH)
+    last = len(run.encap.frames) - 1
+    run.extra_tx[last] = [(encapsulate(checked_frame(spare)[0]), spare_source)]
+    run.drop_slack = 1
+    run.fc_frame(7)
+    run.fc_check()
+    return run
+
+
+# one lane alone shows an SOF three words before the end of a frame, at a new lane clock phase each time
+def sof_give_up():
+    run = Run("sof_give_up", 19)
+    for trial in range(32):
+        run.fc_phase(run.random.randrange(18823))
+        run.fc_idle(run.random.randint(6, 12))
+        run.fc_frame(9)
+        words = frame_words(run.frame(10))
+        for i, word in enumerate(words):
+            dlm = SOF if i == 0 else EOF if i == len(words) - 1 else MID
+            if i == len(words) - 4:
+                lanes = [MID, MID]
+                lanes[trial % 2] = SOF
+                run.fc_word(lanes[0], word, dlm1=lanes[1])
+            else:
+                run.fc_word(dlm, word)
+        run.fc_idle(run.random.randint(10, 40))
+        run.fc_frame(9)
+    run.fc_check()
+    return run
+
+
+# adjacent loss declarations beyond D join into one lost entry
+def loss_join():
+    run = Run("loss_join", 20, hole_timeout=0)
+    seq = 0x6000_0100
+    run.rx_sync(seq)
+    data = run.stream([run.frame(120) for _ in range(4)])
+    run.rx_segment(seq, data[:100])
+    for start in range(800, 1120, 40):
+        run.rx_loss(seq + start, 40)
+    run.rx_segment(seq + 1136, data[1136:])
+    run.rx_wait(100)
+    run.rx_segment(seq + 100, data[100:800])
+    run.rx_segment(seq + 1120, data[1120:1136])
+    seq += len(data)
+    run.rx_check()
+    run.rx_clear()
+
+    seq += 0x1000
+    run.rx_sync(seq)
+    data = run.stream([run.frame(20) for _ in range(3)])
+    run.rx_segment(seq, data[:100])
+    run.rx_loss(seq + 300, 20)
+    run.rx_loss(seq + 320, 20)
+    run.rx_segment(seq + 100, data[100:300])
+    run.rx_segment(seq + 340, data[340:])
+    seq += len(data)
+    run.rx_check()
+    run.rx_clear()
+
+    # a loss that grows the lost entry at D while that entry waits for R, or just after it was passed
+    run.skip_slack = 1
+    for delay in (0, 2, 4, 8, 16, 24, 30, 34, 36, 37, 38, 39, 40, 41, 42, 43, 44, 48, 56, 70):
+        seq += 0x800
+        run.rx_sync(seq)
+        data = run.stream([run.frame(30) for _ in range(3)])
+        run.rx_segment(seq + 8, data[8:300])
+        run.rx_loss(seq + 300, 20)
+        run.rx_data(seq, data[:8])
+        run.rx_loss(seq + 320, 20, gap=delay)
+        run.rx_segment(seq + 340, data[340:])
+        seq += len(data)
+        run.rx_check()
+        run.rx_clear()
+    return run
+
+
+# cycles waited at a hole, as a range, judged against HOLE_TIMEOUT as it stands: the hole is skipped once it
+# has waited that many cycles, at once if it already has, never while it is 0, and two cycles after the count
+class HoleWait:
+    def __init__(self, run):
+        self.run = run
+        self.low = -8
+        self.high = 0
+
+    def advance(self, low, high=None):
+        self.low += low
+        self.high += low if high is None else high
+        limit = self.run.hole_timeout
+        if not self.run.decap.holes() or limit == 0:
+            return
+        if self.low >= limit + 2:
+            self.run.decap.hole_timeout()
+            return
+        assert self.high < limit, "hole timeout too close to the stimulus to call"
+
+    def wait(self, cycles):
+        self.run.records.append(record(TCP_RX, WAIT, index=cycles))
+        self.advance(cycles)
+
+    def write(self, value):
+        self.run.records.append(record(TCP_RX, WRITE, payload=(REGISTERS["HOLE_TIMEOUT"] << 32) | value))
+        self.advance(2, 20)
+        self.run.hole_timeout = value
+        self.advance(0, 6)
+
+    def register_reset(self, ident):
+        self.run.rx_mark(ident, register_reset=True)
+        self.advance(0, 3)
+        self.run.hole_timeout = HOLE_TIMEOUT_RESET
+        for name in COUNTERS:
+            self.run.counters[name] = 0
+        self.advance(20, 80)
+
+
+# HOLE_TIMEOUT written, or reset by axi_rst_n, while delivery waits at an 8-byte hole
+def timeout_write():
+    run = Run("timeout_write", 21, hole_timeout=0)
+    seq = 0x2000_0040
+    resets = 0
+    cases = (
+        (0, (("wait", 150), ("write", 100000), ("wait", 2000))),
+        (5000, (("wait", 1000), ("write", 100), ("wait", 20))),
+        (400, (("wait", 80), ("write", 100000), ("wait", 2000))),
+        (3000, (("wait", 500), ("reset",), ("wait", 4000))),
+        (0, (("wait", 150), ("reset",), ("wait", 2000))),
+        (0, (("wait", 1000), ("write", 2500), ("wait", 1300))),
+        (0, (("wait", 1000), ("write", 2500), ("wait", 1350))),
+        (300, (("wait", 100), ("write", 0), ("wait", 3000))),
+        (4000, (("wait", 300), ("write", 1000), ("wait", 500))),
+        (4000, (("wait", 300), ("write", 1000), ("wait", 550))),
+        (1000, (("wait", 600), ("fill",), ("wait", 800))),
+    )
+    for timeout, events in cases:
+        holes = [200, 600] if ("fill",) in events else [200]
+        run.rx_write("HOLE_TIMEOUT", timeout)
+        run.rx_sync(seq)
+        data = run.stream([run.frame(120) for _ in range(3)])
+        run.rx_segment(seq, data[:holes[0]])
+        hole = HoleWait(run)
+        for start, end in zip(holes, holes[1:] + [len(data)]):
+            run.rx_segment(seq + start + 8, data[start + 8:end])
+        hole.advance((len(data) - 208 + 7) // 8 + len(holes) - 1)
+        for event in events:
+            if event[0] == "wait":
+                hole.wait(event[1])
+            elif event[0] == "write":
+                hole.write(event[1])
+            elif event[0] == "fill":
+                # D moves to the next hole, where the count starts again
+                filled = holes.pop(0)
+                run.rx_segment(seq + filled, data[filled:filled + 8])
+                hole = HoleWait(run)
+            else:
+                resets += 1
+                hole.register_reset(resets)
+        run.rx_segment(seq + holes[0], data[holes[0]:holes[0] + 8])
+        seq += len(data) + 0x1000
+        run.rx_check()
+        run.rx_clear()
+    return run
+
+
+# a synchronise transfer while R catches up with D behind a lost range at D waits for the range to be passed
+def sync_wait():
+    run = Run("sync_wait", 22, hole_timeout=0)
+    seq = 0x7000_0000
+    for delay in (5, 50, 150, 300, 600):
+        run.rx_sync(seq)
+        data = run.junk(3040) + run.stream([run.frame(7)]) + run.junk(96)
+        run.rx_segment(seq + 8, data[8:3000])
+        run.rx_loss(seq + 3000, 20)
+        run.rx_segment(seq + 3020, data[3020:3200])
+        for offset in range(3300, 3380, 16):
+            run.rx_data(seq + offset, run.payload(1))
+        run.rx_data(seq + 3500, run.payload(1))
+        seq += 0x4000
+        run.rx_sync(seq, gap=delay)
+        data = run.stream([run.frame(9)])
+        run.rx_segment(seq, data)
+        seq += len(data) + 0x1000
+        run.rx_check()
+        run.rx_clear()
+    return run
+
+
 def main():
     VECTORS.mkdir(parents=True, exist_ok=True)
     for build in (workload, encap, decap, reorder, timeout, lambda: random_traffic(1), resets,
-                  lambda: sweep(1), lambda: sweep(2), model_cases):
+                  lambda: sweep(1), lambda: sweep(2), model_cases, lone_words, sof_give_up, loss_join,
+                  timeout_write, sync_wait):
         run = build()
         count = run.write()
         print(f"{run.name}: {count} records, frames {len(run.encap.frames)} encapsulated, "

@@ -20,6 +20,7 @@ module fcip_tb;
   localparam int KIND_MARK = 6;
   localparam int KIND_READY_LOW = 7;
   localparam int KIND_TIMEOUT = 8;
+  localparam int KIND_PHASE = 9;
 
   localparam int BOUNDED_WAIT = 1 << 23;
 
@@ -84,9 +85,18 @@ module fcip_tb;
     forever #(rx0_period / 2.0) fc_rxclk0 = ~fc_rxclk0;
   end
 
+  // a phase step lengthens one low half of the lane 1 clock
+  int rx1_step_ps = 0;
+
   initial begin
     #6.1;
-    forever #(rx1_period / 2.0) fc_rxclk1 = ~fc_rxclk1;
+    forever begin
+      #(rx1_period / 2.0) fc_rxclk1 = ~fc_rxclk1;
+      if (!fc_rxclk1 && rx1_step_ps > 0) begin
+        #(rx1_step_ps / 1000.0);
+        rx1_step_ps = 0;
+      end
+    end
   end
 
   initial begin
@@ -401,6 +411,8 @@ module fcip_tb;
     endcase
   endtask
 
+  int fc_phase_position [2] = '{0, 0};
+
   task automatic fc_lane(input int lane);
     int source = -1;
     for (int i = 0; i < fc_in.size(); i++) begin
@@ -422,6 +434,16 @@ module fcip_tb;
             lane_edge(lane);
             lane_drive(lane, DLM_IDLE, 16'($urandom));
           end
+        end
+        KIND_PHASE: begin
+          lane_edge(lane);
+          lane_drive(lane, DLM_IDLE, 16'($urandom));
+          if (lane == 1) begin
+            rx1_step_ps = aux_of(entry);
+            wait (rx1_step_ps == 0);
+          end
+          fc_phase_position[lane] = i + 1;
+          wait (fc_phase_position[0] > i && fc_phase_position[1] > i);
         end
         default: begin
           lane_edge(lane);
@@ -483,6 +505,10 @@ module fcip_tb;
       end
       KIND_MARK: begin
         rx_mark_reached = aux_of(entry);
+        if (flags_of(entry)[1]) begin
+          pulse(RESET_AXI, RESET_MINIMUM_NS);
+          reg_write(ADDR_CTRL, param_ctrl);
+        end
         if (flags_of(entry)[0]) wait (rx_mark_released >= aux_of(entry));
       end
       KIND_READY_LOW: begin
