@@ -31,9 +31,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=encap", "+test=decap", "+test=reorder", "+test=timeout",
                  "+test=random +seed=1", "+test=registers", "+test=testmode",
-                 "+test=resets", "+test=sweep +seed=1", "+test=sweep +seed=2", "+test=model",
-                 "+test=lone_words", "+test=sof_give_up", "+test=loss_join", "+test=timeout_write",
-                 "+test=sync_wait"]
+                 "+test=resets", "+test=sweep +seed=1", "+test=sweep +seed=2", "+test=model"]
   },
   "spec": "doc/spec.rst",
   "model": "model/fcip_model.py",

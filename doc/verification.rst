@@ -17,21 +17,16 @@ Top-level testbench
 run                 content
 =================== ===============================================================================================
 workload            maximum frames both ways at full rate, the throughput figures and the activity for power
-encap               minimum and maximum frames, CRC failures, every drop condition, ingress overflow under back-pressure
+encap               minimum and maximum frames, CRC failures, every drop condition, ingress overflow under back-pressure, a lone MID or EOF word after each kind of dropped or unstored frame, and an SOF half-word that one lane alone shows three words before the end, given up at 32 lane 1 clock phases with the next good frame delivered
 decap               every sequence and frame offset modulo 8, CRC failures, hunting after a skip onto false headers and onto long headers at each offset
-reorder             out-of-order segments, misaligned back-to-back segments, full table, full window, losses, wrap-around
-timeout             holes skipped on timeout and beyond the window, a frame split by a hole, holes across a 32 KB boundary
+reorder             out-of-order segments, misaligned back-to-back segments, full table, full window, losses, wrap-around, adjacent losses joined into one lost entry (also at 20 delays around the pass of that entry at D), and a synchronise transfer held until a lost range at D is passed
+timeout             holes skipped on timeout and beyond the window, a frame split by a hole, holes across a 32 KB boundary, HOLE_TIMEOUT written or reset by axi_rst_n during a wait, and the count restarted when D moves
 random +seed=1      random traffic in both directions with holes, losses and back-pressure
 registers           every register field, SLVERR, counters and their clear, ctl_clk in test mode
 testmode            first in func mode, minimum frames while the timestamp counts from ones in bits 63 to 8 and from alternating bit patterns, each header timestamp held between the counter values at the EOF word and at the end of the frame on tcp_tx, and a frame with TS_EN 0 whose header timestamp must be 0; then test_mode high with scan_en low and the AXI4-Lite port driven at core_clk rate, HOLE_TIMEOUT and timestamp writes and an ENC_CRC_ERR clear after frames with a bad CRC, each started in both phases of ctl_phase, the timestamp rate
 resets              each reset alone in mid-traffic with an access in the first cycle after it, lane re-pairing
 sweep +seed=1, 2    the resets at their minimum length, alone and together, across the cycles of a transfer
 model               the five counterexamples of the Murphi models
-lone_words          a lone MID or EOF word after a frame dropped at its EOF word, dropped as too long, refused for room or a full frame queue, or begun with ENC_EN 0, each counted in ENC_DROP
-sof_give_up         32 frames in which one lane alone shows an SOF three words before the end, alternating lanes, each at a new lane 1 clock phase, with the next good frame delivered
-loss_join           adjacent loss declarations beyond D joined into one lost entry, and a loss that grows the lost entry at D at 20 delays around the cycle in which that entry is passed
-timeout_write       HOLE_TIMEOUT written during a wait (from 0, to 0, below and above the cycles already waited) and axi_rst_n during a wait, each fill placed clear of the due cycle, and the count restarted when D moves
-sync_wait           a synchronise transfer 5 to 600 cycles after a forced skip leaves a lost range at D while R reads 374 rows, with the frame behind the range delivered first
 =================== ===============================================================================================
 
 The workload run prints ``FIGURE tx_frame_cycles``, ``FIGURE rx_frame_cycles`` and ``FIGURE decap_cycles_per_frame``. The last run of the sign-off command gave 272, 272 and 766.

@@ -366,6 +366,12 @@ def encap():
     run.fc_frame(7)
     run.fc_frame(200)
     run.fc_check()
+
+    # the spare frame leaves ENC_DROP open by one, so the counters start again from 0
+    run.fc_clear()
+    sof_give_up(run)
+    run.fc_clear()
+    lone_words(run)
     return run
 
 
@@ -526,6 +532,11 @@ def reorder():
 
     table_rounds(run)
     window_edges(run)
+
+    run.rx_write("HOLE_TIMEOUT", 0)
+    run.rx_clear()
+    loss_join(run)
+    sync_wait(run)
     return run
 
 
@@ -709,6 +720,9 @@ def timeout():
     run.rx_segment(seq + 64, data[64:len(first)])
     seq += len(data)
     run.rx_check()
+
+    run.rx_clear()
+    timeout_write(run)
     return run
 
 
@@ -933,8 +947,7 @@ def model_cases():
 
 
 # lone words after frames that were dropped or not stored, each counted as a frame with no SOF
-def lone_words():
-    run = Run("lone_words", 18)
+def lone_words(run):
     for _ in range(4):
         run.fc_frame(3)
         run.fc_word(EOF, run.payload(4))
@@ -985,12 +998,10 @@ def lone_words():
     run.drop_slack = 1
     run.fc_frame(7)
     run.fc_check()
-    return run
 
 
 # one lane alone shows an SOF three words before the end of a frame, at a new lane clock phase each time
-def sof_give_up():
-    run = Run("sof_give_up", 19)
+def sof_give_up(run):
     for trial in range(32):
         run.fc_phase(run.random.randrange(18823))
         run.fc_idle(run.random.randint(6, 12))
@@ -1007,12 +1018,10 @@ def sof_give_up():
         run.fc_idle(run.random.randint(10, 40))
         run.fc_frame(9)
     run.fc_check()
-    return run
 
 
 # adjacent loss declarations beyond D join into one lost entry
-def loss_join():
-    run = Run("loss_join", 20, hole_timeout=0)
+def loss_join(run):
     seq = 0x6000_0100
     run.rx_sync(seq)
     data = run.stream([run.frame(120) for _ in range(4)])
@@ -1053,7 +1062,7 @@ def loss_join():
         seq += len(data)
         run.rx_check()
         run.rx_clear()
-    return run
+    run.skip_slack = 0
 
 
 # cycles waited at a hole, as a range, judged against HOLE_TIMEOUT as it stands: the hole is skipped once it
@@ -1095,8 +1104,7 @@ class HoleWait:
 
 
 # HOLE_TIMEOUT written, or reset by axi_rst_n, while delivery waits at an 8-byte hole
-def timeout_write():
-    run = Run("timeout_write", 21, hole_timeout=0)
+def timeout_write(run):
     seq = 0x2000_0040
     resets = 0
     cases = (
@@ -1139,12 +1147,10 @@ def timeout_write():
         seq += len(data) + 0x1000
         run.rx_check()
         run.rx_clear()
-    return run
 
 
 # a synchronise transfer while R catches up with D behind a lost range at D waits for the range to be passed
-def sync_wait():
-    run = Run("sync_wait", 22, hole_timeout=0)
+def sync_wait(run):
     seq = 0x7000_0000
     for delay in (5, 50, 150, 300, 600):
         run.rx_sync(seq)
@@ -1162,14 +1168,12 @@ def sync_wait():
         seq += len(data) + 0x1000
         run.rx_check()
         run.rx_clear()
-    return run
 
 
 def main():
     VECTORS.mkdir(parents=True, exist_ok=True)
     for build in (workload, encap, decap, reorder, timeout, lambda: random_traffic(1), resets,
-                  lambda: sweep(1), lambda: sweep(2), model_cases, lone_words, sof_give_up, loss_join,
-                  timeout_write, sync_wait):
+                  lambda: sweep(1), lambda: sweep(2), model_cases):
         run = build()
         count = run.write()
         print(f"{run.name}: {count} records, frames {len(run.encap.frames)} encapsulated, "

@@ -16,12 +16,7 @@ runs="+test=workload
 +test=resets
 +test=sweep +seed=1
 +test=sweep +seed=2
-+test=model
-+test=lone_words
-+test=sof_give_up
-+test=loss_join
-+test=timeout_write
-+test=sync_wait"
++test=model"
 
 sources="rtl/fcip_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/fcip_pkg.sv$') $(ls tb/models/*.v) tb/fcip_tb_axi.sv tb/fcip_tb.sv"
 
