@@ -37,3 +37,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 34-spare-and-eco-route-trials,b21817b working versions on run 33's build (trials; no flow run),place and ECO route (trials),0.14,0.00,0.02,,0,,
 35-make-signoff-9589422,9589422 (clean checkout; views of release 1.4),signoff (rebuilt failed),0.11,0.00,0.02,0,0,458886,43762
 36-make-signoff-a620a24,a620a24 (clean checkout; release 1.5),signoff,0.11,0.00,0.02,0,0,458886,43762
+37-mended-rtl-eco-stop-9b4c421,9b4c421 (clean checkout),ECO (stopped: DPL-0033 in legalization),0.13,0.00,0.32,0,,,
