@@ -36,16 +36,21 @@ Coverage and mutants
 
 The sign-off command (``--only design,bench,coverage,mutants`` on commit a947485) reached 100% of lines (898) and branches (438) of the RTL with these runs. Of its mutants, 29 of 30 drawn over all modules and 18 of 20 in control logic were caught, and a further 2 and 1 of the two draws were proved equivalent. On the RTL with the ctl_clk gate, two mutants first survived: ``test_mode`` held low in the counter clear enable, and bit 44 of the sampled timestamp stuck at 0. The testmode run was extended for them and catches both (the first reads 3 where a clear should give 0, the second finds the header timestamp outside its window). Three mutants survive, and no test at the ports can catch them, for these reasons.
 
-=========================================== =====================================================================================================
-mutant                                      reason it cannot be seen at the ports
-=========================================== =====================================================================================================
-``pair_flush`` in the lane pairing never    the flush input is high through a core reset and for two cycles after it, so the register differs only
-reset                                       before the first reset, when no output is judged
-``store`` stuck at 1 in the ingress upper   the extra writes land only in the unused upper half of a frame's last row or in free rows that a later
-half write enable                           word overwrites before its frame is sent, so no byte that is sent changes
-``wr_last`` inverted in the egress frame    the frame length register that it loads is constant over the frame, so loading it on an earlier beat
-length load                                 gives the same value
-=========================================== =====================================================================================================
+=========================================================== =====================================================================================================
+mutant                                                      reason it cannot be seen at the ports
+=========================================================== =====================================================================================================
+``pair_flush`` in the lane pairing never reset              the flush input is high through every core reset and for two cycles after it, so the register reads 1
+                                                            instead of 0 only during a reset and in the first cycle after it, when no word is paired. The frame
+                                                            state that this sets to skip instead of idle is set to skip in both designs by the flush of the next
+                                                            cycle
+``store`` stuck at 1 in the ingress upper half write enable the extra writes land only in the unused upper half of a frame's last row or in free rows that a
+                                                            later word overwrites before its frame is sent, so no byte that is sent changes
+``wr_last`` inverted in the egress frame length load        the frame length register that it loads holds the frame's value from its first beat until the egress
+                                                            takes its last. The next header is accepted two cycles after the hunter passes the last beat at the
+                                                            earliest (at most eight bytes reach the hunter in a cycle), which is the cycle in which the egress
+                                                            takes that beat. A frame of at least 36 bytes takes at least five beats, so loading the register on
+                                                            the beat before the last gives the same value
+=========================================================== =====================================================================================================
 
 Unit testbenches
 ----------------
