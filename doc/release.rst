@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 is the last release. It is the routed layout of run 36 with its hand-off views, the RTL, the constraints, the flow and the sign-off configuration of commit a620a24 that built and judged it. The commits that record the release change only documents and run records. Run 36 is ``make signoff`` from a clean checkout of commit a620a24, not moved during the run, in a folder beside the locked limits so that the lock group compared them: the flow to GDS with the spare cells and the core_clk network of the floorplan document (sections Spare cells and Clock trees), the ECO stage on the routed layout with its clock balance on the sign-off's extraction and its route, the whole sign-off command and the project's own checks. The views committed at a620a24 are those of run 35, the same flow from a clean checkout of 9589422, and the rebuilt group found run 36's views equal to them.
+Release 1.5 is the last release. It is the routed layout of run 36 with its hand-off views, the RTL, the constraints, the flow and the sign-off configuration of commit a620a24 that built and judged it. The commits that record the release change only documents and run records. Later commits mend five defects of its RTL and are not part of the release, which is rebuilt from a620a24, with the views committed there (README, From release 1.5 to the mended RTL). Run 36 is ``make signoff`` from a clean checkout of commit a620a24, not moved during the run, in a folder beside the locked limits so that the lock group compared them: the flow to GDS with the spare cells and the core_clk network of the floorplan document (sections Spare cells and Clock trees), the ECO stage on the routed layout with its clock balance on the sign-off's extraction and its route, the whole sign-off command and the project's own checks. The views committed at a620a24 are those of run 35, the same flow from a clean checkout of 9589422, and the rebuilt group found run 36's views equal to them.
 
 Release 1.5 differs from release 1.4 (run 33, commit 5b502a7) in three ways. The base layers carry 157 clusters of spare cells, 19 spares and a tie cell each (3,140 cells, 25,341 um2), so that a functional fix can change metal and vias only; the integration document gives where they lie and how a fix uses them. The ECO stage routes only the nets that its edits rewired when that route closes, checks it on its own extraction, and otherwise routes every signal net again; on run 36's layout the incremental route stopped at 779 markers after two corrections, so the stage kept its full route, as release 1.4 did. The last global route of the flow must end with no overflow. The RTL, outline, pins, pin order and interfaces are those of releases 1.0 to 1.4.
 

@@ -24,13 +24,13 @@ Abstract LEF
 ``write_abstract_lef -bloat_occupied_layers`` gives the outline, the pins and one obstruction over the whole block on each occupied layer. Those obstructions also cover the pins, so a router can't reach them, and they take in met5, where only the supply straps are. ``scripts/views/lef.py`` therefore replaces them. The block is obstructed in full on li1 and met1 to met4, less a clearance of one routing pitch around each pin on the pin's own layer. Met5 carries no obstruction. The export script lists the layers used by signal wires, supply wires and the cells inside, and the LEF script fails if anything other than the supply straps uses a layer that is not obstructed.
 
 =============================== ============================================================================
-item                            run 36
+item                            run 38
 =============================== ============================================================================
 size                            5977.24 by 1014.56 um
 signal pins                     395 (230 inputs, 165 outputs), each one rectangle on met2 or met3
 supply pins                     ``VDD`` and ``VSS``, the met5 straps of 1.6 um at a pitch of 27.2 um
 ``ANTENNAGATEAREA``             226 pins
-``ANTENNADIFFAREA``             184 pins
+``ANTENNADIFFAREA``             200 pins
 =============================== ============================================================================
 
 The antenna figures are sums over the cell and macro pins on the pin's net, taken from the kit's cell LEF and the SRAM LEF that the flow reads. A pin gets the gate area of every pin on its net that has one, and the diffusion area of every driver and antenna diode on its net. An input therefore carries diffusion area where the router placed a diode on it (21 inputs in run 36, 31 in run 33, 27 in runs 20, 24 and 27, 29 in run 15, 34 in run 12 and 15 in run 08). Four address inputs are read by nothing (``axi_araddr[1:0]``, ``axi_awaddr[1:0]``) and carry no figure. The outputs ``axi_bresp[0]`` and ``axi_rresp[0]`` are driven by a tie cell whose LEF gives no diffusion area, so they carry none. The antenna area of the block's own wiring to a pin is not given.

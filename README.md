@@ -4,53 +4,55 @@ Headcorn-FCIP is the FCIP tunnel framing engine of one 2GFC port of a SAN extens
 
 ![routed layout](doc/fcip_routed.png)
 
-The picture is the routed database of run 36, release 1.5 (after the ECO stage), without fill cells: the macro row in the middle, the reorder manager (blue) in the south band under the reorder banks with its read side along their north edge, the hunter and decapsulator (red) north of the reorder and egress banks, the transmit lanes (purple) at their north pins, the receive lanes (orange) over the ingress macros, the encapsulator (green) under and over the ingress macros, the control registers (brown) at the west end, the 157 spare cell clusters (cyan) in four rows along the bands and at the channel mouths, and buffers and taps in grey. `doc/fcip_clock_tree.png` shows the core_clk network of the same run, each cell coloured by its level below the pin, with each leaf group's mean insertion in ns, counting register and SRAM clock pins only.
+The picture is the routed database of run 38 (after the ECO stage), without fill cells: the macro row in the middle, the reorder manager (blue) in the south band under the reorder banks with its read side along their north edge, the hunter and decapsulator (red) north of the reorder and egress banks, the transmit lanes (purple) at their north pins, the receive lanes (orange) over the ingress macros, the encapsulator (green) under and over the ingress macros, the control registers (brown) at the west end, the 157 spare cell clusters (cyan) in four rows along the bands and at the channel mouths, and buffers and taps in grey. `doc/fcip_clock_tree.png` shows the core_clk network of the same run, each cell coloured by its level below the pin, with each leaf group's mean insertion in ns, counting register and SRAM clock pins only.
 
-**Status: release 1.5 (run 36, commit a620a24) is signed off.** Run 36, `make signoff` from a clean checkout of a620a24 with the locked limits reachable, ended in SIGNOFF PASS with the lock group compared, and `signoff run signoff/fcip.toml --release` on the same build in SIGNOFF PASS. Release 1.5 carries 157 clusters of spare cells (3,140 cells, 25,341 um2) for fixes in metal only, and its ECO stage routes only the nets that its edits rewired when that route closes. On this layout it did not (779 markers that two corrections left as they were), so the stage kept its full route, as in release 1.4 (Release 1.5). The core_clk tree meets its insertion and skew targets in both modes, 3.402 ns and 0.457 ns at ss, with the control registers inside the core_clk window and one hold cell on the paths between the two clocks. `signoff/pending` is empty, and no testbench item is open (`tb/pending` is absent).
+**Status: not signed off.** The tree holds the mended frame checks, receive lanes and reorder manager (RTL freeze), which correct five defects of release 1.5 that lose data or miss a count. Run 38, `make signoff` from a clean checkout of 5dd0f39 (12 threads), laid them out and ECO-repaired them; the sign-off command on its build ended in SIGNOFF PASS, with `--release` too, and every project step passed but the clock check, which finds the core_clk insertion at 3.504 ns against 3.5 ns at ss in func and shift mode (one encapsulator record branch, whose ECO delay cell the stage's estimate read 0.08 ns early). That miss stands in `signoff/pending`. Release 1.5 (run 36, commit a620a24) stays the last signed-off release, and it has the five defects. The figures below are those of run 38.
 
 ## Targets and results
 
-The table gives the figures of release 1.5 (run 36, `make signoff` from a clean checkout of a620a24), with those of release 1.4 (run 33) where they changed.
+The table gives the figures of run 38 (`make signoff` from a clean checkout of 5dd0f39, the sign-off command run again by hand on its build at 33562ff), with those of release 1.5 (run 36) where they changed.
 
 | target | specification | measured | run, source |
 |---|---|---|---|
-| core_clk period | 13.333 ns at ss_100C_1v60 with OCV, all corners | setup WNS +0.107 ns at ss in func mode (release 1.4: +0.121 ns) | run 36, sign-off command |
-| hold, func | 0 at every corner | met, 0.039 ns at worst (ss) | run 36, sign-off command |
-| hold, shift | 0 at every corner | met, 0.018 ns at worst (ff) | run 36, sign-off command |
-| core_clk insertion and skew, func | 3.5 ns, 0.6 ns at ss | 3.402 ns, 0.457 ns (release 1.4: 3.412, 0.398 ns) | run 36, `scripts/check_clocks.tcl` |
-| core_clk insertion and skew, shift | 3.5 ns, 0.6 ns at ss | 3.402 ns, 0.457 ns | run 36, `scripts/check_clocks.tcl` in shift mode |
-| ctl_clk registers, func | inside the core_clk window (the floorplan document's goal: both clocks' registers within 0.6 ns) | 3.265 to 3.346 ns; offset -0.056 ns, union 0.457 ns (release 1.4: offset -0.101 ns) | run 36, `scripts/check_clocks.tcl` |
-| hold cells, core_clk to ctl_clk | figure | 1 (10.0 um2) | run 36, `scripts/crossing_hold.tcl` |
-| TCP port register clock spread | 0.5 ns from the mean | met, 0.195 ns | run 36, sign-off command |
-| clock slew at tt | 150 ps | 131.5 ps at worst, met | run 36, sign-off command |
-| lane insertion | 1.5 ns | 1.107, 1.233, 0.934 ns | run 36, `scripts/check_clocks.tcl` |
-| receive data-to-clock spread | 0.6 ns a lane | 0.129 ns and 0.117 ns | run 36, `scripts/check_clocks.tcl` |
-| FC receive, setup and hold at the pins | 0 | lane 0: 1.91 and 1.72 ns at ss, 2.02 and 2.14 ns at ff; lane 1: 2.03 and 1.60 ns at ss, 2.06 and 2.10 ns at ff | run 36, `scripts/interface_table.py` |
-| FC transmit, setup and hold at the pins | 0 | lane 0: 0.45 and 2.43 ns at ss, 1.07 and 2.03 ns at ff; lane 1: 0.11 and 2.42 ns at ss, 0.95 and 2.03 ns at ff | run 36, `scripts/interface_table.py` |
-| TCP inputs and outputs, setup and hold | 0 | in: 0.55 and 0.55 ns at ss, 4.84 and 0.09 ns at ff; out: 5.03 and 0.91 ns at ss, 6.29 and 0.29 ns at ff | run 36, `scripts/interface_table.py` |
-| AXI4-Lite inputs and outputs, setup and hold | 0 | in: 3.04 and 1.23 ns at ss, 9.39 and 0.35 ns at ff; out: 10.22 and 0.90 ns at ss, 11.78 and 0.27 ns at ff | run 36, `scripts/interface_table.py` |
-| spare cells | clusters within 170 um of every register (the floorplan document's plan) | 157 clusters of 19 spares and a tie cell, 3,140 cells, 25,341 um2; farthest register 158.5 um from a cluster | run 36, `spares.rpt` and `scripts/check_floorplan.tcl` |
-| utilization | 46% plus or minus 2 points | 46.31% placed, 47.27% routed (release 1.4: 45.88%, 46.84%) | run 36, `scripts/check_floorplan.tcl` and `scripts/check_clocks.tcl` |
-| outline | 6.00 to 6.10 mm2 | 6.064 mm2 (5977.24 by 1014.56 um) | run 36, sign-off command |
-| global route overflow | 0 on the last route of the stage | 0 in every route of the flow's global routing stage | run 36, flow log |
-| ECO route | only the nets that the edits rewired, when that route closes | incremental route of 160 nets stopped at 779 markers after two corrections; full route kept: 160 nets routed again and 28,294 moved (stage report), 27,812 rerouted against the route before the stage (frozen group) | run 36, ECO stage report and sign-off command |
-| detailed route violations, antennas | 0 | 0 violations, no net over its antenna ratio | run 36, sign-off routing and antenna checks |
-| slew and capacitance | cells' limits | met at every corner | run 36, sign-off command |
-| static IR drop | 3% of the supply | 0.87% | run 36, sign-off command |
-| DRC, LVS | no marker, clean | DRC and LVS passed | run 36, sign-off command |
-| tx_frame_cycles | at most 272 | 272 | run 36, bench workload of the sign-off command |
-| rx_frame_cycles | at most 272 | 272 | run 36, bench workload of the sign-off command |
-| sustained decapsulation | set by the FC port, about 767 cycles a frame | 766 cycles a frame | run 36, bench workload of the sign-off command |
-| in-order latency to the egress buffer | 7 core_clk cycles | every byte at edge 6, all 64 offset cases | run 36, `tests/latency` |
-| cells | 37,000 planned, 74,000 locked (size check 1.5x) | 43,762 synthesized, 8-entry table; 55,649 placed with the spares | run 36, sign-off command |
-| bench, coverage, mutants | every run passes, 90% lines and branches | passed | run 36, sign-off command |
-| scan chains | eleven chains shift | every chain shifts on the routed netlist, the 314 spare flops outside them | run 36, `tests/scan` |
-| reset, four-state | no control output unknown after reset | every checked output defined on the routed netlist | run 36, `tests/reset_x` |
-| power, func, tt | figure | 102.13 mW (release 1.4: 102.08 mW) | run 36, sign-off command |
+| core_clk period | 13.333 ns at ss_100C_1v60 with OCV, all corners | setup WNS +0.017 ns at ss in func mode, `slot_seq` to `hole_waiting` (release 1.5: +0.107 ns) | run 38, sign-off command |
+| hold, func | 0 at every corner | met, 0.055 ns at worst (ff) | run 38, sign-off command |
+| hold, shift | 0 at every corner | met, 0.021 ns at worst (ff) | run 38, sign-off command |
+| core_clk insertion and skew, func | 3.5 ns, 0.6 ns at ss | **missed**: 3.504 ns, skew 0.509 ns met (release 1.5: 3.402, 0.457 ns) | run 38, `scripts/check_clocks.tcl` |
+| core_clk insertion and skew, shift | 3.5 ns, 0.6 ns at ss | **missed**: 3.504 ns, skew 0.509 ns met | run 38, `scripts/check_clocks.tcl` in shift mode |
+| ctl_clk registers, func | inside the core_clk window (the floorplan document's goal: both clocks' registers within 0.6 ns) | 3.347 to 3.422 ns; offset -0.083 ns, union 0.509 ns (release 1.5: offset -0.056 ns) | run 38, `scripts/check_clocks.tcl` |
+| hold cells, core_clk to ctl_clk | figure | 2 (20.0 um2) (release 1.5: 1) | run 38, `scripts/crossing_hold.tcl` |
+| TCP port register clock spread | 0.5 ns from the mean | met, 0.188 ns | run 38, sign-off command |
+| clock slew at tt | 150 ps | 139.9 ps at worst, met | run 38, sign-off command |
+| lane insertion | 1.5 ns | 1.140, 1.221, 1.053 ns | run 38, `scripts/check_clocks.tcl` |
+| receive data-to-clock spread | 0.6 ns a lane | 0.151 ns and 0.159 ns | run 38, `scripts/check_clocks.tcl` |
+| FC receive, setup and hold at the pins | 0 | lane 0: 1.92 and 1.71 ns at ss, 2.02 and 2.14 ns at ff; lane 1: 1.99 and 1.62 ns at ss, 2.05 and 2.11 ns at ff | run 38, `scripts/interface_table.py` |
+| FC transmit, setup and hold at the pins | 0 | lane 0: 0.40 and 2.48 ns at ss, 1.05 and 2.05 ns at ff; lane 1: 0.23 and 2.50 ns at ss, 1.00 and 2.06 ns at ff | run 38, `scripts/interface_table.py` |
+| TCP inputs and outputs, setup and hold | 0 | in: 0.30 and 0.56 ns at ss, 4.84 and 0.08 ns at ff; out: 5.02 and 0.80 ns at ss, 6.32 and 0.25 ns at ff | run 38, `scripts/interface_table.py` |
+| AXI4-Lite inputs and outputs, setup and hold | 0 | in: 3.57 and 1.07 ns at ss, 9.63 and 0.31 ns at ff; out: 10.33 and 0.89 ns at ss, 11.82 and 0.26 ns at ff | run 38, `scripts/interface_table.py` |
+| spare cells | clusters within 170 um of every register (the floorplan document's plan) | 157 clusters of 19 spares and a tie cell, 3,140 cells, 25,341 um2 | run 38, `spares.rpt`; the reach is checked by `scripts/check_floorplan.tcl` in the landing checks |
+| utilization | 46% plus or minus 2 points | 47.25% routed (release 1.5: 47.27%) | run 38, `scripts/check_clocks.tcl` |
+| outline | 6.00 to 6.10 mm2 | 6.064 mm2 (5977.24 by 1014.56 um) | run 38, sign-off command |
+| global route overflow | 0 on the last route of the stage | 0 in every route of the flow's global routing stage | run 38, flow log |
+| ECO route | only the nets that the edits rewired, when that route closes | incremental route of 214 nets stopped at 610 markers after two corrections; full route kept: 214 nets routed again and 28,752 moved (stage report), 28,285 rerouted against the route before the stage (frozen group) | run 38, ECO stage report and sign-off command |
+| detailed route violations, antennas | 0 | 0 violations, no net over its antenna ratio | run 38, sign-off routing and antenna checks |
+| slew and capacitance | cells' limits | met at every corner | run 38, sign-off command |
+| static IR drop | 3% of the supply | 0.87% | run 38, sign-off command |
+| DRC, LVS | no marker, clean | DRC and LVS passed | run 38, sign-off command |
+| tx_frame_cycles | at most 272 | 272 | run 38, bench workload of the sign-off command |
+| rx_frame_cycles | at most 272 | 272 | run 38, bench workload of the sign-off command |
+| sustained decapsulation | set by the FC port, about 767 cycles a frame | 766 cycles a frame | run 38, bench workload of the sign-off command |
+| in-order latency to the egress buffer | 7 core_clk cycles | every byte at edge 6, all 64 offset cases | run 38, `tests/latency` |
+| cells | 37,000 planned, 74,000 locked (size check 1.5x) | 44,774 synthesized, 8-entry table; 56,015 placed with the spares (release 1.5: 43,762 and 55,649) | run 38, sign-off command |
+| bench, coverage, mutants | every run passes, 90% lines and branches | passed | run 38, sign-off command |
+| scan chains | eleven chains shift | every chain shifts on the routed netlist | run 38, `tests/scan` |
+| reset, four-state | no control output unknown after reset | every checked output defined on the routed netlist | run 38, `tests/reset_x` |
+| power, func, tt | figure | 102.40 mW (release 1.5: 102.13 mW) | run 38, sign-off command |
 
-Interface slacks are the worst path at the pins in func mode from the sign-off command's timing tables. The flow's own timing and the sign-off's, by mode and corner, are compared in the record of run 36. The insertion is set by `u_reorder/event_skip`, a capture register of the reorder paths that the ECO stage gave a later clock (Open items).
+Interface slacks are the worst path at the pins in func mode from the sign-off command's timing tables. The insertion is set by `u_encap/u_records/gen_record[2].stamp[12]`, behind a delay cell that the ECO balance added ahead of that record's gate (Open items).
 
 ## Release 1.5
+
+Release 1.5 is the last release. It has the five defects that the mended RTL corrects (From release 1.5 to the mended RTL), and no release of the mended RTL has been made, because its layout misses the core_clk insertion.
 
 Release 1.5 is built from commit a620a24 by run 36 and goes out from that run's routed database. The commits that record it change only documents and run records, so its RTL, constraints, flow, sign-off configuration and views are those of a620a24. Run 36 is `make signoff` (with `SIGNOFF_ARGS=--record`, 7 threads) started from a clean checkout of a620a24 beside the locked limits, so that the lock group compared them; the checkout was not moved during the run. The sign-off command ended in:
 
@@ -60,7 +62,7 @@ and `signoff run signoff/fcip.toml --release --out build/signoff/release` on the
 
     SIGNOFF PASS fcip: 33 passed; not applicable: levels
 
-Every project step of `make signoff` passed: the clock check in func and in shift mode, the lane report, the scan shift test, the four-state reset simulation and the latency test (record of run 36). The frozen group compares the final layout with the routed database before the ECO stage. The committed views are those of run 35, the same flow from a clean checkout of 9589422, and the rebuilt group found run 36's equal to them.
+Every project step of `make signoff` passed: the clock check in func and in shift mode, the lane report, the scan shift test, the four-state reset simulation and the latency test (record of run 36). The frozen group compares the final layout with the routed database before the ECO stage. The views committed at a620a24 are those of run 35, the same flow from a clean checkout of 9589422, and the rebuilt group found run 36's equal to them; the tree now holds run 38's views.
 
 Release 1.5 adds 157 clusters of spare cells in the base layers, 19 spares and a tie cell each (3,140 cells, 25,341 um2), placed by region so that every register lies within 170 um of a cluster (the floorplan document, section Spare cells); the integration document says where they lie and how a fix in metal uses them. Its ECO stage routes only the nets that its edits rewired, round every other wire, checks that route on its own extraction, and falls back to a route of every signal net when it does not close. On run 36's layout the incremental route of 160 nets stopped at 779 markers, as on run 35's, two corrections that released the 336 nets named by the markers ended at the same markers, and the stage kept its full route. The release therefore goes out with the spares and with the ECO stage's full route, as in release 1.4. The release document lists the release's contents, figures and verdicts.
 
@@ -68,15 +70,18 @@ Release 1.4 was commit 5b502a7, built by run 33 (SIGNOFF PASS, and SIGNOFF PASS 
 
 ## RTL freeze
 
-The RTL was frozen at commit 46c7ab1, the RTL of run 08. A later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit. Three changes followed release 1.3, each with its reason in its commit:
+The RTL was frozen at commit 46c7ab1, the RTL of run 08. A later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit. Six changes followed release 1.3, each with its reason in its commit:
 
 | commit | change | reason |
 |---|---|---|
 | ebc7028 | ctl_clk made by a core_clk gate opened every other cycle and held open in test mode, in place of the divider and the test multiplexer; the configuration and timestamp gates on core_clk with `ctl_phase` in their enables | the control branch of run 27 (floorplan document, section Control clock) |
 | e953438 | the configuration, timestamp and counter-clear enables open on every edge in test mode | test-mode writes and counts must match the interface document while ctl_clk follows core_clk |
 | 20c4066, taken back by f3c4a77 | the reorder hole decision from registered head candidates | `op_insert` to `hole_waiting` at 7.87 ns in the synthesized netlist; taken back because its placement did not route in time (runs 28 and 29) |
+| 72dd28c | frame checks: the rest of a dropped or unstored frame ends at its own EOF word, and only a word with no frame open starts the discard up to the next SOF | a lone MID or EOF word after a frame dropped at its EOF word, dropped as too long or begun with ENC_EN 0 was not counted in ENC_DROP (specification, Frame checks); the encap run's lone-word cases fail on release 1.5 |
+| f9c0042 | receive lanes: a lane in resync that shows its SOF half-word counts as waiting from the disagreeing pair on | the held SOF was given up after four or five discards of the other lane, not three, and the next good frame could pair with it and be lost (specification, Receive lanes); the encap run's SOF give-up cases fail on release 1.5 |
+| 9b4c421 | reorder manager: a loss grows a lost entry that ends at its first byte; the hole timeout compares the cycles waited with HOLE_TIMEOUT as it stands; a synchronise transfer also waits while an entry starts at D | adjacent losses took an entry each and filled the table (model document, rule 7); a HOLE_TIMEOUT write or an `axi_rst_n` during a wait was not applied to it (interface, HOLE_TIMEOUT); a synchronise transfer cleared a lost range or held entry at D with in-order bytes behind it (specification, Reorder manager); the reorder and timeout runs' new cases fail on release 1.5 |
 
-The bench, equivalence, scan, four-state reset and latency tests ran on the changed RTL in runs 30, 31a, 32b and 33, and the design, bench, coverage and mutant groups of the sign-off command, with the testmode run that the two mutants called for, on commit a947485.
+The bench, equivalence, scan, four-state reset and latency tests ran on the changed RTL in runs 30, 31a, 32b and 33, and the design, bench, coverage and mutant groups of the sign-off command, with the testmode run that the two mutants called for, on commit a947485. The three mends ran through the bench, the unit testbenches, the latency test and the design, bench, coverage and mutant groups on commit eb3a095, through the landing checks on 0a6dee3, and through the whole sign-off command and every project step in run 38.
 
 ## Repository
 
@@ -121,6 +126,28 @@ make lanes       # per-lane skew report of the FC lanes on the sign-off's parasi
 
 The test command is `make ci`. It runs the lint, the unit testbenches, the latency test, the four-state reset simulation of the RTL and `signoff run signoff/fcip.toml --only lock,design,bench,coverage,mutants` beside the flow through placement, the flow and floorplan checks, `signoff run --early` on the placed database and the scan shift and four-state simulations of the placed netlist, and it ends with a count of passed and failed steps.
 
+## From release 1.5 to the mended RTL
+
+Five defects of release 1.5 were found at the ports with legal input: a lone MID or EOF word after a frame dropped at its EOF word, dropped as too long or begun with ENC_EN 0 went uncounted in ENC_DROP; a lane that kept its SOF half-word after a disagreeing pair gave it up after four or five discards of the other lane, not three, so the next good frame could be lost; adjacent loss declarations took a table entry each and filled the table; a HOLE_TIMEOUT write or an `axi_rst_n` during a wait did not apply to that wait; and a synchronise transfer applied while an entry started at D discarded in-order bytes behind a lost range or a skip. Commits 72dd28c, f9c0042 and 9b4c421 mend them (RTL freeze), and the encap, reorder and timeout runs of the bench gained the cases that fail on release 1.5 and pass on the mended RTL (the verification document lists them); the bench keeps its twelve runs, which the design group allows. The reference model grows a lost entry with a loss and puts both lanes in resync after a disagreeing pair, and the interface, specification and integration documents state the behaviour that the mends make true.
+
+Run 37, the first flow run of the mended RTL, stopped in the ECO stage's legalization on a tie cell's padding that a flow-placed antenna diode broke before any edit; 5dd0f39 reports such a cell and goes on. Run 38 is `make signoff` of 5dd0f39 from a clean checkout. Its sign-off step first stopped at once on files that a stopped process of run 37 had left in its output folder, so the sign-off command was run again by hand on the same build at 33562ff, which adds run 38's views, and the clock and lane steps after it (record of run 38). The mends were laid out anew, not as an ECO of release 1.5, so no ECO script or metal patch for release 1.5's layout exists. Figures on the sign-off's extraction at ss_100C_1v60 (records of runs 36 and 38):
+
+| target | specification | release 1.5 (run 36) | run 38 |
+|---|---|---|---|
+| setup WNS at ss, func | 0 | +0.107 ns | +0.017 ns (`slot_seq` to `hole_waiting`) |
+| hold WNS, worst of both modes | 0 | +0.018 ns | +0.021 ns |
+| core_clk insertion and skew, func and shift | 3.5 ns, 0.6 ns | 3.402, 0.457 ns | 3.504, 0.509 ns (insertion missed) |
+| ctl_clk offset from core_clk, func | figure | -0.056 ns | -0.083 ns |
+| hold cells, core_clk to ctl_clk | figure | 1 (10 um2) | 2 (20 um2) |
+| lane insertion | 1.5 ns | 1.107, 1.233, 0.934 ns | 1.140, 1.221, 1.053 ns |
+| utilization, routed | 46% plus or minus 2 points | 47.27% | 47.25% |
+| cells, synthesized and placed | figure | 43,762 and 55,649 | 44,774 and 56,015 |
+| ECO route | rewired nets only, when it closes | incremental stopped at 779 markers, full kept | incremental stopped at 610 markers, full kept |
+| ECO stage | figure | 4,224 s at 7 threads | 3,199 s at 12 threads |
+| power, func, tt | figure | 102.13 mW | 102.40 mW |
+| verdict of the sign-off command, and with `--release` | SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS |
+| project steps of `make signoff` | all pass | all passed | clock check failed in both modes (insertion) |
+
 ## From release 1.4 to release 1.5
 
 The spares, the ECO route that keeps every unchanged wire and the rule that the last global route ends with no overflow were planned in the floorplan document, reviewed (design review, rows SP1 to SP9) and tried on run 33's build (run 34), then built by runs 35 and 36. Run 34 added the spares to run 33's placement and final netlist, where the netlist groups of the sign-off command passed, and routed run 33's ECO edits incrementally: 176 nets in 371 s at 4 threads, where the full route took 28 min at 7. Run 35, the first flow run, placed every spare and met every target; its incremental route did not close, and the stage kept its full route. Its views are the committed ones. Run 36 is `make signoff` of the release commit from a clean checkout. Figures on the sign-off's extraction at ss_100C_1v60 (records of runs 33, 35 and 36):
@@ -161,18 +188,31 @@ In run 32b every group of the sign-off command but the views and the faults pass
 
 ## Open items
 
-Items that are not met stand in `signoff/pending` with their figures; it is empty at release 1.5, and no testbench item is open (`tb/pending` is absent). The landing checks run every item and report a listed miss as open rather than passed. The design is one flat level, so flat timing across a hierarchy does not apply.
+Items that are not met stand in `signoff/pending` with their figures. At run 38 it holds the core_clk insertion of the project's clock check in func and shift mode (3.504 ns against 3.5 ns); no testbench item is open (`tb/pending` is absent).
+
+The core_clk insertion is missed by one encapsulator record branch (`u_encap/u_records/gen_record[2]`), to which the ECO balance added a `clkbuf_16` ahead of its gate. The balance expected the branch at 3.394 to 3.446 ns and read 3.368 to 3.421 ns on its estimate of the new cell's nets, while the sign-off's extraction of the final route gives 3.504 ns at `stamp[12]`. A resize of that cell alone, tried on the timer with the final extraction, brings the branch to 3.487 ns at best (`clkbuf_2`), which leaves no margin for the route it would need, so no such fix was made. The balance's estimate of an added delay cell, which had not missed by this much before, is the cause to correct; the stage's own clock check reads the flow's extraction and passed.
+
+The mended RTL leaves these weaknesses in its tests, read off the bench's cases:
+
+* The HOLE_TIMEOUT cases place each fill about 20 cycles clear of the cycle at which the skip is due, so the count is checked to within those cycles, not exactly, and the generator assumes that a register write takes 2 to 26 core_clk cycles to apply.
+* The case of a synchronise transfer a few cycles after a hole timeout is not covered, and the lane give-up cases use 32 fixed phase steps of lane 1's clock.
+* The loss-join sweep allows REO_SKIP one low where a loss may join the lost entry at D or follow it, and some of its delays pass on release 1.5 too.
+* The reference model keeps 16 frame records where the block holds 17 (a frame leaves the queue when its read begins), so the encap run allows ENC_DROP one lower than the model.
+* The Murphi message model applies a synchronise transfer at once rather than waiting for R and for an entry at D; the Murphi models were not changed or run for these mends.
+* Three mutants survive, as on release 1.5; the verification document gives the reason why each cannot change a port.
+
+The landing checks run every item and report a listed miss as open rather than passed. The design is one flat level, so flat timing across a hierarchy does not apply.
 
 The ECO stage (`flow/eco.tcl`, `make eco`, run by `make signoff` after the first extraction) first balances the core_clk branches on the sign-off's extraction (`flow/eco_clock.tcl`), then times the routed layout one corner a session and repairs the modes that miss. It routes the nets that its edits rewired round every other wire, extracts that route and checks it at ss and ff and with the clock check, and falls back to a route of every signal net when the route leaves markers after two corrections or misses; the clock nets keep their wires, and the wide-rule trunk keeps its wires through `flow/trunk_wires.tcl`. These weaknesses stay:
 
-* The incremental ECO route did not close on runs 35 and 36: 779 markers along released repeater nets, which kept to the global routes that the ECO sessions gave them through routing cells that the kept wires and supply vias fill, and which releasing the 336 nets named by the markers did not clear (floorplan document, section Incremental route on run 35). A new global route of the released nets with the kept wires as blockages was not tried. The full route that the stage keeps rewrites most signal wires (27,812 nets against the route before the stage).
+* The incremental ECO route did not close on runs 35, 36 and 38 (run 38: 214 nets, 610 markers after two corrections that released 314 nets): on runs 35 and 36, 779 markers along released repeater nets, which kept to the global routes that the ECO sessions gave them through routing cells that the kept wires and supply vias fill, and which releasing the 336 nets named by the markers did not clear (floorplan document, section Incremental route on run 35). A new global route of the released nets with the kept wires as blockages was not tried. The full route that the stage keeps rewrites most signal wires (27,812 nets against the route before the stage).
 * The flow has no stage for a fix after tape-out: the ECO stage adds, sizes and moves cells, and no sign-off configuration holds the base layers of the released database (design review, row SP1). A spare flop joins a clock leaf that keeps no free place (row SP4), a path with 0.2 ns of slack can take a spare only within about 13 um of a cluster (row SP2), and a rewired net that detours round the macro row keeps its detour in the fallback route (row SP7).
 * The kept trunk wires hold only the default spacing to wires routed beside them, not their rule's (row SP6), and the stage's own check reads the clocks on the flow's extraction, which gave 0.118 ns less insertion than the sign-off's on run 33's clock wires.
 * The west trunk stays in its row through the control repeater's place and met3's adjustment (runs 32b to 36), not through a rule that the router must keep; the trunk's wires are not drawn by the flow. In run 36's global routes the west half net lies at y 276 to 297 um, within the row.
 * A delay cell whose input is a wide-rule trunk net is never edited by the ECO balance, so the branch behind it can stay past the insertion target; in runs 32b to 36 no such branch lay outside the window.
 * An intermediate global route of the stage may end with up to 200 tracks of overflow; the last one must end with none (FLW-0954), and every route of runs 35 and 36 ended with none.
 * The flow leaves hold from core_clk to ctl_clk to the ECO stage (`flow/flow_hold.tcl`), because the flow's two-corner sessions read ctl_clk's latency up to its gate at the slow corner at the fast one too; a path that the ECO stage cannot repair would reach sign-off unrepaired, and this exception has not been seen on a layout with such a miss.
-* The reorder paths into `hole_waiting`, `event_skip` and the head target registers still rest on the ECO stage's capture clock moves (six registers in runs 35 and 36, the latest at 3.402 ns, 0.098 ns under the insertion target). The delay of the worst of them lies in the table's entry and match logic and in the 840 um that carries the result west (record of run 33); no fix was tried after the RTL change of runs 28 and 29 was taken back.
+* The reorder paths into `hole_waiting`, `event_skip` and the head target registers still rest on the ECO stage's capture clock moves (six registers in runs 35 and 36, the latest at 3.402 ns; four head target registers in run 38, at 3.436 to 3.446 ns on the stage's estimate). The delay of the worst of them lies in the table's entry and match logic and in the 840 um that carries the result west (record of run 33); no fix was tried after the RTL change of runs 28 and 29 was taken back.
 * The sign-off command's copies of the project, in which it plants the faults, held no file under `build/signoff` although a fault's `needs` named it (runs 31a and 32b), so the clock fault reads the flow's extraction rather than the sign-off's.
 
 The checks that `signoff` makes are not repeated by the project's scripts; the scripts cover the clock targets, the receive capture spread, the per-lane skew report, utilization, the scan chains, four-state reset and the in-order latency, and each of them has a planted fault in `signoff/fcip.faults.toml`.
