@@ -11,6 +11,15 @@ if {$corner ne ""} {
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
+# the clock balance, and the clock pins that the slow step's edits moved, which the fast step reads
+# its extraction with (moved_spef); the slow step always runs first in a folder made empty
+source $::env(FCIP_ROOT)/flow/eco_clock.tcl
+set moved_pins_file $::env(ECO_WORK)/moved_clock_pins.tcl
+if {$step eq "fast"} {
+  if {![file isfile $moved_pins_file]} { utl::error FLW 958 "eco: $moved_pins_file is missing; the slow step writes it" }
+  source $moved_pins_file
+}
+
 # the tie cells' padding holds for the cells that the edits place, as in the flow (run 18 stopped on two
 # new cells beside a tie cell when the timing sessions placed without it)
 source $::env(FCIP_ROOT)/flow/padding.tcl
@@ -293,34 +302,20 @@ global_route -start_incremental
 # their global route. A clock net keeps its extraction, since the clock edits put a new pin beside the
 # old one, and the estimate of a long clock net ran 0.1 to 0.3 ns slow (on the wide-rule trunk, whose
 # width it does not take, and on the ctl_clk buffer's net), so that the balance chased it (trials of
-# run 25).
+# run 25); the new pin takes the old one's place in it (moved_spef).
 proc read_parasitics {} {
   set source $::env(ECO_PARASITICS)/$::corner.spef
   set rewired {}
   foreach net [$::block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getSigType] ne "CLOCK"} {
-      dict set rewired [string map {\\ {}} [$net getName]] 1
+      dict set rewired [unescaped [$net getName]] 1
     }
   }
   set spef $source
-  if {[dict size $rewired]} {
+  if {[dict size $rewired] || [dict size $::clock_pin_map]} {
     set spef $::env(ECO_WORK)/$::corner.spef
-    set in [open $source]
-    set out [open $spef w]
-    set skipped {}
-    set keep 1
-    while {[gets $in line] >= 0} {
-      if {[regexp {^\*(\d+) (\S+)$} $line -> index name] && [dict exists $rewired [string map {\\ {}} $name]]} {
-        dict set skipped $index 1
-      } elseif {[regexp {^\*D_NET \*(\d+) } $line -> index]} {
-        set keep [expr {![dict exists $skipped $index]}]
-      }
-      if {$keep} { puts $out $line }
-      if {$line eq "*END"} { set keep 1 }
-    }
-    close $in
-    close $out
-    utl::report "eco: [dict size $skipped] nets estimated from their global route"
+    set skipped [moved_spef $source $spef $rewired]
+    utl::report "eco: $skipped nets estimated from their global route, [dict size $::clock_pin_map] clock pins moved in the extraction"
   }
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $source] 1]
   read_spef $spef
@@ -470,12 +465,15 @@ set repair {-verbose -max_passes 50}
 set route_allowance 0.3
 set skew_room 0.5
 
-# A core_clk capture register may take its clock up to 3.48 ns, past the latest register as the
+# A core_clk capture register may take its clock up to 3.46 ns, past the latest register as the
 # balance left it, its stage judged there at the 0.16 ns measured on run 20's layout. With the
 # latest register as the bound, the capture register of the worst path (3.314 ns against 3.463 ns)
 # could take no stage, and that path, +0.18 ns in the session, missed by 0.0001 ns at sign-off (run
-# 26). The 0.02 ns left to 3.5 ns covers the route, which keeps every clock wire there.
-set capture_bound 3.48
+# 26). The 0.04 ns left to 3.5 ns covers the new route of the rewired clock nets: with the moved clock
+# pins read in the extraction (moved_spef), the branches of run 38 before its ECO, predicted from its
+# signed-off layout with the balance's edits undone, came within 0.05 ns of their measure, 0.01 ns on
+# average, and the largest errors lay on nets that its ECO route had routed again.
+set capture_bound 3.46
 set skew_stages 0
 
 # the flip-flop of a path's start or end pin; a port has no library pin
@@ -575,6 +573,8 @@ proc delay_capture {end limit room} {
     set inst [$::block findInst $buffer]
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
+    move_clock_pin $name/CLK $buffer/A [get_full_name $source]
+    dict set ::new_nets [unescaped [get_full_name $net]] 1
     incr ::skew_stages
     incr stages
   }
@@ -633,7 +633,6 @@ set clock_insertion_target 3.40
 set clock_skew_target 0.35
 set clock_window_margin 0.02
 if {$step eq "slow"} {
-  source $::env(FCIP_ROOT)/flow/eco_clock.tcl
   proc load_clocks {} {
     sta::clear_sta
     estimate_parasitics -global_routing
@@ -649,10 +648,10 @@ if {$step eq "slow"} {
   set windows {}
   foreach group {core} {
     dict set windows $group [group_window $branches $group $clock_insertion_target $clock_skew_target]
-    utl::report [format "clock balance: %s window %.3f to %.3f ns" $group {*}[dict get $windows $group]]
+    utl::report [format "clock balance: %s window %.3f to %.3f ns, latest fixed branch %.3f ns" $group {*}[dict get $windows $group]]
   }
 
-  if {[lindex [dict get $windows core] 1] > $clock_insertion_target} {
+  if {[lindex [dict get $windows core] 2] > $clock_insertion_target} {
     utl::warn FLW 946 "clock balance: a core_clk branch that the balance cannot make earlier lies past the insertion target"
   }
 
@@ -752,6 +751,12 @@ foreach inst [$block getInsts] {
   if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     incr changed
   }
+}
+if {$step eq "slow"} {
+  set file [open $moved_pins_file w]
+  puts $file "# the clock pins that the slow step's edits moved, written by flow/eco.tcl for the fast step"
+  puts $file [list set ::clock_pin_map $::clock_pin_map]
+  close $file
 }
 set file [open $::env(ECO_WORK)/changed_$step w]
 puts $file $changed

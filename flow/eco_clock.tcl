@@ -140,6 +140,109 @@ proc touch_pair {inst net} {
   return $touch
 }
 
+# Clock pins that an edit moved to a cell placed beside them. The sign-off's extraction of a rewired
+# clock net still names the pin that the net reached when it was extracted; read as it is, that pin
+# stays on the net as a load although it now hangs on the new cell's net, while the pin that took its
+# place is no load at all. On run 38's layout that put a delay cell added ahead of a tap's clkinv_16 at
+# 0.23 to 0.28 ns more than the sign-off's extraction of its route read, a delay cell added ahead of
+# an encapsulator record gate 0.08 ns short, and a removed one 0.14 ns short. Each moved pin is kept
+# here, old pin to new pin and the extracted net, so that the extraction is read with the new pin at the
+# old pin's place on the same wire (moved_spef); nets made in this session have no extraction.
+set ::clock_pin_map {}
+set ::new_nets {}
+proc unescaped {name} { string map {\\ {}} $name }
+proc move_clock_pin {old new net} {
+  set old [unescaped $old]
+  set new [unescaped $new]
+  if {[dict exists $::new_nets [unescaped $net]]} return
+  set found 0
+  dict for {key value} $::clock_pin_map {
+    if {[lindex $value 0] eq $old} {
+      dict set ::clock_pin_map $key [list $new [lindex $value 1]]
+      set found 1
+    }
+  }
+  if {!$found} { dict set ::clock_pin_map $old [list $new [unescaped $net]] }
+  dict for {key value} $::clock_pin_map {
+    if {[lindex $value 0] eq $key} { dict unset ::clock_pin_map $key }
+  }
+}
+
+# an extraction written again: the nets in skipped left out, so that they take their estimate, and each
+# moved clock pin renamed to its new pin in its net's parasitics, with a name map entry for a cell
+# that the extraction does not name, which is a new one.
+# An extraction without a name map, or a moved pin whose net or cell it does not name, stops the stage.
+proc moved_spef {source target skipped_names} {
+  set insts {}
+  set moved_nets {}
+  dict for {old value} $::clock_pin_map {
+    lassign $value new net
+    dict set insts [file dirname $old] {}
+    dict set insts [file dirname $new] {}
+    dict set moved_nets $net {}
+  }
+  set in [open $source]
+  set out [open $target w]
+  set state header
+  set index_of {}
+  set skipped {}
+  set remapped {}
+  set last 0
+  set tokens {}
+  set keep 1
+  set remap 0
+  while {[gets $in line] >= 0} {
+    if {$state eq "header"} {
+      if {$line eq "*NAME_MAP"} { set state map }
+      puts $out $line
+      continue
+    }
+    if {$state eq "map"} {
+      if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+        set name [unescaped $name]
+        set last [expr {max($last, $index)}]
+        if {[dict exists $skipped_names $name]} { dict set skipped $index 1 }
+        if {[dict exists $insts $name] || [dict exists $moved_nets $name]} { dict set index_of $name $index }
+        puts $out $line
+        continue
+      }
+      # the end of the name map: new cells join it, and each moved pin's name is known
+      dict for {name -} $insts {
+        if {![dict exists $index_of $name]} {
+          incr last
+          dict set index_of $name $last
+          puts $out "*$last [regsub -all {([\[\].])} $name {\\\1}]"
+        }
+      }
+      dict for {old value} $::clock_pin_map {
+        lassign $value new net
+        foreach name [list [file dirname $old] [file dirname $new] $net] {
+          if {![dict exists $index_of $name]} { utl::error FLW 956 "eco: the extraction names no $name, whose clock pin an edit moved" }
+        }
+        dict set tokens "*[dict get $index_of [file dirname $old]]:[file tail $old]" "*[dict get $index_of [file dirname $new]]:[file tail $new]"
+        dict set remapped [dict get $index_of $net] 1
+      }
+      set state body
+    }
+    if {[regexp {^\*D_NET \*(\d+) } $line -> index]} {
+      set keep [expr {![dict exists $skipped $index]}]
+      set remap [dict exists $remapped $index]
+    }
+    if {$keep} {
+      if {$remap} { set line [join [lmap token [split $line " "] {expr {[dict exists $tokens $token] ? [dict get $tokens $token] : $token}}] " "] }
+      puts $out $line
+    }
+    if {$line eq "*END"} {
+      set keep 1
+      set remap 0
+    }
+  }
+  close $in
+  close $out
+  if {$state ne "body"} { utl::error FLW 957 "eco: $source has no name map" }
+  return [dict size $skipped]
+}
+
 proc add_delay {branch master} {
   set block [ord::get_db_block]
   set driver [dict get $branch inst]
@@ -159,6 +262,8 @@ proc add_delay {branch master} {
   $input connect $output
   $driver setDoNotTouch [lindex $touch 0]
   $net setDoNotTouch [lindex $touch 1]
+  move_clock_pin [$driver getName]/[[$input getMTerm] getName] [$inst getName]/A [$net getName]
+  dict set ::new_nets [unescaped [$output getName]] 1
   return $inst
 }
 
@@ -170,6 +275,7 @@ proc remove_delay {branch} {
   set net [[$inst findITerm A] getNet]
   set output [$input getNet]
   set touch [touch_pair $driver $net]
+  move_clock_pin [$inst getName]/A [$driver getName]/[[$input getMTerm] getName] [$net getName]
   $input disconnect
   $input connect $net
   $driver setDoNotTouch [lindex $touch 0]
@@ -327,13 +433,16 @@ proc clock_constraints {} {
   sta::worst_slack_cmd max
 }
 
-# each group's window ends at the insertion target, or later where a branch with no delay cell that
-# the balance may take out lies later, and spans the skew target
+# Each group's window ends at the insertion target and spans the skew target back from the group's
+# latest branch that has no delay cell the balance may take out, or from the target where no such branch
+# lies later; it keeps at least 0.2 ns. The third figure is that latest branch. Until run 38 the window
+# ended at such a branch: core_clk_tap_2sw, at 3.495 ns behind a delay cell on a trunk net, let every
+# other branch lie up to 3.475 ns, and a record gate's branch ended at 3.504 ns at sign-off.
 proc group_window {branches group late_target skew_target} {
   set late $late_target
   dict for {name branch} $branches {
     if {[dict get $branch group] ne $group || [llength [editable_delays [dict get $branch inst] [dict get $branch input]]]} continue
     set late [expr {max($late, [lindex [branch_span [dict get $branch leaves]] 1])}]
   }
-  list [expr {$late - $skew_target}] $late
+  list [expr {min($late - $skew_target, $late_target - 0.2)}] $late_target $late
 }
