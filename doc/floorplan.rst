@@ -399,7 +399,7 @@ Insertion and skew are taken as the clock check takes them: the latest and the e
 
 The flow's balance step runs after the tree builder on the placement estimate. It measures the earliest and latest clock arrival at the leaves of each branch at ss, with test_mode held at 1 so that the ctl_clk gate is open as in shift mode, and adds ``clkbuf_16`` cells at the head of every branch short of the latest middle, resized down to ``clkbuf_2`` to fill the steps between whole cells. The estimate takes each trunk segment as a straight wire with the same resistance and capacitance per um everywhere, so on extraction the east branches lie early and the west branches late (above). The flow's step therefore gives every branch its delay cells on the estimate, and the ECO stage corrects them on extraction.
 
-The ECO stage's slow session balances the branches on the sign-off's extraction, before its timing repair (``flow/eco_clock.tcl``, called from ``flow/eco.tcl``). Every branch is measured at ss with core_clk alone and the constraints' derates: each tap's registers, each gate's registers, the control gates' among them with test_mode held at 1, and each macro feed. The control gates' registers take the same edge through the same cells in func mode, so one window serves both modes. It ends at 3.40 ns, or at the latest branch without a delay cell that the balance may take out where that is later, and spans 0.35 ns.
+The ECO stage's slow session balances the branches on the sign-off's extraction, before its timing repair (``flow/eco_clock.tcl``, called from ``flow/eco.tcl``). Every branch is measured at ss with core_clk alone and the constraints' derates: each tap's registers, each gate's registers, the control gates' among them with test_mode held at 1, and each macro feed. The control gates' registers take the same edge through the same cells in func mode, so one window serves both modes. It ends at 3.40 ns and spans 0.35 ns back from the latest branch without a delay cell that the balance may take out, or back from 3.40 ns where no such branch lies later, and it keeps at least 0.2 ns. A branch that the balance cannot make earlier may therefore lie past the window's end, but no other branch is let follow it there (FLW-0946 warns of it).
 
 ctl_clk itself stays out of the balance session, because the timer crashed in ``Genclks::copyGenClkSrcPaths`` when the netlist was edited with run 25's divided clock loaded (trials of run 25). On run 27's routed layout the divided clock went stale instead: a delay cell added at the divider's clock input left the ctl_clk registers at 5.726 ns before and after, so the timer kept the source path from before the edit. With ctl_clk generated on the gate, the same edit at the gate's clock input moved them from 3.692 to 3.904 ns on run 28's placement estimate, and no crash came. The balance still times core_clk alone, through the gate, which gives the control registers the same arrival as ctl_clk. After the edits the func constraints are loaded into a cleared timer, which builds the generated clock afresh, the step writes the ctl_clk and core_clk register ranges to its report, and it warns (FLW-0949) when the ctl_clk registers lie more than 0.05 ns outside the window.
 
@@ -411,9 +411,9 @@ A branch outside its window is corrected at its head only, by one edit a pass. A
 * its last delay cell is removed;
 * a delay cell is added next to its first cell.
 
-The edit chosen is the one that leaves the branch least outside its window, a late miss counting double because the insertion has less room than the skew, and of those the one nearest the window's middle. A resize is tried on the timer. A removed cell takes its measured delay with it, and an added cell is expected to take what the branch's last cell takes at that size. Cells are never added or removed on trial, because the timer misread a branch that had been rewired and put back by 0.07 ns. Every edit of a pass is chosen before any is made, the new cells are then legalized around the others, the nets they rewired lose their wires and are estimated from their global routes, and the branches are measured again, for at most four passes. A rewired clock net keeps its extraction in that estimate, since its new pin lies beside the old one, and the global-route estimate of a long clock net ran 0.1 to 0.3 ns slow. A branch never takes the inverse of its last edit, because a branch between two cell steps otherwise gains and loses a cell in turn. The step writes every branch before and after, with its register range and delay cells, and every edit with its expected range, to ``build/flow/eco/clock_balance.rpt``. It warns (FLW-0946) when a core_clk branch without delay cells lies past 3.40 ns, and lists the branches still outside their window after the last pass (FLW-0947). The clock check then judges the result on the extraction after the ECO route.
+The edit chosen is the one that leaves the branch least outside its window, a late miss counting double because the insertion has less room than the skew, and of those the one nearest the window's middle. A resize is tried on the timer. A removed cell takes its measured delay with it, and an added cell is expected to take what the branch's last cell takes at that size. Cells are never added or removed on trial, because the timer misread a branch that had been rewired and put back by 0.07 ns. Every edit of a pass is chosen before any is made, the new cells are then legalized around the others, the nets they rewired lose their wires and are estimated from their global routes, and the branches are measured again, for at most four passes. A rewired clock net keeps its extraction in that estimate, since its new pin lies beside the old one, and the global-route estimate of a long clock net ran 0.1 to 0.3 ns slow. The extraction is read with the new pin in the old one's place: every clock pin that an edit moves (the input that an added cell now drives, a removed cell's input, a register clock pin behind a capture delay stage) is kept with its new pin and its extracted net, and the session writes the extraction again with the pin renamed and a name map entry for a new cell (``moved_spef``), so that the displaced pin does not stay on the net as a load. The fast session reads the slow session's moved pins from ``build/flow/eco/moved_clock_pins.tcl``. Undoing run 38's balance edits on its signed-off layout and predicting its branches before its ECO this way came within 0.05 ns of their measure, 0.01 ns on average, against 0.16 ns and 0.04 ns with the extraction read unchanged; the largest errors lay on nets that its ECO route had routed again. A branch never takes the inverse of its last edit, because a branch between two cell steps otherwise gains and loses a cell in turn. The step writes every branch before and after, with its register range and delay cells, and every edit with its expected range, to ``build/flow/eco/clock_balance.rpt``. It warns (FLW-0946) when a core_clk branch without delay cells lies past 3.40 ns, and lists the branches still outside their window after the last pass (FLW-0947). The clock check then judges the result on the extraction after the ECO route.
 
-The ECO stage's later setup move, which delays a capture register's clock through ``clkbuf_1`` stages (Timing repair), is capped at the latest core_clk register as the balance leaves it, or at 3.48 ns where that is later, which leaves 0.02 ns of insertion for the route.
+The ECO stage's later setup move, which delays a capture register's clock through ``clkbuf_1`` stages (Timing repair), is capped at 3.46 ns, past the latest core_clk register as the balance leaves it where that is earlier, and never past it where a branch that the balance cannot edit lies later; that leaves 0.04 ns of insertion for the new route of the rewired clock nets.
 
 ECO route
 ~~~~~~~~~

@@ -466,8 +466,9 @@ set route_allowance 0.3
 set skew_room 0.5
 
 # A core_clk capture register may take its clock up to 3.46 ns, past the latest register as the
-# balance left it, its stage judged there at the 0.16 ns measured on run 20's layout. With the
-# latest register as the bound, the capture register of the worst path (3.314 ns against 3.463 ns)
+# balance left it but never past 3.46 ns, even where a branch that the balance cannot edit lies later,
+# its stage judged there at the 0.16 ns measured on run 20's layout. With the latest register as the
+# bound, the capture register of the worst path (3.314 ns against 3.463 ns)
 # could take no stage, and that path, +0.18 ns in the session, missed by 0.0001 ns at sign-off (run
 # 26). The 0.04 ns left to 3.5 ns covers the new route of the rewired clock nets: with the moved clock
 # pins read in the extraction (moved_spef), the branches of run 38 before its ECO, predicted from its
@@ -552,7 +553,7 @@ proc delay_capture {end limit room} {
   set clock [get_full_name [get_property $clock_pin clocks]]
   set latest [latest_arrival $clock]
   set bound $latest
-  if {$clock eq "core_clk"} { set bound [expr {max($latest, $::capture_bound)}] }
+  if {$clock eq "core_clk"} { set bound $::capture_bound }
   set location [[sta::sta_to_db_inst $cell] getLocation]
 
   # each stage is judged before it is placed, at 0.2 ns against the register's room and at the
