@@ -32,6 +32,7 @@ function_side() {
   step unit_infra sh tests/unit/infra/run.sh
   step latency sh tests/latency/run.sh
   step reset_x_rtl sh tests/reset_x/run.sh --rtl
+  step eco_moved_spef openroad -exit -no_splash tests/eco/moved_spef.tcl
   step signoff_function signoff run signoff/fcip.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 }
 
