@@ -169,9 +169,10 @@ proc move_clock_pin {old new net} {
 }
 
 # an extraction written again: the nets in skipped left out, so that they take their estimate, and each
-# moved clock pin renamed to its new pin in its net's parasitics, with a name map entry for a cell
-# that the extraction does not name, which is a new one.
-# An extraction without a name map, or a moved pin whose net or cell it does not name, stops the stage.
+# moved clock pin renamed to its new pin in its net's parasitics, with a name map entry for a new pin's
+# cell that the extraction does not name, which is a new one. An extraction without a name map, or a
+# moved pin whose old cell or net it does not name, stops the stage, since the extraction is then not
+# of the layout that the session holds.
 proc moved_spef {source target skipped_names} {
   set insts {}
   set moved_nets {}
@@ -206,8 +207,10 @@ proc moved_spef {source target skipped_names} {
         puts $out $line
         continue
       }
-      # the end of the name map: new cells join it, and each moved pin's name is known
-      dict for {name -} $insts {
+      # the end of the name map: a new pin's cell that it does not name joins it, and each moved pin's
+      # name is known
+      dict for {old value} $::clock_pin_map {
+        set name [file dirname [lindex $value 0]]
         if {![dict exists $index_of $name]} {
           incr last
           dict set index_of $name $last
@@ -216,7 +219,7 @@ proc moved_spef {source target skipped_names} {
       }
       dict for {old value} $::clock_pin_map {
         lassign $value new net
-        foreach name [list [file dirname $old] [file dirname $new] $net] {
+        foreach name [list [file dirname $old] $net] {
           if {![dict exists $index_of $name]} { utl::error FLW 956 "eco: the extraction names no $name, whose clock pin an edit moved" }
         }
         dict set tokens "*[dict get $index_of [file dirname $old]]:[file tail $old]" "*[dict get $index_of [file dirname $new]]:[file tail $new]"

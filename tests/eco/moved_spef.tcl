@@ -1,7 +1,7 @@
 # The ECO stage's rewrite of an extraction (moved_spef in flow/eco_clock.tcl) on small extractions
 # written here: a moved clock pin renamed in its net with a name map entry for the new cell, a net
-# left out for its estimate, and the two inputs that must stop the stage, a moved pin whose net the
-# extraction does not name and an extraction without a name map.
+# left out for its estimate, and the inputs that must stop the stage, a moved pin whose net or old cell
+# the extraction does not name and an extraction without a name map.
 # Run from the repository: openroad -exit -no_splash tests/eco/moved_spef.tcl
 source flow/eco_clock.tcl
 set work [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] moved_spef_[pid]]
@@ -44,6 +44,10 @@ case "the skipped net is left out" [expr {![string match "*D_NET \\*4 *" $text]}
 set ::clock_pin_map [dict create t/A [list {c[0]/A} clk_b]]
 set status [catch {moved_spef $work/good.spef $work/bad1.spef {}} message]
 case "a moved pin on a net that the extraction does not name stops it" [expr {$status && $message eq "FLW-0956"}]
+
+set ::clock_pin_map [dict create s/A [list {c[0]/A} clk_a]]
+set status [catch {moved_spef $work/good.spef $work/bad3.spef {}} message]
+case "a moved pin whose old cell the extraction does not name stops it" [expr {$status && $message eq "FLW-0956"}]
 
 set ::clock_pin_map [dict create t/A [list {c[0]/A} clk_a]]
 set status [catch {moved_spef $work/nomap.spef $work/bad2.spef {}} message]
