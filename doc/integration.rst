@@ -5,7 +5,7 @@ The block ``fcip`` is the FCIP tunnel framing engine of one 2GFC port. The chip 
 
 Run 36 is ``make signoff`` from a clean checkout of commit a620a24, the release 1.5 build: the flow to GDS with the spare cells and the core_clk network of the floorplan document (sections Spare cells and Clock trees), the ECO stage on the routed layout with its clock balance on the sign-off's extraction, the whole sign-off command, which ended in SIGNOFF PASS, and the project's own checks, which all passed.
 
-The figures in this document are those of release 1.5 (run 36) unless they name another run. Release 1.5 adds spare cells to the layout of release 1.4 (run 33, commit 5b502a7), which made ctl_clk with the clock gate described under Clocks; release 1.3 (run 27, commit 1aeda2a) made it with a divider of core_clk and a test multiplexer, which gave the same edges in func mode and selected core_clk in shift mode. The committed views are those of run 35, the same flow from a clean checkout of 9589422, which run 36 rebuilt equal (release document). Their pins and pin order are those of release 1.3.
+Release 1.6 (run 39, commit 7f04a24) mends five defects of release 1.5's RTL and is laid out anew with the same outline, pins, pin order, straps, spare cells, constraints and budgets; its figures are in the README's table and the release document. The figures in this document are those of release 1.5 (run 36) unless they name another run, and were not measured again on release 1.6. Release 1.5 adds spare cells to the layout of release 1.4 (run 33, commit 5b502a7), which made ctl_clk with the clock gate described under Clocks; release 1.3 (run 27, commit 1aeda2a) made it with a divider of core_clk and a test multiplexer, which gave the same edges in func mode and selected core_clk in shift mode. The committed views are those of run 35, the same flow from a clean checkout of 9589422, which run 36 rebuilt equal (release document). Their pins and pin order are those of release 1.3.
 
 Views
 -----

@@ -24,7 +24,7 @@ Abstract LEF
 ``write_abstract_lef -bloat_occupied_layers`` gives the outline, the pins and one obstruction over the whole block on each occupied layer. Those obstructions also cover the pins, so a router can't reach them, and they take in met5, where only the supply straps are. ``scripts/views/lef.py`` therefore replaces them. The block is obstructed in full on li1 and met1 to met4, less a clearance of one routing pitch around each pin on the pin's own layer. Met5 carries no obstruction. The export script lists the layers used by signal wires, supply wires and the cells inside, and the LEF script fails if anything other than the supply straps uses a layer that is not obstructed.
 
 =============================== ============================================================================
-item                            run 38
+item                            runs 38 and 39 (equal abstracts)
 =============================== ============================================================================
 size                            5977.24 by 1014.56 um
 signal pins                     395 (230 inputs, 165 outputs), each one rectangle on met2 or met3

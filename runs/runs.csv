@@ -39,3 +39,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 36-make-signoff-a620a24,a620a24 (clean checkout; release 1.5),signoff,0.11,0.00,0.02,0,0,458886,43762
 37-mended-rtl-eco-stop-9b4c421,9b4c421 (clean checkout),ECO (stopped: DPL-0033 in legalization),0.13,0.00,0.32,0,,,
 38-make-signoff-5dd0f39,5dd0f39 (clean checkout; sign-off command again by hand at 33562ff),signoff (own clock check failed: insertion 3.504 ns),0.02,0.00,0.02,0,0,458041,44774
+39-make-signoff-7f04a24,7f04a24 (clean checkout; sign-off command again by hand at 17744b9 with its views),signoff (every project step passed; SIGNOFF PASS by hand at 17744b9; the in-run sign-off step failed on the committed views of run 38 alone),0.18,0.00,0.02,0,0,457621,44774
