@@ -1,7 +1,7 @@
 Release 1.6
 ===========
 
-Release 1.6 is the last release. It is the routed layout of run 39 with its hand-off views, the RTL, the constraints, the flow and the sign-off configuration of commit 7f04a24 that built it, and the views committed at 17744b9, which changes nothing else. The commits that record the release change only documents and run records. Run 39 is ``make signoff`` from a clean checkout of commit 7f04a24, not moved during the run, in a folder beside the locked limits so that the lock group compared them, into an empty build folder: the flow to GDS with the spare cells and the core_clk network of the floorplan document (sections Spare cells and Clock trees), the ECO stage on the routed layout with its clock balance on the sign-off's extraction and its route, the whole sign-off command and the project's own checks.
+Release 1.6 is the last release. It is the routed layout of run 39 with its hand-off views, the RTL, the constraints, the flow and the sign-off configuration of commit 7f04a24 that built it, and the views committed at 17744b9, which changes nothing else. The commits that record the release change only documents and run records, and empty ``signoff/pending`` of the two rows that stood for run 38's clock check miss, which run 39 meets. Run 39 is ``make signoff`` from a clean checkout of commit 7f04a24, not moved during the run, in a folder beside the locked limits so that the lock group compared them, into an empty build folder: the flow to GDS with the spare cells and the core_clk network of the floorplan document (sections Spare cells and Clock trees), the ECO stage on the routed layout with its clock balance on the sign-off's extraction and its route, the whole sign-off command and the project's own checks.
 
 Release 1.6 differs from release 1.5 (run 36, commit a620a24) in its RTL and in the ECO stage's clock balance. Commits 72dd28c, f9c0042 and 9b4c421 mend five defects of release 1.5's frame checks, receive lanes and reorder manager (README, RTL freeze), and the flow lays the mended RTL out anew, not as an ECO of release 1.5's layout. The balance now reads a rewired clock net's extraction with each moved clock pin in the old pin's place, and ends its window at the insertion target even where a branch that it may not edit lies later (the floorplan document, section Balance). The outline, pins, pin order, supply straps, spare cells and interfaces are those of release 1.5, and the ECO stage again kept its full route, since its incremental route stopped at 574 markers.
 

@@ -52,7 +52,7 @@ Interface slacks are the worst path at the pins in func mode from the sign-off c
 
 ## Release 1.6
 
-Release 1.6 is the last release. It is built from commit 7f04a24 by run 39 and goes out from that run's routed database, with the views committed at 17744b9, which changes nothing else; the commits that record it change only documents and run records, so its RTL, constraints, flow and sign-off configuration are those of 7f04a24. Run 39 is `make signoff` (with `SIGNOFF_ARGS=--record`, 12 threads) started from a clean checkout of 7f04a24 beside the locked limits, into an empty build folder; the checkout was not moved during the run, which took 2 h 28 min. Every project step of `make signoff` passed: the flow, the ECO stage, the extractions, the views, the clock check in func and in shift mode, the lane report, the scan shift test, the four-state reset simulation and the latency test. Its sign-off step ended in SIGNOFF FAIL on the rebuilt group alone, which compared the views committed at 7f04a24 (run 38's) with those of run 39; with run 39's views committed, the sign-off command run by hand on the same build from a clean checkout of 17744b9 ended in:
+Release 1.6 is the last release. It is built from commit 7f04a24 by run 39 and goes out from that run's routed database, with the views committed at 17744b9, which changes nothing else; the commits that record it change only documents and run records, so its RTL, constraints, flow and sign-off configuration are those of 7f04a24, less the two rows of `signoff/pending` that stood for run 38's clock check miss, which run 39 meets. Run 39 is `make signoff` (with `SIGNOFF_ARGS=--record`, 12 threads) started from a clean checkout of 7f04a24 beside the locked limits, into an empty build folder; the checkout was not moved during the run, which took 2 h 28 min. Every project step of `make signoff` passed: the flow, the ECO stage, the extractions, the views, the clock check in func and in shift mode, the lane report, the scan shift test, the four-state reset simulation and the latency test. Its sign-off step ended in SIGNOFF FAIL on the rebuilt group alone, which compared the views committed at 7f04a24 (run 38's) with those of run 39; with run 39's views committed, the sign-off command run by hand on the same build from a clean checkout of 17744b9 ended in:
 
     SIGNOFF PASS fcip: 32 passed; not applicable: levels, record
 
